@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own
+hazards. Each row below is a fault that was shown with a failing case, with the fix that the specification now
+carries and the test or run that covers it. R1 to R13 come from the first review of the plan, S1 to S3 from
+a second review of the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At power-up no pair has been dispatched, so the engine's root gate and the merge gate stay closed
+       through reset. Their flops leave reset unknown and merge can forward a word that was never made.
+     - serious
+     - Every functional gate is forced on while its domain's reset is asserted. The minimum reset length
+       covers synchronizer, distribution stage and gate latency.
+     - four-state Icarus simulation after reset with every gate closed at the start; gate-level runs from
+       random starts; the bench's reset run
+   * - R2
+     - The core reset falls 0.3 ns into a cycle. A synchronously reset ``fab_in_ready`` stays high to the
+       next edge, where the beat is handshaken while ``fab_rx`` clears, and the beat is lost. In the AXI
+       domain a handshaken write never gets its response.
+     - serious
+     - Ports accept nothing while the logic behind them is in reset: the registered, synchronized reset
+       forces every ready and valid at the ports low from the edge at which the logic enters reset (revised
+       by S2).
+     - the bench's reset run, which asserts each reset in every cycle of a transfer and fails on a handshake
+       completed in reset
+   * - R3
+     - With the target equal to the reference the 12-bit cursor wraps from 4080 to 0 and the COPY never
+       ends. A rotated target reads past the reference. A hit at reference 0 with pending literals extends
+       backward into byte 4095.
+     - serious
+     - The room ``min(4096 - t, 4096 - r)`` is computed at the hit in 13 bits, bytes beyond it are
+       mismatches, backward extension stops at byte 0 of either block, the cursor's carry ends the target,
+       lengths are 13 bits.
+     - model self-test and the bench's case run: identical blocks, rotated target, hit at reference 0 after
+       literals, match to the last byte
+   * - R4
+     - A lockup latch on a crossing from engine 3 back to top holds the value launched 2 ns earlier, so the
+       chain is one bit longer than its flop count.
+     - serious
+     - Chains cross only forward (top, engine 0 to 3), never from engine 3 back to top.
+     - the shift simulation through every chain on the final netlist; the chain description
+   * - R5
+     - Pair P1 is sent without ``fab_in_last``. Under a rule that beat 0 follows the next last, the good
+       pair P2 is discarded with P1, without a count or an END.
+     - serious
+     - Every pair closes on its own beat count; an early or missing last drops that pair only.
+     - the bench's protocol-error run: missing last, then early last, each followed by a checked good pair
+   * - R6
+     - With up to 28 literals pending and a four-word instruction buffer, each ADD costs about two stall
+       cycles: 5,375 cycles a pair and 3.05 bytes a cycle.
+     - serious
+     - The engine's buffer holds at least eight words, the scan reserves room only for what positions in
+       flight can still produce, and the cycle budget has a zero-stall line.
+     - the ``nomatch`` run's figures against 5,000 cycles and 3.2 bytes a cycle; the backpressure run
+   * - R7
+     - Identical pairs never make all four engines extend at once, so power and IR would be judged at a
+       quarter of the defined peak.
+     - serious
+     - The ``workload`` run sends bursts with a shared reference and targets whose non-matching prefixes
+       of 768, 512, 256 and 0 bytes offset the dispatch order, and bounds the window with FIGURE lines.
+     - the ``workload`` run, which asserts from ``EXT_ALL_CYCLES`` that all four engines extend through the
+       window; the power run over that window
+   * - R8
+     - ``clk_axi_en`` into a gate at the clock root misses setup by 51 ps before any wire.
+     - serious
+     - ``clk_axi_en`` is registered at the pin and the AXI gate sits beside ``axil_regs`` deep in the tree.
+     - placed and signed-off timing of that path in ``func`` at SS
+   * - R9
+     - The top's share of 1.8% of IR drop does not close at 1.3 W/mm2 with one bump per 5,000 um2.
+     - serious
+     - Shares of 0.4% for the engine and 2.0% for the top; M8 and M9 straps under each pad sized for 9 mA.
+     - ``signoff`` ir at both levels in ``func`` and ``shift`` with the bumps as sources
+   * - R10
+     - The bench runs on RTL and the synthesized netlist, which have no chains, so a bench run that expects
+       data through the chains fails.
+     - serious
+     - Scan ports stand in the RTL with outputs tied low and are listed as inserted. The bench's ``shift``
+       run only drives shift mode; the flush through every chain is a script on the final netlist.
+     - that script; the shift-mode power and IR run
+   * - R11
+     - 448 index cycles assume the insert's write data is formed from the macro's unregistered output.
+     - minor
+     - The index takes three cycles for a later insert, 640 cycles in the worst case, about 4,870 cycles a
+       pair in all.
+     - the ``nomatch`` run's worst pair
+   * - R12
+     - Backward and first forward reads of a hit share two banks and cost a cycle a hit.
+     - minor
+     - The backward words are read in the verify cycle from the two banks that verify leaves idle.
+     - the ``workload`` run's cycle counts
+   * - R13
+     - A 450 ps insertion subtracted from the 529 ps left after the output budget.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, so the insertion cancels except for
+       its derate. The fabric registers stay next to their pins.
+     - signed-off port timing
+   * - S1
+     - Reference and target repeat one 8-byte record and target byte 4087 is changed. After a COPY to 4086
+       the scan restarts at 4087; the window at 4088 wraps to bytes 0 to 7, matches, and a 16-byte COPY with
+       8 bytes left makes the pair decode to 4,104 bytes.
+     - serious
+     - Only positions up to 4080 are probed, after a restart too. Later positions never start a COPY or a RUN.
+     - model self-test; the bench's case run with that target
+   * - S2
+     - Only ``core_rst_n`` falls just before a ``clk`` edge. An asynchronous force of ``fab_in_ready``
+       reaches the fabric inside its setup window, and ``axi_rst_n`` alone changes ``cfg_*`` flops at an
+       arbitrary time.
+     - serious
+     - Both resets are synchronized on assertion as well as release, and the registered reset both resets
+       the flops and forces the port handshakes low, so every change happens on a clock edge.
+     - the bench's reset run; timing of the reset paths from the synchronizers
+   * - S3
+     - With the AXI gate forced on in reset, ``clk_axi`` pulses on every ``clk`` edge and may run a cycle of
+       0.937 ns at release, where ``axil_regs`` is timed for 1.874 ns.
+     - serious
+     - The AXI gate is not forced on by reset and its phase register is in no reset, so ``clk_axi`` always
+       follows ``clk_axi_en``.
+     - the bench's reset run with ``axi_rst_n`` released at both phases of ``clk_axi``

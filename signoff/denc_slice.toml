@@ -1,0 +1,53 @@
+include = "signoff/denc_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/denc_slice/synth.v"
+odb = "build/flow/denc_slice/final.odb"
+gds = "build/flow/denc_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/denc_slice.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/denc_slice.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/denc_slice.sdc"]
+vars = { MODE = "capture" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "denc_engine"
+lef = "build/flow/denc_engine/views/denc_engine.lef"
+gds = "build/flow/denc_engine/final.gds"
+lib = { slow = "build/flow/denc_engine/views/denc_engine_slow.lib", typical = "build/flow/denc_engine/views/denc_engine_typical.lib", fast = "build/flow/denc_engine/views/denc_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized on assertion and release by reset_sync"
