@@ -1,0 +1,89 @@
+THREADS ?= 4
+FLOW_DIR ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS FLOW_DIR PLATFORM_DIR
+
+ENGINE := $(FLOW_DIR)/denc_engine
+SLICE := $(FLOW_DIR)/denc_slice
+
+RTL_denc_engine ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+RTL_denc_slice ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+
+VIEWS_denc_engine :=
+VIEWS_denc_slice := $(ENGINE)/views/denc_engine.lef $(foreach corner,slow typical fast,$(ENGINE)/views/denc_engine_$(corner).lib)
+
+SETTINGS_synth := flow/settings/$$*/synth.tcl
+SETTINGS_floorplan := $(SETTINGS_synth) flow/settings/$$*/floorplan.tcl
+SETTINGS_pdn := $(SETTINGS_floorplan) flow/settings/$$*/pdn.tcl
+SETTINGS_place := $(SETTINGS_pdn) flow/settings/$$*/place.tcl
+
+.PHONY: all engine slice synth floorplan pdn place views clean-engine clean-slice FORCE
+all: engine slice
+engine: $(ENGINE)/place.odb
+slice: $(SLICE)/place.odb
+views: $(VIEWS_denc_slice)
+
+synth: $(ENGINE)/synth.v $(SLICE)/synth.v
+floorplan: $(ENGINE)/floorplan.odb $(SLICE)/floorplan.odb
+pdn: $(ENGINE)/pdn.odb $(SLICE)/pdn.odb
+place: $(ENGINE)/place.odb $(SLICE)/place.odb
+
+.SECONDARY:
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+# each stage runs again when the content of an input changes: its stamp lists their hashes and is
+# rewritten only when that list changes
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+define run
+	@echo "$* $(1)"
+	@start=$$(date +%s); \
+	LEVEL=$* LEVEL_DIR=$(@D) RTL="$(RTL_$*)" $(2) > $(@D)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(($$(date +%s) - start)) s status $$status" >> $(@D)/times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(@D)/$(1).log; exit $$status; fi
+endef
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# synthesis
+$(FLOW_DIR)/%/synth.stamp: flow/synth.tcl $(SETTINGS_synth) $$(RTL_$$*) FORCE
+	$(stamp)
+$(FLOW_DIR)/%/synth.v: $(FLOW_DIR)/%/synth.stamp
+	$(call run,synth,yosys -c flow/synth.tcl)
+
+# floorplan, macros, pins and taps
+$(FLOW_DIR)/%/floorplan.stamp: flow/floorplan.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_floorplan) $(FLOW_DIR)/%/synth.v $$(VIEWS_$$*) FORCE
+	$(stamp)
+$(FLOW_DIR)/%/floorplan.odb: $(FLOW_DIR)/%/floorplan.stamp
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# power grid
+$(FLOW_DIR)/%/pdn.stamp: flow/pdn.tcl flow/common.tcl $(SETTINGS_pdn) $(FLOW_DIR)/%/floorplan.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/%/pdn.odb: $(FLOW_DIR)/%/pdn.stamp
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# placement
+$(FLOW_DIR)/%/place.stamp: flow/place.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_place) $(FLOW_DIR)/%/pdn.odb $$(VIEWS_$$*) FORCE
+	$(stamp)
+$(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+# engine views for the slice, one corner a session
+$(ENGINE)/views.stamp: flow/views.tcl flow/common.tcl $(wildcard flow/settings/denc_engine/*.tcl) flow/sdc/denc_engine.sdc $(ENGINE)/place.odb FORCE
+	$(stamp)
+$(ENGINE)/views/denc_engine_%.lib: $(ENGINE)/views.stamp
+	@mkdir -p $(@D)
+	@echo "denc_engine views $*"
+	@LEVEL=denc_engine LEVEL_DIR=$(ENGINE) CORNER=$* $(OPENROAD) flow/views.tcl > $(ENGINE)/views_$*.log 2>&1 || { tail -20 $(ENGINE)/views_$*.log; exit 1; }
+$(ENGINE)/views/denc_engine.lef: $(ENGINE)/views/denc_engine_typical.lib
+
+clean-engine:
+	rm -rf $(ENGINE)
+clean-slice:
+	rm -rf $(SLICE)

@@ -1,0 +1,25 @@
+source flow/common.tcl
+
+set corner $::env(CORNER)
+set ::block_views 1
+load_stage $view_stage $corner
+read_constraints func
+
+# the view carries arcs for both clock pins, so the root mux is left free and the test clock added
+unset_case_analysis [get_ports test_mode]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+estimate_parasitics -placement
+
+file mkdir $out/views
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib
+
+# the typical session also writes the abstract, with every routing layer of the block obstructed
+if {$corner eq "typical"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech [ord::get_db_tech]
+  foreach name $obstructed_layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $out/views/$top.lef
+}
