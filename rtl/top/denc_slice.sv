@@ -301,6 +301,7 @@ module denc_slice (
 
   // merge and output
   merge u_merge (
+    .clk          (clk_core),
     .clk_merge    (clk_merge),
     .rst_n        (core_reset_n),
     .inst_valid   (inst_valid),

@@ -21,6 +21,8 @@ module dispatch (
 );
 
   logic [3:0]   given;
+  logic [3:0]   given_next;
+  logic         final_row;
   logic [3:0]   idle;
   logic [3:0]   pick;
   logic         reading;
@@ -37,17 +39,20 @@ module dispatch (
   logic [255:0] fetch_data;
 
   // engine choice
-  assign idle = engine_enable & ~engine_busy & ~given;
+  // idle is registered, so the choice starts from flops; an engine is taken from
+  // the start of its load until its stat_done
   assign pick = idle & ~(idle - 4'd1);
-  assign read_last = reading & (row == 8'd255);
+  assign read_last = final_row;
   assign start = head_valid & (|idle) & (~reading | read_last);
+  assign given_next = (given | ({4{start}} & pick)) & ~engine_done;
 
-  // an engine counts as taken from the start of its load until its stat_done
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       given <= '0;
+      idle <= '0;
     end else begin
-      given <= (given | ({4{start}} & pick)) & ~engine_done;
+      given <= given_next;
+      idle <= engine_enable & ~engine_busy & ~given_next;
     end
   end
 
@@ -62,12 +67,15 @@ module dispatch (
   always_ff @(posedge clk_dispatch) begin
     if (!rst_n) begin
       reading <= 1'b0;
+      final_row <= 1'b0;
       row <= '0;
     end else if (start) begin
       reading <= 1'b1;
+      final_row <= 1'b0;
       row <= '0;
     end else if (reading) begin
-      reading <= ~read_last;
+      reading <= ~final_row;
+      final_row <= row == 8'd254;
       row <= row + 8'd1;
     end
   end

@@ -1,4 +1,5 @@
 module merge (
+  input  logic              clk,
   input  logic              clk_merge,
   input  logic              rst_n,
   input  logic [3:0]        inst_valid,
@@ -17,6 +18,7 @@ module merge (
   logic [127:0] word;
   logic [9:0]   held;
   logic         room;
+  logic [3:0]   waiting;
   logic [3:0]   request;
   logic [3:0]   grant;
   logic [1:0]   pointer;
@@ -24,24 +26,39 @@ module merge (
   logic [1:0]   last_grant;
   logic         low_valid;
   logic [127:0] low_word;
+  logic         high_valid;
+  logic [127:0] high_word;
+  logic [127:0] beat_low;
 
   // word transfer
+  // the word is picked by the registered grant alone, so the engines' valid only
+  // reaches a few flops
   assign transfer = inst_valid & inst_ready;
   assign any_transfer = |transfer;
 
   always_comb begin
     word = '0;
     for (int e = 0; e < 4; e++) begin
-      word = word | ({128{transfer[e]}} & inst_data[e]);
+      word = word | ({128{inst_ready[e]}} & inst_data[e]);
     end
   end
 
   // every word granted or in flight may still need a beat of its own
-  assign held = {1'b0, fifo_count} + {9'd0, beat_valid} + {9'd0, low_valid};
-  assign room = any_transfer ? held < 10'd255 : held < 10'd256;
+  assign held = {1'b0, fifo_count} + {9'd0, beat_valid} + {9'd0, low_valid} + {9'd0, |inst_ready};
+  assign room = held < 10'd256;
+
+  // requests, registered on the free-running clock so that they also wake the gate
+  // a grant on a word that has just left is simply not taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= inst_valid;
+    end
+  end
 
   // round robin, starting after the last engine granted
-  assign request = inst_valid & {4{room}};
+  assign request = waiting & {4{room}};
   assign pointer = last_grant + 2'd1;
 
   always_comb begin
@@ -91,10 +108,14 @@ module merge (
 
   always_ff @(posedge clk_merge) begin
     if (low_valid) begin
-      beat_data <= {word, low_word};
+      high_valid <= any_transfer;
+      high_word <= word;
+      beat_low <= low_word;
     end
   end
 
-  assign merge_active = (|inst_valid) | low_valid | fifo_active;
+  assign beat_data = {{128{high_valid}} & high_word, beat_low};
+
+  assign merge_active = (|waiting) | (|inst_ready) | low_valid | fifo_active;
 
 endmodule

@@ -30,6 +30,12 @@ module slice_stats (
   logic             cycles_clear_seen;
   logic             error_clear_now;
   logic             cycles_clear_now;
+  logic             drop_seen;
+  logic             good_seen;
+  logic [1:0]       ends_seen;
+  logic [7:0][1:0]  step;
+  logic [7:0][2:0]  carry;
+  logic [7:0][31:0] count;
 
   // engine status
   always_ff @(posedge clk) begin
@@ -63,7 +69,7 @@ module slice_stats (
     if (!rst_n) begin
       frame_error <= 1'b0;
     end else begin
-      frame_error <= drop_event | (frame_error & ~error_clear_now);
+      frame_error <= drop_seen | (frame_error & ~error_clear_now);
     end
   end
 
@@ -82,7 +88,13 @@ module slice_stats (
     end
   end
 
-  assign peak = peak_low > peak_high ? peak_low : peak_high;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peak <= '0;
+    end else begin
+      peak <= peak_low > peak_high ? peak_low : peak_high;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,23 +104,59 @@ module slice_stats (
     end
   end
 
-  // counters
+  // events, registered beside the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_count <= '0;
-      pairs_in <= '0;
-      pairs_out <= '0;
-      extend_cycles <= '0;
-      extend_all_cycles <= '0;
+      drop_seen <= 1'b0;
+      good_seen <= 1'b0;
+      ends_seen <= '0;
     end else begin
-      drop_count <= drop_count + 32'(drop_event);
-      pairs_in <= pairs_in + 32'(good_event);
-      pairs_out <= pairs_out + 32'(ends_sent[0]) + 32'(ends_sent[1]);
-      for (int e = 0; e < 4; e++) begin
-        extend_cycles[e] <= extend_cycles[e] + 32'(engine_extend[e]);
-      end
-      extend_all_cycles <= extend_all_cycles + 32'(&engine_extend);
+      drop_seen <= drop_event;
+      good_seen <= good_event;
+      ends_seen <= ends_sent;
     end
   end
+
+  assign step[0] = {1'b0, drop_seen};
+  assign step[1] = {1'b0, good_seen};
+  assign step[2] = {1'b0, ends_seen[0]} + {1'b0, ends_seen[1]};
+  assign step[3] = {1'b0, engine_extend[0]};
+  assign step[4] = {1'b0, engine_extend[1]};
+  assign step[5] = {1'b0, engine_extend[2]};
+  assign step[6] = {1'b0, engine_extend[3]};
+  assign step[7] = {1'b0, &engine_extend};
+
+  // counters in byte segments
+  // a segment's carry in comes from the registers below it, not from their sums
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      carry[k][0] = (count[k][7:0] == 8'hFF && step[k] != 2'd0) || (count[k][7:0] == 8'hFE && step[k] == 2'd2);
+      for (int b = 1; b < 3; b++) begin
+        carry[k][b] = carry[k][b - 1] && count[k][8 * b +: 8] == 8'hFF;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        count[k][7:0] <= count[k][7:0] + 8'(step[k]);
+        for (int b = 1; b < 4; b++) begin
+          count[k][8 * b +: 8] <= count[k][8 * b +: 8] + 8'(carry[k][b - 1]);
+        end
+      end
+    end
+  end
+
+  assign drop_count = count[0];
+  assign pairs_in = count[1];
+  assign pairs_out = count[2];
+  assign extend_cycles[0] = count[3];
+  assign extend_cycles[1] = count[4];
+  assign extend_cycles[2] = count[5];
+  assign extend_cycles[3] = count[6];
+  assign extend_all_cycles = count[7];
 
 endmodule
