@@ -41,7 +41,6 @@ module denc_engine #(
 
   logic         index_ref_read;
   logic [6:0]   index_ref_row;
-  logic         index_hash_high;
   logic         index_bucket_enable;
   logic         index_bucket_write;
   logic [6:0]   index_bucket_row;
@@ -111,8 +110,6 @@ module denc_engine #(
   logic [255:0] ref_data;
   logic [255:0] tgt_data;
   logic [63:0]  bucket_data;
-  logic [127:0] hash_block;
-  logic [31:0]  fingerprint;
   logic         scan_start;
 
   // chains are inserted in the layout
@@ -153,8 +150,7 @@ module denc_engine #(
     .index_start   (index_start),
     .ref_read      (index_ref_read),
     .ref_row       (index_ref_row),
-    .hash_high     (index_hash_high),
-    .fingerprint   (fingerprint[14:0]),
+    .ref_data      (ref_data),
     .bucket_enable (index_bucket_enable),
     .bucket_write  (index_bucket_write),
     .bucket_row    (index_bucket_row),
@@ -165,11 +161,6 @@ module denc_engine #(
     .index_done    (index_done)
   );
 
-  eng_fingerprint u_fingerprint (
-    .block (hash_block),
-    .value (fingerprint)
-  );
-
   eng_scan u_scan (
     .clk              (clk_gated),
     .rst_n            (rst_n),
@@ -177,7 +168,6 @@ module denc_engine #(
     .restart_valid    (restart_valid),
     .restart_position (restart_position),
     .restart_window   (restart_window),
-    .fingerprint      (fingerprint),
     .tgt_data         (tgt_data),
     .room             (room),
     .squash           (squash),
@@ -299,7 +289,6 @@ module denc_engine #(
     .target_loaded       (target_loaded),
     .index_ref_read      (index_ref_read),
     .index_ref_row       (index_ref_row),
-    .index_hash_high     (index_hash_high),
     .index_bucket_enable (index_bucket_enable),
     .index_bucket_write  (index_bucket_write),
     .index_bucket_row    (index_bucket_row),
@@ -317,7 +306,6 @@ module denc_engine #(
     .extend_ref_read     (extend_ref_read),
     .extend_ref_row      (extend_ref_row),
     .extending           (extending),
-    .restart_window      (restart_window),
     .ref_enable          (ref_enable),
     .ref_write           (ref_write),
     .ref_row             (ref_row),
@@ -334,7 +322,6 @@ module denc_engine #(
     .ref_data            (ref_data),
     .tgt_data            (tgt_data),
     .bucket_data         (bucket_data),
-    .hash_block          (hash_block),
     .scan_start          (scan_start),
     .inst_valid          (inst_valid),
     .inst_ready          (inst_ready),

@@ -12,7 +12,6 @@ module eng_ctrl (
   input  logic         target_loaded,
   input  logic         index_ref_read,
   input  logic [6:0]   index_ref_row,
-  input  logic         index_hash_high,
   input  logic         index_bucket_enable,
   input  logic         index_bucket_write,
   input  logic [6:0]   index_bucket_row,
@@ -30,7 +29,6 @@ module eng_ctrl (
   input  logic [3:0]   extend_ref_read,
   input  logic [27:0]  extend_ref_row,
   input  logic         extending,
-  input  logic [127:0] restart_window,
   output logic [3:0]   ref_enable,
   output logic         ref_write,
   output logic [27:0]  ref_row,
@@ -47,7 +45,6 @@ module eng_ctrl (
   output logic [255:0] ref_data,
   output logic [255:0] tgt_data,
   output logic [63:0]  bucket_data,
-  output logic [127:0] hash_block,
   output logic         scan_start,
   input  logic         inst_valid,
   input  logic         inst_ready,
@@ -76,14 +73,19 @@ module eng_ctrl (
     .gated_clk   (clk_gated)
   );
 
-  // bank ports, requests of one bank never meet
+  // bank ports, requests of one bank never meet; the late probe row takes the last select
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       ref_read[bank] = index_ref_read | verify_ref_read | extend_ref_read[bank];
-      ref_row[7*bank +: 7] = ({7{load_ref_write}} & load_row) |
-                             ({7{index_ref_read}} & index_ref_row) |
-                             ({7{verify_ref_read}} & ((bank < 2) ? verify_row_low : verify_row_high)) |
-                             ({7{extend_ref_read[bank]}} & extend_ref_row[7*bank +: 7]);
+      if (load_ref_write) begin
+        ref_row[7*bank +: 7] = load_row;
+      end else if (index_ref_read) begin
+        ref_row[7*bank +: 7] = index_ref_row;
+      end else if (extend_ref_read[bank]) begin
+        ref_row[7*bank +: 7] = extend_ref_row[7*bank +: 7];
+      end else begin
+        ref_row[7*bank +: 7] = (bank < 2) ? verify_row_low : verify_row_high;
+      end
       tgt_read[bank] = scan_tgt_read[bank] | extend_tgt_read[bank];
       tgt_row[7*bank +: 7] = ({7{load_tgt_write}} & load_row) |
                              ({7{scan_tgt_read[bank]}} & scan_tgt_row) |
@@ -126,9 +128,6 @@ module eng_ctrl (
       bucket_data <= bucket_rdata;
     end
   end
-
-  // fingerprint input: reference blocks while indexing, then the restart window
-  assign hash_block = !index_done ? (index_hash_high ? ref_data[255:128] : ref_data[127:0]) : restart_window;
 
   // sequencing
   assign scan_start = index_done & target_seen & ~scan_started;

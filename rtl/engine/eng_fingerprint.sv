@@ -1,6 +1,8 @@
-module eng_fingerprint (
-  input  logic [127:0] block,
-  output logic [31:0]  value
+module eng_fingerprint #(
+  parameter int BITS = 32
+) (
+  input  logic [127:0]    block,
+  output logic [BITS-1:0] value
 );
 
   logic [31:0] expanded [16];
@@ -14,10 +16,12 @@ module eng_fingerprint (
 
   // byte i is rotated left by 15 - i
   always_comb begin
-    value = '0;
+    logic [31:0] full;
+    full = '0;
     for (int i = 0; i < 16; i++) begin
-      value = value ^ ((expanded[i] << (15 - i)) | (expanded[i] >> (17 + i)));
+      full = full ^ ((expanded[i] << (15 - i)) | (expanded[i] >> (17 + i)));
     end
+    value = full[BITS-1:0];
   end
 
 endmodule

@@ -5,8 +5,7 @@ module eng_index (
   input  logic        index_start,
   output logic        ref_read,
   output logic [6:0]  ref_row,
-  output logic        hash_high,
-  input  logic [14:0] fingerprint,
+  input  logic [255:0] ref_data,
   output logic        bucket_enable,
   output logic        bucket_write,
   output logic [6:0]  bucket_row,
@@ -35,6 +34,8 @@ module eng_index (
   logic [6:0]    row_three;
   logic [2:0]    reserved;
 
+  logic [14:0]   low_fingerprint;
+  logic [14:0]   high_fingerprint;
   logic          push;
   logic [22:0]   push_entry;
   logic          pop;
@@ -42,14 +43,15 @@ module eng_index (
   logic [2:0]    queue_count;
   logic [2:0]    write_slot;
 
-  logic [6:0]    head_bucket;
-  logic [15:0]   head_entry;
+  logic          load;
+  logic          insert_valid;
+  logic          insert_done;
+  logic [22:0]   insert_entry;
+  logic [2:0]    insert_count;
   logic [6:0]    read_bucket;
-  logic [2:0]    current_count;
-  logic [2:0]    saved_count;
+  logic [2:0]    read_count;
   insert_state_t insert_state;
   logic          fill_write;
-  logic [2:0]    fill_value;
   logic [2:0]    fill [128];
 
   // row reads, two cycles apart so both hashes see one row
@@ -82,10 +84,24 @@ module eng_index (
     row_three <= row_two;
   end
 
-  // block 2 row from banks 0 and 1, block 2 row + 1 from banks 2 and 3
-  assign hash_high = read_three;
+  // block 2 row from banks 0 and 1, block 2 row + 1 from banks 2 and 3, pushed in that order
+  eng_fingerprint #(
+    .BITS (15)
+  ) u_low_fingerprint (
+    .block (ref_data[127:0]),
+    .value (low_fingerprint)
+  );
+
+  eng_fingerprint #(
+    .BITS (15)
+  ) u_high_fingerprint (
+    .block (ref_data[255:128]),
+    .value (high_fingerprint)
+  );
+
   assign push = read_two | read_three;
-  assign push_entry = {fingerprint[6:0], fingerprint[14:7], read_three ? {row_three, 1'b1} : {row_two, 1'b0}};
+  assign push_entry = read_three ? {high_fingerprint[6:0], high_fingerprint[14:7], row_three, 1'b1} :
+                                   {low_fingerprint[6:0], low_fingerprint[14:7], row_two, 1'b0};
 
   // insert queue, head in slot 0
   assign write_slot = pop ? queue_count - 3'd1 : queue_count;
@@ -110,63 +126,81 @@ module eng_index (
     end
   end
 
-  assign head_bucket = queue[0][22:16];
-  assign head_entry = queue[0][15:0];
-
   // fill counts, one read port shared with the probe
-  assign read_bucket = index_done ? count_bucket : head_bucket;
-  assign current_count = fill[read_bucket];
-  assign count_value = current_count;
+  assign read_bucket = index_done ? count_bucket : queue[0][22:16];
+  assign read_count = fill[read_bucket];
+  assign count_value = read_count;
 
   always_ff @(posedge clk) begin
     for (int bucket = 0; bucket < 128; bucket++) begin
       if (pair_start) begin
         fill[bucket] <= 3'd0;
-      end else if (fill_write && 7'(bucket) == head_bucket) begin
-        fill[bucket] <= fill_value;
+      end else if (fill_write && 7'(bucket) == insert_entry[22:16]) begin
+        fill[bucket] <= insert_count + 3'd1;
+      end
+    end
+  end
+
+  // the entry under insert holds its bucket's count, looked up as it leaves the queue
+  assign insert_done = insert_valid & (((insert_state == INSERT_IDLE) & (insert_count == 3'd0 | insert_count == 3'd4)) |
+                                       (insert_state == INSERT_MERGE));
+  assign load = (~insert_valid | insert_done) & (queue_count != 3'd0);
+  assign pop = load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pair_start) begin
+      insert_valid <= 1'b0;
+    end else if (load) begin
+      insert_valid <= 1'b1;
+    end else if (insert_done) begin
+      insert_valid <= 1'b0;
+    end
+  end
+
+  // a count written this cycle to the same bucket is taken from the write
+  always_ff @(posedge clk) begin
+    if (load) begin
+      insert_entry <= queue[0];
+      if (fill_write && queue[0][22:16] == insert_entry[22:16]) begin
+        insert_count <= insert_count + 3'd1;
+      end else begin
+        insert_count <= read_count;
       end
     end
   end
 
   // inserts: a first entry is written alone, a later one is read, merged and written back
   always_comb begin
-    pop = 1'b0;
     fill_write = 1'b0;
-    fill_value = 3'd1;
     bucket_enable = 1'b0;
     bucket_write = 1'b0;
-    bucket_wdata = {48'd0, head_entry};
-    case (insert_state)
-      INSERT_IDLE: begin
-        if (queue_count != 3'd0) begin
-          if (current_count == 3'd0) begin
+    bucket_wdata = {48'd0, insert_entry[15:0]};
+    if (insert_valid) begin
+      case (insert_state)
+        INSERT_IDLE: begin
+          if (insert_count == 3'd0) begin
             bucket_enable = 1'b1;
             bucket_write = 1'b1;
             fill_write = 1'b1;
-            pop = 1'b1;
-          end else if (current_count == 3'd4) begin
-            pop = 1'b1;
-          end else begin
+          end else if (insert_count != 3'd4) begin
             bucket_enable = 1'b1;
           end
         end
-      end
-      INSERT_MERGE: begin
-        bucket_enable = 1'b1;
-        bucket_write = 1'b1;
-        fill_write = 1'b1;
-        fill_value = saved_count + 3'd1;
-        pop = 1'b1;
-        for (int entry = 0; entry < 4; entry++) begin
-          bucket_wdata[16*entry +: 16] = (3'(entry) == saved_count) ? head_entry : bucket_data[16*entry +: 16];
+        INSERT_MERGE: begin
+          bucket_enable = 1'b1;
+          bucket_write = 1'b1;
+          fill_write = 1'b1;
+          for (int entry = 0; entry < 4; entry++) begin
+            bucket_wdata[16*entry +: 16] = (3'(entry) == insert_count) ? insert_entry[15:0] : bucket_data[16*entry +: 16];
+          end
         end
-      end
-      default: begin
-      end
-    endcase
+        default: begin
+        end
+      endcase
+    end
   end
 
-  assign bucket_row = head_bucket;
+  assign bucket_row = insert_entry[22:16];
 
   always_ff @(posedge clk) begin
     if (!rst_n || pair_start) begin
@@ -174,7 +208,7 @@ module eng_index (
     end else begin
       case (insert_state)
         INSERT_IDLE: begin
-          if (queue_count != 3'd0 && current_count != 3'd0 && current_count != 3'd4) begin
+          if (insert_valid && insert_count != 3'd0 && insert_count != 3'd4) begin
             insert_state <= INSERT_WAIT;
           end
         end
@@ -189,16 +223,10 @@ module eng_index (
   end
 
   always_ff @(posedge clk) begin
-    if (insert_state == INSERT_IDLE) begin
-      saved_count <= current_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n || pair_start) begin
       index_done <= 1'b0;
     end else if (reading && next_row[7] && !read_one && !read_two && !read_three &&
-                 queue_count == 3'd0 && insert_state == INSERT_IDLE) begin
+                 queue_count == 3'd0 && !insert_valid) begin
       index_done <= 1'b1;
     end
   end

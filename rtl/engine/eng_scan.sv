@@ -5,7 +5,6 @@ module eng_scan (
   input  logic         restart_valid,
   input  logic [11:0]  restart_position,
   input  logic [127:0] restart_window,
-  input  logic [31:0]  fingerprint,
   input  logic [255:0] tgt_data,
   input  logic         room,
   input  logic         squash,
@@ -26,9 +25,11 @@ module eng_scan (
   logic [127:0] window;
   logic [31:0]  value;
   logic [7:0]   incoming;
+  logic [4:0]   incoming_offset;
   logic [31:0]  incoming_expanded;
   logic [31:0]  outgoing_expanded;
   logic [31:0]  rolled;
+  logic [31:0]  restart_value;
 
   assign issue_valid = head_valid & room & ~squash;
   assign issue_position = position;
@@ -40,8 +41,14 @@ module eng_scan (
   assign bucket_read = issue_valid & issue_probe;
   assign bucket_row = value[6:0];
 
-  // the four target bank registers hold the 32 bytes ahead of the window
-  assign incoming = tgt_data[8*{~position[4], position[3:0]} +: 8];
+  // the four target bank registers hold the 32 bytes ahead of the window, the next byte is taken a cycle early
+  assign incoming_offset = restart_valid ? {~restart_position[4], restart_position[3:0]} : position[4:0] + 5'd17;
+
+  always_ff @(posedge clk) begin
+    if (restart_valid || issue_valid) begin
+      incoming <= tgt_data[8*incoming_offset +: 8];
+    end
+  end
 
   // refill the bank whose word the window has left
   always_comb begin
@@ -53,7 +60,14 @@ module eng_scan (
 
   assign tgt_row = position[11:5] + 7'd1;
 
-  // rolling fingerprint
+  // parallel fingerprint of a restart window, then the rolling one
+  eng_fingerprint #(
+    .BITS (32)
+  ) u_fingerprint (
+    .block (restart_window),
+    .value (restart_value)
+  );
+
   eng_expand u_expand_incoming (
     .data     (incoming),
     .expanded (incoming_expanded)
@@ -80,7 +94,7 @@ module eng_scan (
     if (restart_valid) begin
       position <= restart_position;
       window <= restart_window;
-      value <= fingerprint;
+      value <= restart_value;
     end else if (issue_valid) begin
       position <= position + 12'd1;
       window <= {incoming, window[127:8]};

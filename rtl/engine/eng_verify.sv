@@ -39,7 +39,7 @@ module eng_verify (
   logic [127:0] s2_window;
   logic [7:0]   s2_tag;
   logic         s2_probe;
-  logic [2:0]   s2_count;
+  logic [3:0]   s2_filled;
 
   logic         s3_valid;
   logic [11:0]  s3_position;
@@ -56,6 +56,9 @@ module eng_verify (
   logic         s4_uniform;
 
   logic [3:0]   entry_match;
+  logic [3:0]   entry_first;
+  logic [7:0]   entry_block [4];
+  logic [6:0]   entry_row_high [4];
   logic         candidate;
   logic [7:0]   candidate_block;
   logic         window_uniform;
@@ -99,22 +102,31 @@ module eng_verify (
     s2_window <= s1_window;
     s2_tag <= s1_tag;
     s2_probe <= s1_probe;
-    s2_count <= count_value;
-  end
-
-  // stage 2: first valid entry with the tag
-  always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      entry_match[entry] = (3'(entry) < s2_count) && (bucket_data[16*entry+8 +: 8] == s2_tag);
+      s2_filled[entry] <= 3'(entry) < count_value;
     end
   end
 
+  // stage 2: first valid entry with the tag, rows of every entry formed beside the compare
   always_comb begin
-    candidate_block = bucket_data[55:48];
-    for (int entry = 2; entry >= 0; entry--) begin
-      if (entry_match[entry]) begin
-        candidate_block = bucket_data[16*entry +: 8];
-      end
+    for (int entry = 0; entry < 4; entry++) begin
+      entry_match[entry] = s2_filled[entry] && (bucket_data[16*entry+8 +: 8] == s2_tag);
+      entry_block[entry] = bucket_data[16*entry +: 8];
+      entry_row_high[entry] = 7'((entry_block[entry] - 8'd1) >> 1);
+    end
+  end
+
+  assign entry_first[0] = entry_match[0];
+  assign entry_first[1] = entry_match[1] & ~entry_match[0];
+  assign entry_first[2] = entry_match[2] & ~|entry_match[1:0];
+  assign entry_first[3] = entry_match[3] & ~|entry_match[2:0];
+
+  always_comb begin
+    candidate_block = 8'd0;
+    ref_row_high = 7'd0;
+    for (int entry = 0; entry < 4; entry++) begin
+      candidate_block = candidate_block | ({8{entry_first[entry]}} & entry_block[entry]);
+      ref_row_high = ref_row_high | ({7{entry_first[entry]}} & entry_row_high[entry]);
     end
   end
 
@@ -123,7 +135,6 @@ module eng_verify (
   // the block and the 16 bytes before it share a row pair of all four banks
   assign ref_read = s2_valid & candidate & ~squash;
   assign ref_row_low = candidate_block[7:1];
-  assign ref_row_high = candidate_block[7:1] - {6'd0, ~candidate_block[0]};
 
   always_ff @(posedge clk) begin
     s3_position <= s2_position;
