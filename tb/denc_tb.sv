@@ -1212,6 +1212,51 @@ module denc_tb;
       end
     end
 
+    // both resets together in each cycle of a W1C write, on both clk_axi phases
+    for (int offset = 0; offset < 12; offset++) begin
+      bit response_taken;
+      send_drop();
+      cycles(12);
+      read_expect(ERROR, 1, "a dropped pair sets ERROR.FRAME");
+      axi_edge();
+      response_taken = 1'b0;
+      fork
+        begin
+          cycles(offset);
+          both_reset(RESET_CYCLES, 0.5);
+        end
+        begin
+          axi_awaddr <= #DRIVE_NS ERROR;
+          axi_wdata <= #DRIVE_NS 32'h1;
+          axi_wstrb <= #DRIVE_NS 4'hf;
+          axi_awvalid <= #DRIVE_NS 1'b1;
+          axi_wvalid <= #DRIVE_NS 1'b1;
+          axi_bready <= #DRIVE_NS 1'b1;
+          for (int i = 0; i < 40; i++) begin
+            axi_edge();
+            if (axi_awvalid && axi_awready) begin
+              axi_awvalid <= #DRIVE_NS 1'b0;
+            end
+            if (axi_wvalid && axi_wready) begin
+              axi_wvalid <= #DRIVE_NS 1'b0;
+            end
+            if (axi_bvalid && axi_bready) begin
+              response_taken = 1'b1;
+              axi_bready <= #DRIVE_NS 1'b0;
+            end
+            if (response_taken || axi_resetting && axi_cycle >= axi_fall_edge + 4) begin
+              break;
+            end
+          end
+          axi_awvalid <= #DRIVE_NS 1'b0;
+          axi_wvalid <= #DRIVE_NS 1'b0;
+          axi_bready <= #DRIVE_NS 1'b0;
+        end
+      join
+      read_expect(ERROR, 0, "ERROR after both resets");
+      read_expect(CTRL, CTRL_RESET, "CTRL after both resets");
+    end
+
     // both resets together, with pairs in flight
     for (int round = 0; round < 2; round++) begin
       reset_in_traffic(2, 900 + 700 * round, pair_count - 4);
@@ -1650,8 +1695,9 @@ module denc_tb;
     feed(0, 2, 0, 1'b0);
     wait_ended(20000);
     stop_polling();
-    if (status_seen[3:0] != 4'b0010) begin
-      fail($sformatf("busy bits seen %04b with ENGINE_EN 0010", status_seen[3:0]));
+    if (status_seen[3:0] != 4'b0010 || status_seen[7:4] != 4'b0010) begin
+      fail($sformatf("busy bits seen %04b, extending bits %04b with ENGINE_EN 0010", status_seen[3:0],
+                     status_seen[7:4]));
     end
     if (status_seen[11:8] == 0) begin
       fail("no slot ever held a pair");
