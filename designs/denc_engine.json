@@ -37,6 +37,8 @@
   "bench": {
     "top": "denc_tb",
     "files": [
+      "rtl/models/fakeram7_256x256.sv",
+      "rtl/models/fakeram_256x128.sv",
       "rtl/lib/reset_sync.sv",
       "rtl/lib/sram_256x128.sv",
       "rtl/lib/sram_256x256.sv",
