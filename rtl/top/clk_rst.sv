@@ -28,8 +28,8 @@ module clk_rst (
   );
 
   // axi clock
-  // the phase register and the gate stay out of every reset: forcing the gate on
-  // would clock the axi domain at twice its timed rate
+  // the phase register and the gate stay out of every reset, because a gate forced
+  // on would clock the axi domain at twice its timed rate
   logic axi_phase;
 
   always_ff @(posedge clk_core) begin

@@ -39,8 +39,7 @@ module dispatch (
   logic [255:0] fetch_data;
 
   // engine choice
-  // idle is registered, so the choice starts from flops; an engine is taken from
-  // the start of its load until its stat_done
+  // an engine is taken from the start of its load until its stat_done
   assign pick = idle & ~(idle - 4'd1);
   assign read_last = final_row;
   assign start = head_valid & (|idle) & (~reading | read_last);

@@ -79,19 +79,13 @@ module slice_stats (
       finished <= '0;
       peak_low <= '0;
       peak_high <= '0;
+      peak <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
         finished[e] <= stat_done[e] ? stat_cycles[e] : 16'd0;
       end
       peak_low <= finished[0] > finished[1] ? finished[0] : finished[1];
       peak_high <= finished[2] > finished[3] ? finished[2] : finished[3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      peak <= '0;
-    end else begin
       peak <= peak_low > peak_high ? peak_low : peak_high;
     end
   end
