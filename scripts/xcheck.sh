@@ -1,10 +1,8 @@
 #!/usr/bin/env bash
-# Four-state simulation of the slice from unknown registers and memories and closed clock gates: no
-# control output may be unknown once both resets have ended. Icarus reads only part of the RTL's
-# SystemVerilog, so Yosys elaborates the RTL first into one module, with its if and case statements
-# as multiplexers, which pass an unknown select on as unknown. The macros and the clock gate cell keep
-# their models. The argument is the reset length in clk cycles (16, the minimum, by default).
-# XCHECK_SOURCES names another tree whose RTL is simulated instead of this one.
+# Icarus reads only part of the RTL's SystemVerilog, so Yosys elaborates the slice into one module
+# first; its if and case statements become multiplexers, which pass an unknown select on as unknown.
+# Usage: scripts/xcheck.sh [reset length in clk cycles, 16 by default]; XCHECK_SOURCES=DIR simulates
+# the RTL of another tree.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
