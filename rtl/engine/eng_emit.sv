@@ -27,7 +27,8 @@ module eng_emit #(
   output logic [127:0] inst_data
 );
 
-  // words that the positions in flight can still produce: three ADD, a COPY or RUN, and END
+  // words that the positions in flight can still produce: three ADD, a COPY or RUN, and END.
+  // room is judged on the previous cycle's count, so one more word is kept free for a write in that cycle.
   localparam int RESERVE = 5;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
@@ -111,7 +112,6 @@ module eng_emit #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   fifo_count;
-  logic [POINTER_BITS:0]   fifo_count_next;
   logic         output_load;
   logic [114:0] head;
 
@@ -312,11 +312,17 @@ module eng_emit #(
   // instruction buffer and output register
   assign head = fifo[read_pointer];
   assign output_load = (fifo_count != '0) & (~inst_valid | inst_ready);
-  assign fifo_count_next = fifo_count + (POINTER_BITS+1)'(fifo_write) - (POINTER_BITS+1)'(output_load);
 
   always_ff @(posedge clk) begin
     if (fifo_write) begin
       fifo[write_pointer] <= fifo_entry;
+    end
+  end
+
+  // the room rule keeps a free entry for every word
+  always_ff @(posedge clk) begin
+    if (rst_n && fifo_write) begin
+      assert (fifo_count < (POINTER_BITS+1)'(DEPTH));
     end
   end
 
@@ -334,11 +340,11 @@ module eng_emit #(
       if (output_load) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      fifo_count <= fifo_count_next;
+      fifo_count <= fifo_count + (POINTER_BITS+1)'(fifo_write) - (POINTER_BITS+1)'(output_load);
       if (!inst_valid || inst_ready) begin
         inst_valid <= fifo_count != '0;
       end
-      room <= (DEPTH - int'(fifo_count_next) >= RESERVE) && (state_next == EMIT_IDLE);
+      room <= (DEPTH - int'(fifo_count) > RESERVE) && (state == EMIT_IDLE);
     end
   end
 
