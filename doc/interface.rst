@@ -400,11 +400,14 @@ synchronizers, so every flop and every port enters and leaves reset on a clock e
 The minimum covers the synchronizer, the registered reset stage to the engines, the clock gates, which are
 forced on while their domain is in reset, and at least four further edges at every flop.
 
-From the edge at which the slice enters core reset until it leaves it, ``fab_in_ready`` and
-``fab_out_valid`` are low, so no fabric transfer completes. The same holds for ``awready``, ``wready``,
-``bvalid``, ``arready`` and ``rvalid`` during AXI reset. A transfer completed before the entering edge
+A fabric transfer can complete at the 4th ``clk`` rising edge after ``core_rst_n`` falls at the latest.
+From the 5th edge on, ``fab_in_ready`` and ``fab_out_valid`` are low until the slice leaves reset, so no
+fabric transfer completes. The same holds for ``awready``, ``wready``, ``bvalid``, ``arready`` and
+``rvalid``, counted in ``clk_axi`` edges after ``axi_rst_n`` falls. A transfer completed before that
 belongs to state that the reset then clears, so the fabric treats a core reset as the loss of every pair
-in flight.
+in flight. Words of a pair that leave before the reset are correct as far as they go. An AXI write whose
+address and data were both taken before ``axi_rst_n`` fell takes effect, and one that was not complete is
+dropped without a response.
 
 What each reset clears:
 
@@ -425,8 +428,10 @@ What each reset clears:
      - everything
      -
 
-After the slice leaves core reset, the first beat offered on ``fab_in`` is accepted as beat 0 of a new pair
-as soon as ``fab_in_ready`` rises, at most two cycles after the leaving edge.
+After the slice leaves core reset, the first beat offered on ``fab_in`` is accepted as beat 0 of a new
+pair as soon as ``fab_in_ready`` rises, by the 3rd ``clk`` rising edge after the leaving edge at the latest.
+After an AXI reset, ``awready`` and ``arready`` rise by the 2nd ``clk_axi`` rising edge after the leaving
+edge.
 
 Test mode
 ---------
