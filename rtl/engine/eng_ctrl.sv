@@ -16,7 +16,6 @@ module eng_ctrl (
   input  logic         index_bucket_write,
   input  logic [6:0]   index_bucket_row,
   input  logic [63:0]  index_bucket_wdata,
-  input  logic         index_done,
   input  logic         verify_ref_read,
   input  logic [6:0]   verify_row_low,
   input  logic [6:0]   verify_row_high,
@@ -129,8 +128,8 @@ module eng_ctrl (
     end
   end
 
-  // sequencing
-  assign scan_start = index_done & target_seen & ~scan_started;
+  // sequencing: the first window is read once the target is in, the scan issues after the index
+  assign scan_start = target_seen & ~scan_started;
 
   always_ff @(posedge clk_gated) begin
     if (!rst_n || pair_start) begin

@@ -6,6 +6,7 @@ module eng_scan (
   input  logic [11:0]  restart_position,
   input  logic [127:0] restart_window,
   input  logic [255:0] tgt_data,
+  input  logic         index_done,
   input  logic         room,
   input  logic         squash,
   output logic         bucket_read,
@@ -31,7 +32,7 @@ module eng_scan (
   logic [31:0]  rolled;
   logic [31:0]  restart_value;
 
-  assign issue_valid = head_valid & room & ~squash;
+  assign issue_valid = head_valid & index_done & room & ~squash;
   assign issue_position = position;
   assign issue_window = window;
   assign issue_tag = value[14:7];
