@@ -1,5 +1,5 @@
 module denc_engine #(
-  parameter int EXTEND_BYTES = 16
+  parameter int EXTEND_BYTES = 8
 ) (
   input  logic         clk,
   input  logic         scan_clk,
