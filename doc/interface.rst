@@ -170,7 +170,7 @@ Every output of the engine comes from a register.
    * - ``stat_extend``
      - out
      - 1
-     - high in each cycle whose previous cycle extended a COPY or a RUN forward
+     - high from the cycle after a COPY or RUN decision through the cycle after its cursor update
    * - ``stat_done``
      - out
      - 1
@@ -254,9 +254,14 @@ that ran the pair.
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, 12-bit byte address. Accesses to unmapped addresses complete with ``SLVERR`` (2) and
-read 0. Writes to read-only registers complete with ``OKAY`` and change nothing. Counters are 32 bits and
-wrap.
+AXI4-Lite, 32-bit data, 12-bit byte address. Address bits 1:0 are ignored, so an unaligned address reaches
+its word. Accesses to unmapped addresses complete with ``SLVERR`` (2) and read 0. Writes to read-only
+registers complete with ``OKAY`` and change nothing. ``CTRL`` honours the byte strobes. ``ERROR.FRAME`` is
+cleared by a write with ``wstrb[0]`` and data bit 0 set. Any write to ``PAIR_CYCLES_MAX`` clears it. Counters
+are 32 bits and wrap. The counters, ``ERROR`` and ``STATUS`` show an event two ``clk`` cycles after it
+happens at the ports or in an engine, and ``PAIR_CYCLES_MAX`` three. In ``STATUS``, a slot holds a pair from
+its beat 0 until its dispatch ends, and the output FIFO is not empty while any beat is queued in it or in the
+output registers.
 
 .. list-table::
    :header-rows: 1

@@ -260,7 +260,8 @@ Bucket read to decision is five cycles, inside the six allowed. The window bytes
 with it through the stages. On a hit the four younger positions in flight are squashed.
 
 The scan issues a position only when ``eng_emit`` has room for every word that the positions in flight can
-still produce: at most three ADD words and one COPY or RUN for a hit, and one ADD word for each literal step.
+still produce: at most three ADD words, one COPY or RUN and the END word for a hit, and one ADD word for each
+literal step.
 The instruction buffer holds at least eight words, so a no-match pair never waits for room while
 ``fab_out_ready`` is high.
 
@@ -283,10 +284,14 @@ Emit
 ~~~~
 
 ``eng_emit`` holds the pending literals (at most 27 bytes at a hit, 28 before an ADD leaves), forms ADD words
-by the rules above, COPY words through the address caches (four near registers and 256 same entries, each
-entry its upper four address bits and a written flag), RUN and END words, and queues them in a buffer of at
-least eight words toward ``merge``. A word enters the buffer within a few cycles of the decision that makes
-it; the buffer never overflows because of the scan's room rule.
+by the rules above, COPY words through the address caches, RUN and END words, and queues them in a buffer of
+eight words and an output register toward ``merge``. The near cache is four 12-bit registers. A same entry
+holds only the upper four bits of its address, cleared to 0 at each pair, since its index gives the lower
+eight. An entry never written then reads as address ``a mod 256`` for an address ``a`` below 256, where the
+SAME value equals the SELF value and SELF wins the tie, so no written flag is needed. A word enters the
+buffer within a few cycles of the decision that makes it. The scan's room rule reserves six entries: three
+ADD words, one COPY or RUN, the END word that follows one reaching byte 4095, and one more because the room
+signal is registered, so the buffer never overflows.
 
 ``eng_ctrl`` opens the engine's root clock gate from load beat 0 until the END word has left, and while
 ``rst_n`` is low. SRAM chip enables are low whenever a bank is not accessed.
