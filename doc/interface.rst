@@ -102,7 +102,7 @@ Fabric ports are on the south edge, AXI4-Lite ports on the north edge and test p
      - scan clocks of the five shift groups, 100 MHz
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20 each
+     - 24 each
      - scan clocks
      - scan chains; in the RTL ``scan_out`` is tied low and the chains are inserted in the layout
 
@@ -133,7 +133,7 @@ Every output of the engine comes from a register.
      - synchronous reset, already synchronized and registered by the slice
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20 each
+     - 24 each
      - scan chains, ``scan_out`` tied low in the RTL
    * - ``load_valid``
      - in

@@ -393,7 +393,7 @@ Scan
 ----
 
 Scan flops and chains are added in the layout. Each partition is a shift group on its own scan clock: top,
-engine 0, engine 1, engine 2 and engine 3, in the order of their clock edges. Each engine has 20 chains of
+engine 0, engine 1, engine 2 and engine 3, in the order of their clock edges. Each engine has 24 chains of
 equal length. Slice chain ``c`` runs from ``scan_in[c]`` through a segment of top flops, then through chain
 ``c`` of engine 0, 1, 2 and 3 in turn, to ``scan_out[c]``. Every chain therefore holds the same number of
 flops within one, and at most 1,200. A crossing into the next group goes through a DLLx1 lockup latch on the

@@ -19,7 +19,7 @@ module xcheck_tb;
   wire [31:0] axi_rdata;
   wire [1:0] axi_rresp;
   wire axi_rvalid;
-  wire [19:0] scan_out;
+  wire [23:0] scan_out;
 
   denc_slice dut (
     .clk           (clk),
@@ -58,7 +58,7 @@ module xcheck_tb;
     .scan_clk_eng1 (1'b0),
     .scan_clk_eng2 (1'b0),
     .scan_clk_eng3 (1'b0),
-    .scan_in       (20'd0),
+    .scan_in       (24'd0),
     .scan_out      (scan_out)
   );
 

@@ -7,9 +7,9 @@ module denc_engine #(
   input  logic         scan_en,
   input  logic         rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [19:0]  scan_in,
+  input  logic [23:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [19:0]  scan_out,
+  output logic [23:0]  scan_out,
   input  logic         load_valid,
   input  logic [7:0]   load_beat,
   input  logic [7:0]   load_tag,

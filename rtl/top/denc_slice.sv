@@ -35,8 +35,8 @@ module denc_slice (
   input  logic         scan_clk_eng1,
   input  logic         scan_clk_eng2,
   input  logic         scan_clk_eng3,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   logic              clk_core;
@@ -84,7 +84,7 @@ module denc_slice (
   logic [3:0]        stat_extend;
   logic [3:0]        stat_done;
   logic [3:0][15:0]  stat_cycles;
-  logic [3:0][19:0]  engine_scan_out;
+  logic [3:0][23:0]  engine_scan_out;
 
   logic [8:0]        fifo_count;
   logic              fifo_holding;
@@ -213,7 +213,7 @@ module denc_slice (
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .rst_n        (engine_reset_n),
-    .scan_in      (20'd0),
+    .scan_in      (24'd0),
     .scan_out     (engine_scan_out[0]),
     .load_valid   (load_valid[0]),
     .load_beat    (load_beat),
@@ -236,7 +236,7 @@ module denc_slice (
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .rst_n        (engine_reset_n),
-    .scan_in      (20'd0),
+    .scan_in      (24'd0),
     .scan_out     (engine_scan_out[1]),
     .load_valid   (load_valid[1]),
     .load_beat    (load_beat),
@@ -259,7 +259,7 @@ module denc_slice (
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .rst_n        (engine_reset_n),
-    .scan_in      (20'd0),
+    .scan_in      (24'd0),
     .scan_out     (engine_scan_out[2]),
     .load_valid   (load_valid[2]),
     .load_beat    (load_beat),
@@ -282,7 +282,7 @@ module denc_slice (
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .rst_n        (engine_reset_n),
-    .scan_in      (20'd0),
+    .scan_in      (24'd0),
     .scan_out     (engine_scan_out[3]),
     .load_valid   (load_valid[3]),
     .load_beat    (load_beat),
