@@ -10,14 +10,14 @@ RTL_denc_engine ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine
 RTL_denc_slice ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
 
 VIEWS_denc_engine :=
-VIEWS_denc_slice := $(ENGINE)/views/denc_engine.lef $(foreach corner,slow typical fast,$(ENGINE)/views/denc_engine_$(corner).lib)
+VIEWS_denc_slice := $(ENGINE)/reports/scan_chains.tsv $(ENGINE)/views/denc_engine.lef $(foreach corner,slow typical fast,$(ENGINE)/views/denc_engine_$(corner).lib)
 
 SETTINGS_synth := flow/settings/$$*/synth.tcl
 SETTINGS_floorplan := $(SETTINGS_synth) flow/settings/$$*/floorplan.tcl
 SETTINGS_pdn := $(SETTINGS_floorplan) flow/settings/$$*/pdn.tcl
 SETTINGS_place := $(SETTINGS_pdn) flow/settings/$$*/place.tcl
 
-.PHONY: all engine slice synth floorplan pdn place views clean-engine clean-slice FORCE
+.PHONY: all engine slice synth floorplan pdn place views ci cases-check clean-engine clean-slice FORCE
 all: engine slice
 engine: $(ENGINE)/place.odb
 slice: $(SLICE)/place.odb
@@ -57,7 +57,7 @@ $(FLOW_DIR)/%/synth.v: $(FLOW_DIR)/%/synth.stamp
 	$(call run,synth,yosys -c flow/synth.tcl)
 
 # floorplan, macros, pins and taps
-$(FLOW_DIR)/%/floorplan.stamp: flow/floorplan.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_floorplan) $(FLOW_DIR)/%/synth.v $$(VIEWS_$$*) FORCE
+$(FLOW_DIR)/%/floorplan.stamp: flow/floorplan.tcl flow/plan/%.tcl flow/scan/replace.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_floorplan) $(FLOW_DIR)/%/synth.v $$(VIEWS_$$*) FORCE
 	$(stamp)
 $(FLOW_DIR)/%/floorplan.odb: $(FLOW_DIR)/%/floorplan.stamp
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -69,7 +69,7 @@ $(FLOW_DIR)/%/pdn.odb: $(FLOW_DIR)/%/pdn.stamp
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
 # placement
-$(FLOW_DIR)/%/place.stamp: flow/place.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_place) $(FLOW_DIR)/%/pdn.odb $$(VIEWS_$$*) FORCE
+$(FLOW_DIR)/%/place.stamp: flow/place.tcl flow/scan/stitch.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_place) $(FLOW_DIR)/%/pdn.odb $$(VIEWS_$$*) FORCE
 	$(stamp)
 $(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
 	$(call run,place,$(OPENROAD) flow/place.tcl)
@@ -82,6 +82,16 @@ $(ENGINE)/views/denc_engine_%.lib: $(ENGINE)/views.stamp
 	@echo "denc_engine views $*"
 	@LEVEL=denc_engine LEVEL_DIR=$(ENGINE) CORNER=$* $(OPENROAD) flow/views.tcl > $(ENGINE)/views_$*.log 2>&1 || { tail -20 $(ENGINE)/views_$*.log; exit 1; }
 $(ENGINE)/views/denc_engine.lef: $(ENGINE)/views/denc_engine_typical.lib
+$(ENGINE)/reports/scan_chains.tsv: $(ENGINE)/place.odb
+
+# landing checks
+ci:
+	bash scripts/ci.sh
+
+# the committed test cases are what the generator writes
+cases-check:
+	python3 model/gen_cases.py
+	test -z "$$(git status --porcelain -- tests/cases)"
 
 clean-engine:
 	rm -rf $(ENGINE)

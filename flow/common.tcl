@@ -69,6 +69,7 @@ proc report_stage {stage} {
   report_tns > $file
   report_wns >> $file
   report_worst_slack -max >> $file
+  report_checks -path_delay max -group_path_count 30 -format end >> $file
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_design_area >> $file
@@ -85,6 +86,7 @@ proc place_level_pins {} {
     west [list left $y0 $height] east [list right $y0 $height]]
   set horizontal_layers {}
   set vertical_layers {}
+  set taken {}
   foreach {side spec} $::pin_groups {
     lassign [dict get $edges $side] region start length
     set layer [lindex $spec 0]
@@ -97,7 +99,8 @@ proc place_level_pins {} {
         set matches {}
         foreach port [get_ports $pattern] { lappend matches [get_full_name $port] }
         foreach name [lsort -dictionary $matches] {
-          if {$name ni $names} { lappend names $name }
+          if {$name ni $taken} { lappend names $name }
+          lappend taken $name
         }
       }
       set_io_pin_constraint -pin_names $names -group -order \
@@ -127,6 +130,30 @@ proc report_flavors {stage} {
   close $report
   set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
   if {$slvt > $::max_slvt_share * $total} {
-    puts "SLVT share [format %.1f [expr {100.0 * $slvt / $total}]]% over [expr {100 * $::max_slvt_share}]%"
+    error "SLVT share [format %.1f [expr {100.0 * $slvt / $total}]]% over [expr {100 * $::max_slvt_share}]%"
+  }
+}
+
+# before the top's tree, each block's clock pin carries the negative of the block's insertion, to which
+# the tree will balance the top's own sinks
+proc balance_block_clocks {} {
+  foreach block $::hard_blocks {
+    set file [open $::env(FLOW_DIR)/$block/views/${block}_slow.lib]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk")} $text]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set at [string first $type $text $start]
+      regexp -start $at {values\("([0-9.]+)"\)} $text -> value
+      lappend values $value
+    }
+    set insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $block} {
+        set_clock_latency [expr {-$insertion}] [get_pins [$inst getName]/clk]
+      }
+    }
+    utl::report "$block insertion [format %.1f $insertion] ps, taken off its clock pins until the tree is built"
   }
 }

@@ -7,22 +7,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2, straps on M5 and M6, the M6 straps being the block's supply pins
-define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+# rails on M1 and M2, then straps, each layer joined to the one below
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
-lassign $m5_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $m6_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+set below M2
+foreach {layer strap} $straps {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  set connect [list -grid core -layers [list $below $layer]]
+  if {[dict exists $cut_pitches $layer]} { lappend connect -cut_pitch [dict get $cut_pitches $layer] }
+  add_pdn_connect {*}$connect
+  set below $layer
+}
 
-# the macros' M4 supply bars meet the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+# macros and blocks meet the straps that cross them
+foreach {master layers} $macro_grids {
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo [lrepeat 4 $macro_halo]
+  set connect [list -grid $master -layers $layers]
+  if {[dict exists $cut_pitches [lindex $layers 1]]} { lappend connect -cut_pitch [dict get $cut_pitches [lindex $layers 1]] }
+  add_pdn_connect {*}$connect
+}
 
 pdngen
 check_power_grid -net VDD

@@ -1,9 +1,20 @@
 source flow/common.tcl
 
 load_stage pdn slow
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 read_constraints $timing_mode
+balance_block_clocks
 
 global_placement -timing_driven -density $place_density
+
+# chains by location, then every new cell on the supplies
+set ::env(SCAN_CHAINS) [llength [get_ports scan_in*]]
+set ::env(SCAN_GROUP) $scan_group
+set ::env(SCAN_REPORT) $out/reports/scan_chains.tsv
+if {[llength $hard_blocks]} {
+  set ::env(SCAN_ENGINE_REPORT) $::env(FLOW_DIR)/[lindex $hard_blocks 0]/reports/scan_chains.tsv
+}
+source flow/scan/stitch.tcl
 
 # port buffers, then electrical repair
 estimate_parasitics -placement
@@ -20,6 +31,7 @@ set_dont_use_cells
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 detailed_placement
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 report_stage place

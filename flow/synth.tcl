@@ -65,6 +65,14 @@ abc -D $clock_period {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 
+# hard blocks stand with their default parameters, which the netlist leaves out
+foreach block $hard_blocks {
+  set text [tee -q -s result.string dump t:$block]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $text] {
+    setparam -unset $name t:$block
+  }
+}
+
 set tie [lindex $vt_flavors 0]
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tie H -locell TIELOx1_ASAP7_75t_$tie L
 insbuf -buf BUFx2_ASAP7_75t_$tie A Y

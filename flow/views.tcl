@@ -8,6 +8,14 @@ read_constraints func
 # the view carries arcs for both clock pins, so the root mux is left free and the test clock added
 unset_case_analysis [get_ports test_mode]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# a placed block has no tree yet; one built in this session alone gives the view its insertion delay
+if {$view_stage eq "place"} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable
+}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 file mkdir $out/views

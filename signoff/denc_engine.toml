@@ -19,7 +19,7 @@ name = "capture"
 sdc = ["flow/sdc/denc_engine.sdc"]
 
 [[timing.port]]
-name = ["load_*", "cfg_*", "rst_n"]
+name = ["load_*", "cfg_*", "rst_n", "scan_in*"]
 modes = ["func"]
 input_ns = [0.02, 0.45]          # a top register and the load bus wire, from the top's mean clock arrival
 
@@ -34,7 +34,7 @@ modes = ["func"]
 output_ns = [0.0, 0.60]          # the word travels to merge in the east half of the south band
 
 [[timing.port]]
-name = ["stat_*"]
+name = ["stat_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.55]          # status reaches dispatch and the counters
 

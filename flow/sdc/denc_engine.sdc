@@ -46,8 +46,13 @@ set_load 10 [all_outputs]
 
 set outside [at_mean_arrival $clock]
 
-# clk: load bus and configuration from top registers, instructions and status to the top
+# clk: load bus and configuration from top registers, instructions and status to the top; the idle
+# chains keep the load port's budget
 if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 20 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 550 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
   set_input_delay {*}$outside -max 450 [get_ports {rst_n load_* cfg_*}]
   set_input_delay {*}$outside -min 20 [get_ports {rst_n load_* cfg_*}]
   set_input_delay {*}$outside -max 400 [get_ports inst_ready]

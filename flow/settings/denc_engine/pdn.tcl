@@ -1,4 +1,12 @@
-set grid_pin_layer M6
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.300}
-set m6_strap {0.288 0.096 5.4 0.513}
+
+# M6 straps are the block's supply pins, which the slice meets with M7 straps
+set grid_pin_layers {M6}
+set straps {
+  M5 {0.12 0.072 5.4 0.300}
+  M6 {0.288 0.096 5.4 0.513}
+}
+set cut_pitches {}
+set macro_grids {
+  fakeram7_128x64 {M4 M5}
+}

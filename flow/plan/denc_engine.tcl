@@ -1,0 +1,43 @@
+set core_area [expr {($cell_area * $area_growth + $macro_area) / $target_utilization}]
+
+proc column_height {insts} {
+  set height 0.0
+  foreach inst $insts {
+    set height [expr {$height + [[$inst getMaster] getHeight] / 1e3}]
+  }
+  return $height
+}
+
+set west [find_macros $west_column]
+set east [find_macros $east_column]
+if {[llength $west] + [llength $east] != [llength $macros]} {
+  error "[llength $macros] macros, of which [expr {[llength $west] + [llength $east]}] are in the columns"
+}
+
+# height is the taller column or that of the planned shape, whichever is greater; the top edge lies on a multiple of
+# 4.32 um, common to the 0.27 um rows and the 0.048 um M4 tracks, so that macros stacked from it keep
+# their pins on track
+set step 4.32
+set site 0.054
+set core_x $core_margin
+set core_y $core_margin
+set height [expr {max([column_height $west], [column_height $east], sqrt($core_area * $core_aspect))}]
+set core_top [expr {ceil(($core_y + $height) / $step - 1e-6) * $step}]
+set height [expr {$core_top - $core_y}]
+set width [expr {ceil($core_area / $height / ($site * 2)) * $site * 2}]
+set aspect [expr {max($width, $height) / min($width, $height)}]
+if {$aspect > $max_aspect} { error "aspect $aspect over $max_aspect" }
+
+# macro columns from the top edge, pins facing the logic between them
+proc stack {insts x orientation} {
+  set y $::core_top
+  foreach inst $insts {
+    set y [expr {$y - [[$inst getMaster] getHeight] / 1e3}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+  }
+}
+proc place_plan_macros {} {
+  stack $::west $::core_x MY
+  stack $::east [expr {$::core_right - [[[lindex $::east 0] getMaster] getWidth] / 1e3}] R0
+}
