@@ -220,6 +220,34 @@ if {$level eq "denc_slice"} {
   close $report
 }
 
+# the chain's next element seen from a net, through buffers and inverters that repair may have added
+proc chain_loads {net chain depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      lappend found [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SI" && [string match SDFH* $master]} {
+      lappend found [list flop $inst]
+    } elseif {$pin eq "D" && [string match DLLx1* $master]} {
+      lappend found [list latch $inst]
+    } elseif {$pin eq "scan_in\[$chain\]" && $master eq "denc_engine"} {
+      lappend found [list engine $inst]
+    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[chain_loads $out $chain [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 set lengths {}
 set chain_faults {}
 set in_chains 0
@@ -231,32 +259,30 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set steps 0
   while {!$done && $net ne "NULL" && $steps < 100000} {
     incr steps
-    set next "NULL"
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set done 1
-      }
-    }
-    if {$done} {
+    set loads [chain_loads $net $chain 0]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $chain has [llength $loads] successors after $length flops"
       break
     }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {$pin eq "SI" && [string match SDFH* $master]} {
+    lassign [lindex $loads 0] kind item
+    switch $kind {
+      port {
+        set done 1
+      }
+      flop {
         incr length
         incr in_chains
-        set next [[$inst findITerm QN] getNet]
-      } elseif {$pin eq "D" && [string match DLLx1* $master]} {
-        lappend clocks [[[$inst findITerm CLK] getNet] getName]
-        set next [[$inst findITerm Q] getNet]
-      } elseif {$pin eq "scan_in\[$chain\]" && $master eq "denc_engine"} {
+        set net [[$item findITerm QN] getNet]
+      }
+      latch {
+        lappend clocks [[[$item findITerm CLK] getNet] getName]
+        set net [[$item findITerm Q] getNet]
+      }
+      engine {
         incr length [dict get $engine_lengths $chain]
-        set next [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        set net [[$item findITerm "scan_out\[$chain\]"] getNet]
       }
     }
-    set net $next
   }
   if {!$done} {
     lappend chain_faults "chain $chain broken after $length flops"
