@@ -17,7 +17,7 @@ SETTINGS_floorplan := $(SETTINGS_synth) flow/settings/$$*/floorplan.tcl
 SETTINGS_pdn := $(SETTINGS_floorplan) flow/settings/$$*/pdn.tcl
 SETTINGS_place := $(SETTINGS_pdn) flow/settings/$$*/place.tcl
 
-.PHONY: all engine slice synth floorplan pdn place views ci cases-check clean-engine clean-slice FORCE
+.PHONY: all engine slice synth floorplan pdn place views images ci cases-check clean-engine clean-slice FORCE
 all: engine slice
 engine: $(ENGINE)/place.odb
 slice: $(SLICE)/place.odb
@@ -83,6 +83,15 @@ $(ENGINE)/views/denc_engine_%.lib: $(ENGINE)/views.stamp
 	@LEVEL=denc_engine LEVEL_DIR=$(ENGINE) CORNER=$* $(OPENROAD) flow/views.tcl > $(ENGINE)/views_$*.log 2>&1 || { tail -20 $(ENGINE)/views_$*.log; exit 1; }
 $(ENGINE)/views/denc_engine.lef: $(ENGINE)/views/denc_engine_typical.lib
 $(ENGINE)/reports/scan_chains.tsv: $(ENGINE)/place.odb
+
+# layout pictures of the placed levels
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_128x64 fakeram7_256x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+images: $(FLOW_DIR)/images/denc_engine_place.png $(FLOW_DIR)/images/denc_slice_place.png
+$(FLOW_DIR)/images/%_place.png: $(FLOW_DIR)/%/place.odb flow/image.py
+	@mkdir -p $(@D)
+	echo "read_db $<; write_def $(<:.odb=.def)" | openroad -exit -no_init > /dev/null
+	LEFS="$(KIT_LEFS) $(abspath $(wildcard $(ENGINE)/views/denc_engine.lef))" DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PYTHON_EXE) flow/image.py
 
 # landing checks
 ci:

@@ -133,27 +133,3 @@ proc report_flavors {stage} {
     error "SLVT share [format %.1f [expr {100.0 * $slvt / $total}]]% over [expr {100 * $::max_slvt_share}]%"
   }
 }
-
-# before the top's tree, each block's clock pin carries the negative of the block's insertion, to which
-# the tree will balance the top's own sinks
-proc balance_block_clocks {} {
-  foreach block $::hard_blocks {
-    set file [open $::env(FLOW_DIR)/$block/views/${block}_slow.lib]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set at [string first $type $text $start]
-      regexp -start $at {values\("([0-9.]+)"\)} $text -> value
-      lappend values $value
-    }
-    set insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] eq $block} {
-        set_clock_latency [expr {-$insertion}] [get_pins [$inst getName]/clk]
-      }
-    }
-    utl::report "$block insertion [format %.1f $insertion] ps, taken off its clock pins until the tree is built"
-  }
-}

@@ -3,7 +3,6 @@ source flow/common.tcl
 load_stage pdn slow
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 read_constraints $timing_mode
-balance_block_clocks
 
 global_placement -timing_driven -density $place_density
 
@@ -16,11 +15,14 @@ if {[llength $hard_blocks]} {
 }
 source flow/scan/stitch.tcl
 
-# port buffers, then electrical repair
+# port buffers, then electrical repair; test_mode and scan_en are held in func, which would leave their
+# nets unbuffered, so they are freed for this step
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 detailed_placement
+read_constraints $timing_mode
 
 # setup repair with ideal clocks, ordinary flavors before SLVT
 estimate_parasitics -placement

@@ -1,0 +1,197 @@
+Implementation flow
+===================
+
+Both levels are built by the same Yosys and OpenROAD scripts, one script a stage, driven by make from the
+repository's root. Each stage reads the previous stage's database from ``build/flow/LEVEL/`` and writes its
+own there, with its log, its run time (``times.txt``) and its reports (``reports/``). The engine is built
+first, because the slice reads its abstract and timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Reads
+     - Writes
+   * - synthesis
+     - ``flow/synth.tcl`` (Yosys)
+     - RTL
+     - ``synth.v``
+   * - floorplan
+     - ``flow/floorplan.tcl`` with the level's plan ``flow/plan/LEVEL.tcl``
+     - ``synth.v``
+     - ``floorplan.odb``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``floorplan.odb``
+     - ``pdn.odb``
+   * - placement
+     - ``flow/place.tcl``
+     - ``pdn.odb``
+     - ``place.odb``
+   * - engine views
+     - ``flow/views.tcl``, one corner a session
+     - the engine's ``place.odb``
+     - ``views/denc_engine.lef``, ``views/denc_engine_CORNER.lib``
+
+``make engine`` and ``make slice`` build a level through placement, ``make synth``, ``make floorplan``,
+``make pdn`` and ``make place`` build one stage at both levels, and ``make views`` writes the engine's
+views. ``THREADS`` (default 4) sets the thread count of every OpenROAD session.
+
+A stage runs again when the content of one of its inputs changes, not its date. Before each stage make
+writes the hashes of the stage's scripts, settings, constraints and input database into ``STAGE.stamp``, and
+replaces that file only when the list differs, so an identical netlist out of a new synthesis run leaves the
+floorplan as it is.
+
+Settings are kept by level and stage in ``flow/settings/LEVEL/STAGE.tcl``. A stage reads its own settings and
+those of the stages before it.
+
+Synthesis
+---------
+
+``read_slang`` elaborates the RTL and every module keeps its boundary, so that equal registers of parallel
+lanes are not merged across modules and cells carry their module's name. Flops are mapped from the first
+named flavor (LVT) alone, logic from LVT, RVT and SLVT at the slow corner, with a delay target of one clock
+period. ``DFFHQx4`` and ``DFFLQx4`` have no scan twin and are not used, nor are the kit's fractional drive
+strengths, scan flops and clock gates, which the RTL instantiates through its wrappers. The SRAM macros are
+read from their Liberty views as black boxes. At the slice the engine is a black box with the ports of its
+RTL, written without parameters since it is instantiated with its defaults.
+
+``reports/synth_cells.txt`` counts the cells of the flattened netlist by flavor and counts the macros. The
+share of SLVT cells is counted again after placement (``reports/place_flavors.txt``), where timing repair
+uses SLVT only after the other flavors have been tried, and the stage reports a share above 35%.
+
+Floorplan
+---------
+
+The engine's core is sized from its synthesized cell area, grown by 30% for scan flops, the clock tree and
+repair buffers, plus the area of its nine macros, at 54% utilization. Its height is the greater of the west
+macro column and the height that gives the planned shape of 1.2 (height over width), rounded up so that the
+top edge lies on a multiple of 4.32 um, which is common to the 0.27 um rows and the 0.048 um M4 tracks. The
+reference banks and the bucket macro are stacked from the top edge, flush with the west edge and mirrored so
+that their pins face east. The target banks are stacked flush with the east edge, pins facing west. Rows are
+cut 2.16 um around every macro.
+
+The slice's width is the engine row: four engines and three channels of 10.8 um. Its height is the south
+band (the 84 um macros with 10.8 um above and below), the engines and a north strip of 12.96 um for the
+register block. The staging slots stand in two facing pairs from the west edge, each pair around a 21.6 um
+channel for the logic that writes and reads them, and the output FIFO's halves face each other across a
+21.6 um channel at the east edge.
+
+Pins are placed by side in groups, each group on its own span of the edge in bus order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - South
+     - North
+     - West
+     - East
+   * - engine
+     - load port, ``clk``, ``scan_clk``, ``rst_n``, instruction port (M5)
+     - ``cfg_*``, ``stat_*`` (M5)
+     - ``test_mode``, ``scan_en``, ``scan_in`` (M4)
+     - ``scan_out`` (M4)
+   * - slice
+     - fabric input, ``clk``, ``core_rst_n``, fabric output (M5)
+     - ``clk_axi_en``, ``axi_rst_n``, AXI4-Lite (M5)
+     - test pins and scan ports (M4)
+     -
+
+Every plain flop is then replaced by its scan twin, except the reset synchronizers' stages
+(``flow/scan/replace.tcl``), and placement stitches the chains (``flow/scan/stitch.tcl``).
+
+Power grid
+----------
+
+Both levels have M1 and M2 rails at the 0.54 um row pitch, with M5 straps of 0.12 um and M6 straps of
+0.288 um, each net every 5.4 um, so that every 16.72 um wide macro is crossed by three pairs of M5 straps
+that meet its M4 supply bars. The engine's M6 straps are its supply pins. At the slice, M7 straps of 0.544 um
+every 10.8 um cross the engines and meet their M6 pins, and M8 and M9 carry a mesh of 1.6 um straps every
+25 um, whose M9 straps are the slice's supply pins. Vias between M6 and M7 and between M8 and M9 are placed
+at a cut pitch of 0.078 um and 0.114 um, since the default arrays break the cut spacing rules.
+
+Constraints
+-----------
+
+``flow/sdc/denc_engine.sdc`` and ``flow/sdc/denc_slice.sdc`` serve every mode, which they take from
+``SIGNOFF_MODE`` (``func``, ``shift`` or ``capture``). Times are in ps and capacitances in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 937 ps; at the slice ``clk_axi``, generated at the AXI clock gate's output from edges 1, 2
+       and 5 of ``clk``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``scan_clk`` at the engine; ``scan_clk_top`` and ``scan_clk_eng0`` to ``3`` at the slice, 10 ns,
+       rising at 0, 2, 4, 6 and 8 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - as in ``shift``
+     - ``test_mode`` 1
+
+Uncertainty is 28 ps for setup and 8 ps for hold. Cell and net delays carry 5% early and late derates, and
+the SRAM macros, which have a typical view only, 10%. Every port budget counts from the mean clock arrival
+at the registers (``at_mean_arrival``). Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 10 fF.
+
+At the slice, the fabric ports have 420 ps outside for inputs and 380 ps for outputs against ``clk``, as
+does ``clk_axi_en`` for its input, and the AXI4-Lite ports 937 ps each way against ``clk_axi``. The two
+reset pins are asynchronous in ``func`` and reach only the first stage of their synchronizer, so they are
+bounded by a ``set_max_delay`` of one period and have no hold check. In the test modes the synchronizers are
+bypassed and every input, resets included, is a tester input timed against ``scan_clk_top``.
+
+The engine's budgets follow from the slice. The load port is driven from ``dispatch``'s registers in the
+middle of the south band over a bus that reaches all four engines, and the engine registers it at its south
+edge, so the load bus takes the larger share. Instruction words travel from each engine to ``merge`` at the
+east end of the band, up to about 380 um for engine 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine port
+     - Outside the engine (ps)
+     - Inside, with 28 ps uncertainty (ps)
+   * - ``load_*``, ``cfg_*``, ``rst_n``
+     - 450 in
+     - 459
+   * - ``inst_ready``
+     - 400 in
+     - 509
+   * - ``inst_valid``, ``inst_data``
+     - 600 out
+     - 309
+   * - ``stat_*``
+     - 550 out
+     - 359
+
+In ``func`` the chains' ports keep the budgets of the load port (``scan_in``) and of the status outputs
+(``scan_out``), and at the slice those of the fabric ports. In the test modes the neighbouring groups' edges
+lie 2 to 8 ns from the engine's own, so the engine's ports are given 8.5 ns outside of the 10 ns period and
+2 ns as the earliest input change. ``signoff/denc_engine.toml`` states the same budgets.
+
+At the slice each mode holds the clocks that it stops. In ``func`` the scan clocks are held low, since they
+run only in test mode and the engines' views show their ``scan_clk`` pins. In the test modes ``clk`` is held
+low, since every root mux, the engines' included, selects its scan clock.
+
+Placement and views
+-------------------
+
+Placement is timing driven, with ideal clocks. The ports are buffered, the design is repaired for slew,
+capacitance and fanout, and setup is repaired first without SLVT cells and then with them. ``test_mode`` and
+``scan_en`` are released from their case analysis for port buffering and electrical repair, since their nets
+would otherwise stay unbuffered. With ideal clocks the timer places an engine's internal registers at the
+same arrival as the slice's own, taking the insertion delay from the engine's view, which is what the
+slice's tree will achieve.
+
+The engine's timing views are written in one session per corner (slow, typical and fast), from an SDC without
+port drivers, since a view would count the clock pin's driver into every arc. The view carries arcs for both
+``clk`` and ``scan_clk``. While the engine has no clock tree, its views are written after a tree built in
+that session alone, so that they carry an estimated insertion delay. The abstract obstructs M1 to M6 over
+the whole engine.

@@ -1,0 +1,101 @@
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift capture}} { error "unknown mode $mode" }
+source /opt/signoff/sdc.tcl
+
+set fabric_inputs [get_ports {fab_in_valid fab_in_data* fab_in_tag* fab_in_last fab_out_ready}]
+set fabric_outputs [get_ports {fab_in_ready fab_out_valid fab_out_data*}]
+set axi_inputs [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
+set resets [get_ports {core_rst_n axi_rst_n}]
+
+# clocks
+if {$mode eq "func"} {
+  create_clock -name clk -period 937 [get_ports clk]
+  # the AXI clock gate passes every second clk pulse, as clk_axi_en registered at the pin selects
+  create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
+    [get_pins u_clk_rst/u_axi_gate/u_icg/GCLK]
+} else {
+  create_clock -name scan_clk_top -period 10000 -waveform {0 5000} [get_ports scan_clk_top]
+  create_clock -name scan_clk_eng0 -period 10000 -waveform {2000 7000} [get_ports scan_clk_eng0]
+  create_clock -name scan_clk_eng1 -period 10000 -waveform {4000 9000} [get_ports scan_clk_eng1]
+  create_clock -name scan_clk_eng2 -period 10000 -waveform {6000 11000} [get_ports scan_clk_eng2]
+  create_clock -name scan_clk_eng3 -period 10000 -waveform {8000 13000} [get_ports scan_clk_eng3]
+}
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# modes
+# test_mode selects the clock at every root mux and bypasses the reset synchronizers
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  # the scan clocks run only in test mode; the engines' views show their scan clock pins
+  set_case_analysis 0 [get_ports {scan_clk_top scan_clk_eng*}]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+}
+if {$mode ne "func"} {
+  # in test mode every root mux, the engines' too, selects its scan clock, so clk reaches no register
+  set_case_analysis 0 [get_ports clk]
+}
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# clk: fabric ports and the AXI phase; the idle chains keep the fabric budgets
+if {$mode eq "func"} {
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 420 [concat $fabric_inputs [get_ports {clk_axi_en scan_in*}]]
+  set_input_delay {*}$outside -min 0 [concat $fabric_inputs [get_ports {clk_axi_en scan_in*}]]
+  set_output_delay {*}$outside -max 380 [concat $fabric_outputs [get_ports scan_out*]]
+  set_output_delay {*}$outside -min 0 [concat $fabric_outputs [get_ports scan_out*]]
+}
+
+# clk_axi: AXI4-Lite, half of its period each way
+if {$mode eq "func"} {
+  set outside [at_mean_arrival clk_axi]
+  set_input_delay {*}$outside -max 937 $axi_inputs
+  set_input_delay {*}$outside -min 0 $axi_inputs
+  set_output_delay {*}$outside -max 937 $axi_outputs
+  set_output_delay {*}$outside -min 0 $axi_outputs
+}
+
+# resets
+if {$mode eq "func"} {
+  # both resets are asynchronous and reach only the first stage of their reset_sync, so the path is
+  # bounded as a wire and carries no hold check
+  set_max_delay -ignore_clock_latency 937 -from $resets
+  set_false_path -hold -from $resets
+}
+
+# scan clocks: in test mode the tester drives every input in step with the top's clock, and the chains
+# end in engine 3
+if {$mode ne "func"} {
+  set outside [at_mean_arrival scan_clk_top]
+  set test_inputs [concat $fabric_inputs $axi_inputs $resets [get_ports {clk_axi_en scan_in*}]]
+  set_input_delay {*}$outside -max 5000 $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+  set_output_delay {*}$outside -max 5000 [concat $fabric_outputs $axi_outputs]
+  set_output_delay {*}$outside -min 0 [concat $fabric_outputs $axi_outputs]
+  set outside [at_mean_arrival scan_clk_eng3]
+  set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}
+if {$mode eq "capture"} {
+  set outside [at_mean_arrival scan_clk_top]
+  set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
