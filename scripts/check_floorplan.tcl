@@ -234,11 +234,11 @@ proc chain_loads {net chain depth} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" && [string match SDFH* $master]} {
       lappend found [list flop $inst]
-    } elseif {$pin eq "D" && [string match DLLx1* $master]} {
+    } elseif {$pin eq "D" && [string match DLL* $master]} {
       lappend found [list latch $inst]
     } elseif {$pin eq "scan_in\[$chain\]" && $master eq "denc_engine"} {
       lappend found [list engine $inst]
-    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && $depth < 64} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[chain_loads $out $chain [expr {$depth + 1}]]
