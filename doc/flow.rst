@@ -172,7 +172,8 @@ east end of the band, up to about 380 um for engine 0.
      - 359
 
 In ``func`` the chains' ports keep the budgets of the load port (``scan_in``) and of the status outputs
-(``scan_out``), and at the slice those of the fabric ports. In the test modes the neighbouring groups' edges
+(``scan_out``). At the slice they keep the fabric budgets, and their paths are false in ``func``: with
+``scan_en`` low no scan flop captures its scan input, and nothing outside samples ``scan_out``. In the test modes the neighbouring groups' edges
 lie 2 to 8 ns from the engine's own, so the engine's ports are given 8.5 ns outside of the 10 ns period and
 2 ns as the earliest input change. ``signoff/denc_engine.toml`` states the same budgets.
 

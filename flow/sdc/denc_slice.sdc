@@ -55,13 +55,31 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# clk: fabric ports and the AXI phase; the idle chains keep the fabric budgets
+# clk: fabric ports and the AXI phase
 if {$mode eq "func"} {
   set outside [at_mean_arrival clk]
-  set_input_delay {*}$outside -max 420 [concat $fabric_inputs [get_ports {clk_axi_en scan_in*}]]
-  set_input_delay {*}$outside -min 0 [concat $fabric_inputs [get_ports {clk_axi_en scan_in*}]]
-  set_output_delay {*}$outside -max 380 [concat $fabric_outputs [get_ports scan_out*]]
-  set_output_delay {*}$outside -min 0 [concat $fabric_outputs [get_ports scan_out*]]
+  set_input_delay {*}$outside -max 420 [concat $fabric_inputs [get_ports clk_axi_en]]
+  set_input_delay {*}$outside -min 0 [concat $fabric_inputs [get_ports clk_axi_en]]
+  set_output_delay {*}$outside -max 380 $fabric_outputs
+  set_output_delay {*}$outside -min 0 $fabric_outputs
+
+  set_input_delay {*}$outside -max 420 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 380 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}
+
+# scan ports, once the layout has stitched the chains
+set stitched 0
+foreach port [get_ports scan_in*] {
+  incr stitched [llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]
+}
+if {$mode eq "func" && $stitched} {
+  # with scan_en low every scan flop ignores its scan input, so nothing that enters at scan_in is captured
+  set_false_path -from [get_ports scan_in*]
+  # scan_out follows the last flop of each chain in engine 3, which toggles with its function, but nothing
+  # outside samples scan_out in func
+  set_false_path -to [get_ports scan_out*]
 }
 
 # clk_axi: AXI4-Lite, half of its period each way
