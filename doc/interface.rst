@@ -212,6 +212,16 @@ a reset.
 256 beats. When it is full, the engines' instruction buffers fill and the engines stall their scan, so
 ``fab_out_ready`` low for any time loses nothing.
 
+Latency
+~~~~~~~
+
+On an idle slice, load beat 0 of a pair reaches the engine's load port at most 6 ``clk`` cycles after the edge
+at which beat 255 is accepted on ``fab_in``. With ``fab_out_ready`` high, the output FIFO empty and no other
+engine offering words, an END word is taken on ``fab_out`` at most 6 cycles after the engine transfers it on
+its instruction port. For a single pair on an idle slice, ``PAIR_CYCLES_MAX`` is therefore at least S - 12
+and at most S - 2, where S is the number of ``clk`` edges from the acceptance of beat 255 to the transfer of
+the END word on ``fab_out``.
+
 Instruction words
 -----------------
 
@@ -351,7 +361,10 @@ Requests that meet
    * - No engine enabled
      - staged pairs wait; nothing is lost
    * - Two engines offer words in one cycle, or end pairs in one cycle
-     - merge serves them round robin; the order between pairs is free, each pair's order is kept
+     - merge serves the engines with words waiting round robin, in engine order starting after the engine
+       served last. While several engines have words waiting, none is served a second time before each of
+       the others has been served once. Each pair's order is kept, and the order between pairs is otherwise
+       free
    * - Words of two pairs in one beat
      - allowed; each keeps its own tag
    * - A register written and read in one ``clk_axi`` cycle

@@ -4,7 +4,8 @@
 blocks.hex holds every 4 KiB block once, 128 beats of 256 bits each. RUN_pairs.hex starts with the pair
 count, then one 128-bit entry a pair: reference block [15:0], target block [31:16], tag [39:32], framing
 [47:40] (0 good, 1 missing last, 2 early last), beat of the early last [55:48], RUN_EN [56], CACHE_EN [57],
-first word [95:64] and word count [127:96] in RUN_words.hex, which holds the model's streams.
+wait for an idle slice before the pair [58], ENGINE_EN for the pair [62:59] (0 for all four), first word [95:64]
+and word count [127:96] in RUN_words.hex, which holds the model's streams.
 """
 
 import random
@@ -61,7 +62,8 @@ class Run:
     def data(self, length):
         return bytes(self.random.randrange(256) for _ in range(length))
 
-    def pair(self, ref, tgt, tag=None, run_en=True, cache_en=True, frame=GOOD, early=0):
+    def pair(self, ref, tgt, tag=None, run_en=True, cache_en=True, frame=GOOD, early=0, after_idle=False,
+             engines=0):
         if tag is None:
             assert self.next_tag < 0xFF, "tags repeat within a run"
             tag = self.next_tag
@@ -73,7 +75,8 @@ class Run:
             assert all(denc.fields(value)["tag"] == tag for value in words)
         self.pairs.append({
             "ref": self.blocks.add(ref), "tgt": self.blocks.add(tgt), "tag": tag, "frame": frame,
-            "early": early, "run_en": run_en, "cache_en": cache_en, "offset": len(self.words), "count": len(words),
+            "early": early, "run_en": run_en, "cache_en": cache_en, "after_idle": after_idle, "engines": engines,
+            "offset": len(self.words), "count": len(words),
         })
         self.words += words
         return words
@@ -82,7 +85,8 @@ class Run:
         lines = [HEADER, f"{len(self.pairs):032x}\n"]
         for item in self.pairs:
             value = (item["ref"] | item["tgt"] << 16 | item["tag"] << 32 | item["frame"] << 40 | item["early"] << 48
-                     | int(item["run_en"]) << 56 | int(item["cache_en"]) << 57 | item["offset"] << 64 | item["count"] << 96)
+                     | int(item["run_en"]) << 56 | int(item["cache_en"]) << 57 | int(item["after_idle"]) << 58
+                     | item["engines"] << 59 | item["offset"] << 64 | item["count"] << 96)
             lines.append(f"{value:032x}\n")
         (CASES / f"{self.name}_pairs.hex").write_text("".join(lines))
         words = [f"{value:032x}\n" for value in self.words] or ["0" * 32 + "\n"]
@@ -290,6 +294,64 @@ def runs_target(run, ref):
     return bytes(target)
 
 
+def reuse_target(run, ref, repeat):
+    """Copies whose modes depend on single same entries being written, left alone and cleared."""
+    # pairs of copies with the same upper address bits, the second one lower, to an entry never written
+    probes = [repeat, repeat & 0xF00 | 0x09, 0xAF0, 0xAD6, 0x6F0, 0x62F]
+    # an entry written, four near updates, the entry again, then the first copy's entry up to the end
+    probes += [0x518, 0xE00, 0xE40, 0xE80, 0xEC0, 0x518]
+    target = bytearray()
+    for start in probes:
+        target += random_prefix(run.random, 16, ref[start - 1]) + ref[start:start + 40]
+    target += random_prefix(run.random, repeat - len(target), ref[repeat - 1]) + ref[repeat:]
+    return bytes(target), probes + [repeat]
+
+
+def same_cache_pairs(run, ref):
+    """Two rounds of four, so that every engine runs the pair twice in a row, and its first copy comes from the
+    address of the last one before."""
+    repeat = 0x483
+    target, addresses = reuse_target(run, ref, repeat)
+    for index in range(8):
+        words = run.pair(ref, target, after_idle=index % 4 == 0)
+        copies = [denc.fields(value) for value in words if denc.fields(value)["opcode"] == denc.COPY]
+        assert len(copies) == len(addresses) and copies[0]["mode"] == denc.SELF
+        decoded = []
+        cache = denc.AddressCache()
+        position = 0
+        for item in (denc.fields(value) for value in words):
+            if item["opcode"] == denc.COPY:
+                decoded.append(cache.decode(item["mode"], item["payload"], denc.BLOCK + position))
+            position += item["length"]
+        assert decoded == addresses
+        modes = {address: item["mode"] for address, item in zip(addresses, copies)}
+        # no same entry may win where it was never written
+        assert all(modes[address] != denc.SAME0 for address in (repeat & 0xF00 | 0x09, 0xAD6, 0x62F))
+        assert [item["mode"] for item in copies[-2:]] == [denc.SAME0, denc.SAME0]
+        assert copies[-1]["length"] == denc.BLOCK - repeat
+
+
+def wrap_pairs(run):
+    """A copy up to byte p - 2 of a period-2 block, for p from 4081 to 4095. A window at p or later would wrap to
+    the target's first bytes and match block 0 or block 1, so a position past 4080 that is probed gives a COPY."""
+    pattern = bytes([0x41, 0x42]) * 8
+    ref = bytearray(pattern * (denc.BLOCK // 16))
+    ref[16:32] = pattern[1:] + pattern[:1]
+    ref = bytes(ref)
+    # the pair that changes byte 4080 runs on each engine alone, the others on any
+    order = [(4081, 1 << engine) for engine in range(4)] + [(end, 0) for end in range(4082, denc.BLOCK)]
+    for end, engines in order:
+        target = bytearray(ref)
+        target[end - 1] ^= 0xFF
+        words = run.pair(ref, bytes(target), engines=engines)
+        items = [denc.fields(value) for value in words]
+        assert items[0]["opcode"] == denc.COPY and items[0]["length"] == end - 1
+        assert opcodes(words)[1:] == [denc.ADD] * (len(words) - 2) + [denc.END]
+        wrapped = bytes(target) + bytes(target)
+        for position in range(end, denc.BLOCK):
+            assert wrapped[position:position + 16] in (ref[0:16], ref[16:32])
+
+
 def runs(blocks, pool):
     run = Run(blocks, "runs", 110)
     ref = bytearray(pool.refs[5])
@@ -339,6 +401,8 @@ def runs(blocks, pool):
                 assert copies[0]["payload"] == 0 and copies[0]["length"] == denc.BLOCK - 20
     assert seen[(True, True)] == set(range(7)), seen[(True, True)]
     assert seen[(True, False)] == {denc.SELF} and seen[(False, False)] == {denc.SELF}
+    same_cache_pairs(run, ref)
+    wrap_pairs(run)
     return run
 
 

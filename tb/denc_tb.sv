@@ -29,6 +29,11 @@ module denc_tb;
   localparam int NOMATCH_PAIR_LIMIT = 5000;
   localparam real NOMATCH_RATE_LIMIT = 3.2;
   localparam int WINDOW_MIN_CYCLES = 64;
+  localparam int DISPATCH_LATENCY_MAX = 6;
+  localparam int END_LATENCY_MAX = 6;
+  localparam int FIFO_BEATS = 256;
+  localparam int OUTPUT_REGISTER_BEATS = 2;
+  localparam int ROTATION_BEATS = 16;
 
   // inputs change a little after the clk edge, so the design and the bench never race on an edge
   localparam real DRIVE_NS = 0.05;
@@ -70,8 +75,8 @@ module denc_tb;
   logic scan_clk_eng1 = 1'b0;
   logic scan_clk_eng2 = 1'b0;
   logic scan_clk_eng3 = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
 
   // the design's outputs as they stood just before the last clk edge
   wire fab_in_ready_pin;
@@ -85,7 +90,7 @@ module denc_tb;
   wire [31:0] axi_rdata_pin;
   wire [1:0] axi_rresp_pin;
   wire axi_rvalid_pin;
-  wire [19:0] scan_out_pin;
+  wire [23:0] scan_out_pin;
 
   denc_slice dut (
     .clk           (clk),
@@ -256,6 +261,14 @@ module denc_tb;
     return pair_mem[p + 1][57:56];
   endfunction
 
+  function automatic bit pair_after_idle(input int p);
+    return pair_mem[p + 1][58];
+  endfunction
+
+  function automatic logic [3:0] pair_engines(input int p);
+    return pair_mem[p + 1][62:59] == 0 ? 4'hf : pair_mem[p + 1][62:59];
+  endfunction
+
   function automatic int pair_offset(input int p);
     return int'(pair_mem[p + 1][95:64]);
   endfunction
@@ -355,11 +368,31 @@ module denc_tb;
   logic [255:0] held_data;
   bit held = 1'b0;
 
+  // engines of the output words, by tag
+  bit order_recording = 1'b0;
+  int order_beats = 0;
+  int order_engine [$];
+  int order_beat [$];
+  int tag_engine [256];
+
+  function automatic void record_order(input logic [255:0] data);
+    order_beats++;
+    for (int half = 0; half < 2; half++) begin
+      if (data[128 * half +: 128] != '0) begin
+        order_engine.push_back(tag_engine[int'(data[128 * half + 117 +: 8])]);
+        order_beat.push_back(order_beats);
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (fab_out_valid && fab_out_ready) begin
       check_word(fab_out_data[127:0], 0);
       check_word(fab_out_data[255:128], 1);
       last_output_edge = cycle;
+      if (order_recording) begin
+        record_order(fab_out_data);
+      end
     end
     if (held && !(cycle >= core_fall_edge && cycle <= core_rise_edge + 8)
         && (!fab_out_valid || fab_out_data != held_data)) begin
@@ -461,6 +494,7 @@ module denc_tb;
   int hold_at_beat = -1;
   bit hold_release = 1'b0;
   longint beat0_edge = 0;
+  longint last_beat_edge = 0;
   int next_pair = 0;
 
   task automatic send_pair(input int p, input int gap_percent, output bit sent);
@@ -494,6 +528,9 @@ module denc_tb;
         if (frame == GOOD) begin
           expect_pair(p);
         end
+      end
+      if (beat == beats - 1) begin
+        last_beat_edge = cycle;
       end
     end
     fab_in_valid <= #DRIVE_NS 1'b0;
@@ -547,6 +584,7 @@ module denc_tb;
   real read_time = 0.0;
   longint write_edge = 0;
   logic [1:0] ctrl_config = 2'b11;
+  logic [3:0] ctrl_engines = 4'hf;
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int waited = 0;
@@ -650,9 +688,56 @@ module denc_tb;
     end
   endtask
 
+  // W taken two clk_axi cycles before AW is offered
+  task automatic write_data_first(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    bit data_taken = 1'b0;
+    bit address_taken = 1'b0;
+    int waited = 0;
+    axi_edge();
+    axi_wdata <= #DRIVE_NS data;
+    axi_wstrb <= #DRIVE_NS strobe;
+    axi_wvalid <= #DRIVE_NS 1'b1;
+    while (!data_taken && waited < 20) begin
+      axi_edge();
+      waited++;
+      if (axi_wvalid && axi_wready) begin
+        data_taken = 1'b1;
+        axi_wvalid <= #DRIVE_NS 1'b0;
+        axi_wstrb <= #DRIVE_NS ~strobe;
+      end
+    end
+    repeat (2) begin
+      axi_edge();
+    end
+    axi_awaddr <= #DRIVE_NS address;
+    axi_awvalid <= #DRIVE_NS 1'b1;
+    axi_bready <= #DRIVE_NS 1'b1;
+    while (waited < 40) begin
+      axi_edge();
+      waited++;
+      if (axi_awvalid && axi_awready) begin
+        address_taken = 1'b1;
+        axi_awvalid <= #DRIVE_NS 1'b0;
+      end
+      if (axi_bvalid && axi_bready) begin
+        axi_bready <= #DRIVE_NS 1'b0;
+        if (axi_bresp !== OKAY) begin
+          fail($sformatf("write of %03h with W first: response %0d", address, axi_bresp));
+        end
+        break;
+      end
+    end
+    axi_awvalid <= #DRIVE_NS 1'b0;
+    axi_bready <= #DRIVE_NS 1'b0;
+    if (!data_taken || !address_taken) begin
+      fail($sformatf("write of %03h with W first: W taken %b, AW taken %b", address, data_taken, address_taken));
+    end
+  endtask
+
   task automatic set_ctrl(input logic [31:0] value);
     write_reg(CTRL, value);
     ctrl_config = value[9:8];
+    ctrl_engines = value[3:0];
   endtask
 
   // a stream of pairs from the list; a pair with other RUN_EN or CACHE_EN waits until the slice is empty
@@ -663,9 +748,12 @@ module denc_tb;
     bit sent;
     feed_aborted = 1'b0;
     for (int p = first; p <= last; p++) begin
-      if (manage_ctrl && pair_config(p) != ctrl_config) begin
+      if (pair_after_idle(p)) begin
         wait_ended(60000);
-        set_ctrl({22'd0, pair_config(p), 8'h0f});
+      end
+      if (manage_ctrl && (pair_config(p) != ctrl_config || pair_engines(p) != ctrl_engines)) begin
+        wait_ended(60000);
+        set_ctrl({22'd0, pair_config(p), 4'h0, pair_engines(p)});
       end
       send_pair(p, gap_percent, sent);
       if (!sent) begin
@@ -861,7 +949,7 @@ module denc_tb;
       begin
         #9.0;
         repeat (periods) begin
-          scan_in = 20'($urandom);
+          scan_in = 24'($urandom);
           #10.0;
         end
       end
@@ -1152,6 +1240,7 @@ module denc_tb;
       fail("no engine but engine 0 took a pair after the AXI reset restored ENGINE_EN");
     end
     ctrl_config = 2'b11;
+    ctrl_engines = 4'hf;
 
     // AXI reset in each cycle of a W1C write that crosses into the clk domain, on both clk_axi phases
     for (int offset = 0; offset < 12; offset++) begin
@@ -1334,6 +1423,28 @@ module denc_tb;
     read_expect(PAIRS_IN, good + 2, "good pairs");
   endtask
 
+  // while every engine has words waiting, four words in a row come from four engines
+  task automatic check_rotation(input int first_beat, input int last_beat);
+    int window [$];
+    for (int i = 0; i < order_engine.size(); i++) begin
+      if (order_beat[i] >= first_beat && order_beat[i] <= last_beat) begin
+        window.push_back(order_engine[i]);
+      end
+    end
+    for (int i = 0; i + 3 < window.size(); i++) begin
+      if (window[i] == window[i + 1] || window[i] == window[i + 2] || window[i] == window[i + 3]
+          || window[i + 1] == window[i + 2] || window[i + 1] == window[i + 3] || window[i + 2] == window[i + 3]) begin
+        fail($sformatf("merge order in beats %0d to %0d: engines %0d %0d %0d %0d follow one another while all four have words waiting",
+                       first_beat, last_beat, window[i], window[i + 1], window[i + 2], window[i + 3]));
+        return;
+      end
+    end
+    if (window.size() < last_beat - first_beat + 1) begin
+      fail($sformatf("merge order: %0d words in beats %0d to %0d, expected at least one a beat", window.size(),
+                     first_beat, last_beat));
+    end
+  endtask
+
   task automatic test_backpressure();
     bit done;
     logic [31:0] data;
@@ -1363,6 +1474,21 @@ module denc_tb;
     if (!data[13]) begin
       fail($sformatf("STATUS %08h: output FIFO empty while fab_out_ready is low", data));
     end
+
+    // round robin once the output runs again
+    // the FIFO and the output register hold what was granted before the rise. Every later word was granted
+    // while each engine had a full instruction buffer, with pairs 10 to 13 on engines 0 to 3 by the dispatch rule
+    for (int p = 10; p <= 13; p++) begin
+      tag_engine[pair_tag(p)] = p - 10;
+    end
+    order_recording = 1'b1;
+    fab_out_ready <= #DRIVE_NS 1'b1;
+    while (order_beats < FIFO_BEATS + OUTPUT_REGISTER_BEATS + ROTATION_BEATS) begin
+      @(posedge clk);
+    end
+    order_recording = 1'b0;
+    fab_out_ready <= #DRIVE_NS 1'b0;
+    check_rotation(FIFO_BEATS + OUTPUT_REGISTER_BEATS + 1, FIFO_BEATS + OUTPUT_REGISTER_BEATS + ROTATION_BEATS);
     done = 1'b0;
     fork
       begin
@@ -1514,6 +1640,14 @@ module denc_tb;
       end
       read_expect(CTRL, 32'h0000_0106 + order, order == 0 ? "CTRL written AW first" : "CTRL written W first");
     end
+
+    // W first with part of the strobes, which must be the ones held with the data
+    write_data_first(CTRL, 32'h0000_0200, 4'b0010);
+    read_expect(CTRL, 32'h0000_0207, "CTRL after a write of byte 1 with W first");
+    write_data_first(CTRL, 32'h0000_010a, 4'b0001);
+    read_expect(CTRL, 32'h0000_020a, "CTRL after a write of byte 0 with W first");
+    write_data_first(CTRL, 32'hffff_fcf5, 4'b1110);
+    read_expect(CTRL, 32'h0000_000a, "CTRL after a write of bytes 1 to 3 with W first");
 
     // one write outstanding: AW and W wait while bvalid is high
     write_reg(CTRL, CTRL_RESET);
@@ -1793,8 +1927,30 @@ module denc_tb;
     if (data == 0 || data >= longest) begin
       fail($sformatf("PAIR_CYCLES_MAX %0d after a copy pair, no-match pair took %0d", data, longest));
     end
-    read_expect(PAIRS_IN, 12, "PAIRS_IN");
-    read_expect(PAIRS_OUT, 12, "PAIRS_OUT");
+
+    // PAIR_CYCLES_MAX of a pair alone on each engine
+    // load beat 0 reaches the engine 1 to DISPATCH_LATENCY_MAX edges after beat 255, and the END word leaves
+    // fab_out 1 to END_LATENCY_MAX edges after the engine gave it. The two pairs end on counts of either parity.
+    for (int engine = 0; engine < 4; engine++) begin
+      set_ctrl(32'h0000_0300 | (32'h1 << engine));
+      for (int i = 0; i < 2; i++) begin
+        int p;
+        longint span;
+        p = i == 0 ? engine : 4;
+        write_reg(PAIR_CYCLES_MAX, 32'h0);
+        feed(p, p, 0, 1'b0);
+        wait_ended(20000);
+        span = end_edges[end_edges.size() - 1] - last_beat_edge;
+        read_reg(PAIR_CYCLES_MAX, data);
+        if (longint'(data) > span - 2 || longint'(data) < span - DISPATCH_LATENCY_MAX - END_LATENCY_MAX) begin
+          fail($sformatf("engine %0d pair %0d: PAIR_CYCLES_MAX %0d, END left %0d edges after beat 255, so expected %0d to %0d",
+                         engine, p, data, span, span - DISPATCH_LATENCY_MAX - END_LATENCY_MAX, span - 2));
+        end
+      end
+    end
+    set_ctrl(32'h0000_030f);
+    read_expect(PAIRS_IN, 20, "PAIRS_IN");
+    read_expect(PAIRS_OUT, 20, "PAIRS_OUT");
     drain(100);
   endtask
 
