@@ -51,3 +51,24 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized on assertion and release by reset_sync"
+
+[[timing.port]]
+name = ["clk_axi_en"]
+modes = ["func"]
+input_ns = [0.0, 0.420]          # the phase of the divided clock, sampled by a clk register at the pin
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]          # timed as fabric inputs until the chains are stitched
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]         # timed as fabric outputs
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]            # the tester drives every input half a scan period from the top's edge
+output_ns = [0.0, 5.0]
