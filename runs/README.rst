@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) in ``func`` with 28 ps of setup
+uncertainty and 5% derates; before the clock tree the clocks are ideal. Overflow and DRC are counted only
+from global routing on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Core (um)
+     - Record
+   * - engine sizing
+     - ``6b8b577``
+     - synthesis
+     - +119.5 (W 16), +127 (W 8)
+     -
+     -
+     -
+     -
+     -
+     - engine_sizing.rst
+   * - engine placement 1
+     - ``c77e7f5``
+     - placement, scan stitched
+     - +24.7
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 111.35 x 141.48
+     - engine_place.rst
+   * - slice placement 1
+     - ``8a14930`` (before)
+     - placement
+     - -661.1
+     - -5,910.9
+     - not timed
+     - not run
+     - not run
+     - 486.54 x 266.76
+     - slice_place.rst
+   * - slice placement 2
+     - ``8a14930``
+     - placement, scan stitched
+     - +11.2
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 486.54 x 266.76
+     - slice_place.rst
