@@ -17,7 +17,7 @@ SETTINGS_floorplan := $(SETTINGS_synth) flow/settings/$$*/floorplan.tcl
 SETTINGS_pdn := $(SETTINGS_floorplan) flow/settings/$$*/pdn.tcl
 SETTINGS_place := $(SETTINGS_pdn) flow/settings/$$*/place.tcl
 
-.PHONY: all engine slice synth floorplan pdn place views images ci cases-check clean-engine clean-slice FORCE
+.PHONY: all engine slice synth floorplan pdn place views images ci model cases cases-check clean-engine clean-slice FORCE
 all: engine slice
 engine: $(ENGINE)/place.odb
 slice: $(SLICE)/place.odb
@@ -96,6 +96,12 @@ $(FLOW_DIR)/images/%_place.png: $(FLOW_DIR)/%/place.odb flow/image.py
 # landing checks
 ci:
 	bash scripts/ci.sh
+
+# reference model and test cases
+model:
+	python3 model/denc.py
+cases:
+	python3 model/gen_cases.py
 
 # the committed test cases are what the generator writes
 cases-check:
