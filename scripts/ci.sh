@@ -27,7 +27,7 @@ step() {
 
 step model python3 model/denc.py
 step cases make -s cases-check
-step function signoff run signoff/denc_slice.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/denc_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step engine_place make -s engine THREADS=$threads
 step engine_targets env LEVEL=denc_engine STAGE=place ODB=build/flow/denc_engine/place.odb openroad -exit -no_init scripts/check_floorplan.tcl
 step engine_early signoff run signoff/denc_engine.toml --early build/flow/denc_engine/place.odb --out build/ci/engine_early
