@@ -17,9 +17,10 @@ SETTINGS_floorplan := $(SETTINGS_synth) flow/settings/$$*/floorplan.tcl
 SETTINGS_pdn := $(SETTINGS_floorplan) flow/settings/$$*/pdn.tcl
 SETTINGS_place := $(SETTINGS_pdn) flow/settings/$$*/place.tcl
 
-.PHONY: all engine slice synth floorplan pdn place views images ci model cases cases-check clean-engine clean-slice FORCE
+.PHONY: engine-cts all engine slice synth floorplan pdn place views images ci model cases cases-check clean-engine clean-slice FORCE
 all: engine slice
 engine: $(ENGINE)/place.odb
+engine-cts: $(ENGINE)/cts.odb
 slice: $(SLICE)/place.odb
 views: $(VIEWS_denc_slice)
 
@@ -73,6 +74,12 @@ $(FLOW_DIR)/%/place.stamp: flow/place.tcl flow/scan/stitch.tcl flow/common.tcl f
 	$(stamp)
 $(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
 	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+# clock tree, then setup and hold repair with propagated clocks
+$(FLOW_DIR)/%/cts.stamp: flow/cts.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_place) $(FLOW_DIR)/%/place.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/%/cts.odb: $(FLOW_DIR)/%/cts.stamp
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
 # engine views for the slice, one corner a session
 $(ENGINE)/views.stamp: flow/views.tcl flow/common.tcl $(wildcard flow/settings/denc_engine/*.tcl) flow/sdc/denc_engine.sdc $(ENGINE)/place.odb FORCE

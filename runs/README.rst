@@ -58,3 +58,13 @@ from global routing on.
      - not run
      - 486.54 x 266.76
      - slice_place.rst
+   * - engine tree trial 1
+     - ``c77e7f5``
+     - clock tree, setup and hold repair
+     - -14.3
+     - -14.3
+     - -49 ps after 6,154 hold buffers
+     - not run
+     - not run
+     - 111.35 x 141.48
+     - engine_cts_trial.rst
