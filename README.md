@@ -8,8 +8,9 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 
 <img src="runs/images/slice_place.png" width="420" alt="placed slice: four engines in a row over the staging and output band">
 
-**Status: not signed off.** Both levels are placed with setup met at SS with ideal clocks; clock trees,
-routing, GDS and the whole sign-off are not done yet. The figures below come from commit `f953a7b` and the
+**Status: not signed off.** Both levels are placed with setup met at SS with ideal clocks. A first trial
+of the engine's clock tree left setup 14 ps and hold 49 ps short (runs/engine_cts_trial.rst); routing, GDS
+and the whole sign-off are not done yet. The figures below come from commit `f953a7b` and the
 runs named beside them.
 
 | Target | Specification | Measured | Run |
@@ -20,7 +21,7 @@ runs named beside them.
 | All four engines extending | asserted through the workload window | 416 cycles | bench `workload` |
 | Setup at SS, engine | 0.937 ns, 28 ps, 5% OCV | +24.7 ps, ideal clocks | runs/engine_place.rst |
 | Setup at SS, slice | 0.937 ns, 28 ps, 5% OCV | +11.2 ps, ideal clocks | runs/slice_place.rst |
-| Hold at SS and FF, three modes | no violation | not timed (no clock tree yet) | open |
+| Hold at SS and FF, three modes | no violation | engine `func`: -49 ps after repair (tree trial 1); slice not timed | runs/engine_cts_trial.rst |
 | SLVT share | at most 35% per level | 0% engine, 0% top (placed) | runs/engine_place.rst, runs/slice_place.rst |
 | Engine utilization | 54% | 49.8% at placement, core sized for 54% after scan, tree and repair | runs/engine_place.rst |
 | Engine aspect | at most 1.5 | 1.27 | runs/engine_place.rst |
@@ -58,6 +59,7 @@ runs early sign-off on both levels.
 | Command | Result |
 |---|---|
 | `make engine`, `make slice` | a level through synthesis, floorplan, power grid and placement, in `build/flow/LEVEL/` |
+| `make engine-cts` | the engine's clock tree with setup and hold repair |
 | `make views` | the engine's abstract and timing views for the slice |
 | `make cases` | the testbench's cases from the reference model |
 | `make model` | the reference model's self-test |
