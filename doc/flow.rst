@@ -73,12 +73,15 @@ that their pins face east. The target banks are stacked flush with the east edge
 cut 2.16 um around every macro.
 
 The slice's width is the engine row: four engines and three channels of 10.8 um. Its height is the south
-band (the 84 um macros with 10.8 um above and below), the engines and a north strip of 12.96 um for the
-register block. The staging slots stand in two facing pairs from the west edge, each pair around a 21.6 um
+band (the 84 um macros with 10.8 um below and 21.6 um above), the engines and a north strip of 12.96 um for
+the register block. No wire can cross an engine east or west, since its obstructions reach M6 and M7 runs
+north and south, so the load bus, the four instruction buses and the chains between engines all run in the
+strip above the macros. The staging slots stand in two facing pairs from the west edge, each pair around a 21.6 um
 channel for the logic that writes and reads them, and the output FIFO's halves face each other across a
 21.6 um channel at the east edge.
 
-Pins are placed by side in groups, each group on its own span of the edge in bus order.
+Pins are placed by side in groups, each group on its own span of the edge in bus order, with spans in
+proportion to the groups' pin counts.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +92,11 @@ Pins are placed by side in groups, each group on its own span of the edge in bus
      - West
      - East
    * - engine
-     - load port, ``clk``, ``scan_clk``, ``rst_n``, instruction port (M5)
+     - ``scan_in``, load port, ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``, instruction
+       port, ``scan_out``, from west to east (M5)
      - ``cfg_*``, ``stat_*`` (M5)
-     - ``test_mode``, ``scan_en``, ``scan_in`` (M4)
-     - ``scan_out`` (M4)
+     -
+     -
    * - slice
      - fabric input, ``clk``, ``core_rst_n``, fabric output (M5)
      - ``clk_axi_en``, ``axi_rst_n``, AXI4-Lite (M5)

@@ -75,7 +75,7 @@ proc report_stage {stage} {
   report_design_area >> $file
 }
 
-# pins by side, each group in its own span of the edge in bus order
+# pins by side, each group in its own span of the edge in bus order, spans in proportion to the pins
 proc place_level_pins {} {
   set core [[ord::get_db_block] getCoreArea]
   set x0 [expr {[$core xMin] / 1e3}]
@@ -91,9 +91,10 @@ proc place_level_pins {} {
     lassign [dict get $edges $side] region start length
     set layer [lindex $spec 0]
     if {$side in {south north}} { lappend vertical_layers $layer } else { lappend horizontal_layers $layer }
-    set groups [lrange $spec 1 end]
-    set span [expr {$length / [llength $groups]}]
-    foreach group $groups {
+
+    set groups {}
+    set total 0
+    foreach group [lrange $spec 1 end] {
       set names {}
       foreach pattern $group {
         set matches {}
@@ -103,6 +104,12 @@ proc place_level_pins {} {
           lappend taken $name
         }
       }
+      lappend groups $names
+      incr total [expr {max([llength $names], $::min_pin_span)}]
+    }
+
+    foreach names $groups {
+      set span [expr {$length * max([llength $names], $::min_pin_span) / double($total)}]
       set_io_pin_constraint -pin_names $names -group -order \
         -region $region:[format %.3f $start]-[format %.3f [expr {$start + $span}]]
       set start [expr {$start + $span}]

@@ -15,9 +15,13 @@ set tap_distance 25
 set west_column {u_bucket u_ref_bank*}
 set east_column {u_tgt_bank*}
 
+# chains enter at the west end of the south edge and leave at its east end, so that at the slice they
+# run between engines through the band below them, where wires can run east and west
 set pin_groups {
-  south {M5 {load_valid load_beat* load_tag* load_data*} {clk scan_clk rst_n} {inst_ready inst_valid inst_data*}}
+  south {M5 {scan_in*} {load_valid load_beat* load_tag* load_data*} {clk scan_clk rst_n test_mode scan_en}
+    {inst_ready inst_valid inst_data*} {scan_out*}}
   north {M5 {cfg_*} {stat_*}}
-  west  {M4 {test_mode scan_en scan_in*}}
-  east  {M4 {scan_out*}}
 }
+
+# groups of few pins still get this many pins' share of the edge
+set min_pin_span 24

@@ -14,11 +14,15 @@ set fifo_pair {u_fifo_lo u_fifo_hi}
 set staging_channel 21.6
 set fifo_channel 21.6
 set band_below 10.8
-set band_above 10.8
+
+# nothing crosses over the engines east and west, whose obstructions reach M6 and leave only M7, which
+# runs north and south; the load bus, the instruction buses and the chains run in this strip
+set band_above 21.6
 
 # north strip for the register block beside the AXI pins
 set north_strip 12.96
 
+set min_pin_span 24
 set pin_groups {
   south {M5 {fab_in_*} {clk core_rst_n} {fab_out_*}}
   north {M5 {clk_axi_en axi_rst_n} {axi_aw* axi_w* axi_b*} {axi_ar* axi_r*}}
