@@ -100,7 +100,7 @@ proportion to the groups' pin counts.
    * - slice
      - fabric input, ``clk``, ``core_rst_n``, fabric output (M5)
      - ``clk_axi_en``, ``axi_rst_n``, AXI4-Lite (M5)
-     - test pins and scan ports (M4)
+     - test pins and scan ports, beside the south band (M4)
      -
 
 Every plain flop is then replaced by its scan twin, except the reset synchronizers' stages

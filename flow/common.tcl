@@ -89,6 +89,10 @@ proc place_level_pins {} {
   set taken {}
   foreach {side spec} $::pin_groups {
     lassign [dict get $edges $side] region start length
+    if {[info exists ::pin_edge_span($side)]} {
+      lassign $::pin_edge_span($side) start end
+      set length [expr {$end - $start}]
+    }
     set layer [lindex $spec 0]
     if {$side in {south north}} { lappend vertical_layers $layer } else { lappend horizontal_layers $layer }
 

@@ -28,6 +28,9 @@ set engine_y [expr {ceil(($core_y + $band_height) / $step) * $step}]
 set core_top [expr {ceil(($engine_y + $engine_height + $north_strip) / $step) * $step}]
 set height [expr {$core_top - $core_y}]
 
+# the test pins stand beside the south band, since no wire can run east from the edge over engine 0
+set pin_edge_span(west) [list $core_y $engine_y]
+
 # blocks are placed on the 0.048 um grid of their M5 pins, rows on 0.054 um sites
 set row_x [expr {ceil($core_x / 0.048 - 1e-6) * 0.048}]
 set width [expr {ceil(($row_x - $core_x + $row_width) / 0.108 - 1e-6) * 0.108}]
