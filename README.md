@@ -38,6 +38,9 @@ value nearest the estimate, and nothing was cut (runs/engine_sizing.rst).
 
 ## Open
 
+- The slice's trial global route still overflows by 1,904 (from 19,424): the engines block M1 to M6 and M7
+  runs north and south, so buses in the north strip and the band must not cross the engine row; the engine
+  routes globally with no overflow. Both figures are from the flow at commit `39457e1`.
 - Clock trees, routing, GDS, extraction and the whole sign-off at both levels, in `func`, `shift` and
   `capture` at SS and FF; hold repair in shift with `scan_en` free.
 - Power and IR in `func` and `shift` with the bumps as sources; the idle ratio; the scan flush through every
