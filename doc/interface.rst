@@ -415,7 +415,7 @@ synchronizers, so every flop and every port enters and leaves reset on a clock e
      - by the 4th ``clk_axi`` rising edge after the fall
      - by the 4th ``clk_axi`` rising edge after the rise
 
-The minimum covers the synchronizer, the registered reset stage to the engines, the clock gates, which are
+The minimum covers the synchronizer, the registered reset stages to and inside the engines, the clock gates, which are
 forced on while their domain is in reset, and at least four further edges at every flop.
 
 A fabric transfer can complete at the 4th ``clk`` rising edge after ``core_rst_n`` falls at the latest.

@@ -27,6 +27,7 @@ module denc_engine #(
 
   logic         clk_root;
   logic         clk_gated;
+  logic         local_rst_n;
 
   logic         load_ref_write;
   logic         load_tgt_write;
@@ -122,9 +123,15 @@ module denc_engine #(
     .clk_out        (clk_root)
   );
 
+  // the port reset is registered once here, so that the root gate's enable and the reset tree start
+  // from a register on the tree rather than from the port's budget
+  always_ff @(posedge clk_root) begin
+    local_rst_n <= rst_n;
+  end
+
   eng_load u_load (
     .clk_free      (clk_root),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .load_valid    (load_valid),
     .load_beat     (load_beat),
     .load_tag      (load_tag),
@@ -145,7 +152,7 @@ module denc_engine #(
 
   eng_index u_index (
     .clk           (clk_gated),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .pair_start    (pair_start),
     .index_start   (index_start),
     .ref_read      (index_ref_read),
@@ -163,7 +170,7 @@ module denc_engine #(
 
   eng_scan u_scan (
     .clk              (clk_gated),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .pair_start       (pair_start),
     .restart_valid    (restart_valid),
     .restart_position (restart_position),
@@ -186,7 +193,7 @@ module denc_engine #(
 
   eng_verify u_verify (
     .clk               (clk_gated),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n),
     .pair_start        (pair_start),
     .run_enable        (run_enable),
     .issue_valid       (issue_valid),
@@ -217,7 +224,7 @@ module denc_engine #(
     .EXTEND_BYTES (EXTEND_BYTES)
   ) u_extend (
     .clk                 (clk_gated),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n),
     .pair_start          (pair_start),
     .scan_start          (scan_start),
     .decision_valid      (decision_valid),
@@ -251,7 +258,7 @@ module denc_engine #(
 
   eng_emit u_emit (
     .clk                 (clk_gated),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n),
     .pair_start          (pair_start),
     .pair_tag            (pair_tag),
     .cache_enable        (cache_enable),
@@ -279,7 +286,7 @@ module denc_engine #(
   eng_ctrl u_ctrl (
     .clk_root            (clk_root),
     .scan_en             (scan_en),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n),
     .clk_gated           (clk_gated),
     .port_load_valid     (load_valid),
     .port_load_beat      (load_beat),
