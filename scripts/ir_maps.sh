@@ -20,7 +20,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 func_dir=${func_dir:-build/signoff/$level/ir}
-shift_dir=${shift_dir:-build/signoff/$level-shift/ir}
+shift_dir=${shift_dir:-build/signoff/${level}_shift/ir}
 
 fail() { echo "ir_maps: FAIL: $*"; exit 1; }
 
