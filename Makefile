@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 FLOW_DIR ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS FLOW_DIR PLATFORM_DIR
@@ -9,6 +9,14 @@ SLICE := $(FLOW_DIR)/denc_slice
 RTL_denc_engine ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
 RTL_denc_slice ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
 
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_128x64 fakeram7_256x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LEFS_denc_engine :=
+LEFS_denc_slice := $(abspath $(ENGINE)/views/denc_engine.lef)
+GDS_denc_engine :=
+GDS_denc_slice := $(ENGINE)/final.gds
+
 VIEWS_denc_engine :=
 VIEWS_denc_slice := $(ENGINE)/reports/scan_chains.tsv $(ENGINE)/views/denc_engine.lef $(foreach corner,slow typical fast,$(ENGINE)/views/denc_engine_$(corner).lib)
 
@@ -16,11 +24,15 @@ SETTINGS_synth := flow/settings/$$*/synth.tcl
 SETTINGS_floorplan := $(SETTINGS_synth) flow/settings/$$*/floorplan.tcl
 SETTINGS_pdn := $(SETTINGS_floorplan) flow/settings/$$*/pdn.tcl
 SETTINGS_place := $(SETTINGS_pdn) flow/settings/$$*/place.tcl
+SETTINGS_cts := $(SETTINGS_place) flow/settings/$$*/cts.tcl
+SETTINGS_route := $(SETTINGS_cts) flow/settings/$$*/route.tcl
 
-.PHONY: engine-cts all engine slice synth floorplan pdn place views images ci model cases cases-check clean-engine clean-slice FORCE
+.PHONY: signoff engine-cts engine-final slice-final all engine slice synth floorplan pdn place views images ci model cases cases-check clean-engine clean-slice FORCE
 all: engine slice
 engine: $(ENGINE)/place.odb
 engine-cts: $(ENGINE)/cts.odb
+engine-final: $(ENGINE)/final.gds
+slice-final: $(SLICE)/final.gds
 slice: $(SLICE)/place.odb
 views: $(VIEWS_denc_slice)
 
@@ -76,29 +88,52 @@ $(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
 # clock tree, then setup and hold repair with propagated clocks
-$(FLOW_DIR)/%/cts.stamp: flow/cts.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_place) $(FLOW_DIR)/%/place.odb FORCE
+$(FLOW_DIR)/%/cts.stamp: flow/cts.tcl flow/clock.tcl flow/hold.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_cts) $(FLOW_DIR)/%/place.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/%/cts.odb: $(FLOW_DIR)/%/cts.stamp
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts_shift,STAGE=cts $(OPENROAD) flow/hold.tcl)
+
+# global route with repair on its parasitics, detailed route, then fill and the stream
+$(FLOW_DIR)/%/grt.stamp: flow/grt.tcl flow/hold.tcl flow/clock.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_route) $(FLOW_DIR)/%/cts.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/%/grt.odb: $(FLOW_DIR)/%/grt.stamp
+	$(call run,grt,$(OPENROAD) flow/grt.tcl)
+	$(call run,grt_shift,STAGE=grt $(OPENROAD) flow/hold.tcl)
+
+$(FLOW_DIR)/%/route.stamp: flow/route.tcl flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/grt.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/route.odb $$(GDS_$$*) FORCE
+	$(stamp)
+$(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp
+	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run,gds,flow/gds.sh $(@D) $* "$(KIT_LEFS) $(LEFS_$*)" "$(KIT_GDS) $(GDS_$*)")
+$(FLOW_DIR)/%/final.gds: $(FLOW_DIR)/%/final.odb
+	@test -f $@
 
 # engine views for the slice, one corner a session
-$(ENGINE)/views.stamp: flow/views.tcl flow/common.tcl $(wildcard flow/settings/denc_engine/*.tcl) flow/sdc/denc_engine.sdc $(ENGINE)/place.odb FORCE
+$(ENGINE)/views.stamp: flow/views.tcl flow/common.tcl $(wildcard flow/settings/denc_engine/*.tcl) flow/sdc/denc_engine.sdc $(ENGINE)/final.odb FORCE
 	$(stamp)
 $(ENGINE)/views/denc_engine_%.lib: $(ENGINE)/views.stamp
 	@mkdir -p $(@D)
 	@echo "denc_engine views $*"
 	@LEVEL=denc_engine LEVEL_DIR=$(ENGINE) CORNER=$* $(OPENROAD) flow/views.tcl > $(ENGINE)/views_$*.log 2>&1 || { tail -20 $(ENGINE)/views_$*.log; exit 1; }
 $(ENGINE)/views/denc_engine.lef: $(ENGINE)/views/denc_engine_typical.lib
-$(ENGINE)/reports/scan_chains.tsv: $(ENGINE)/place.odb
+$(ENGINE)/reports/scan_chains.tsv: $(ENGINE)/final.odb
 
 # layout pictures of the placed levels
-KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-	$(foreach macro,fakeram7_128x64 fakeram7_256x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
 images: $(FLOW_DIR)/images/denc_engine_place.png $(FLOW_DIR)/images/denc_slice_place.png
 $(FLOW_DIR)/images/%_place.png: $(FLOW_DIR)/%/place.odb flow/image.py
 	@mkdir -p $(@D)
 	echo "read_db $<; write_def $(<:.odb=.def)" | openroad -exit -no_init > /dev/null
 	LEFS="$(KIT_LEFS) $(abspath $(wildcard $(ENGINE)/views/denc_engine.lef))" DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PYTHON_EXE) flow/image.py
+
+# every level to GDS, the sign-off command and the project's own checks; hours, outside CI
+signoff:
+	bash scripts/signoff.sh
 
 # landing checks
 ci:

@@ -2,21 +2,17 @@ source flow/common.tcl
 
 set corner $::env(CORNER)
 set ::block_views 1
-load_stage $view_stage $corner
+load_stage final $corner
+set ::clock_tree_built 1
 read_constraints func
 
 # the view carries arcs for both clock pins, so the root mux is left free and the test clock added
 unset_case_analysis [get_ports test_mode]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-
-# a placed block has no tree yet; one built in this session alone gives the view its insertion delay
-if {$view_stage eq "place"} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  set_wire_rc -clock -layer M5
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable
-}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 file mkdir $out/views
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/views/${top}_$corner.lib

@@ -1,6 +1,20 @@
-include = "signoff/denc_slice.limits.toml"
+include = ["signoff/denc_slice.limits.toml", "signoff/denc_slice.bumps.toml"]
 design = "design.json"
 patience = 4
+
+# the drop is judged in func on the workload window and in shift on the shift run (-D power_mode=shift
+# -D power_run=shift -D power_from=shift_start_ns -D power_to=shift_end_ns)
+[vars]
+power_mode = "func"
+power_run = "workload"
+power_from = "window_start_ns"
+power_to = "window_end_ns"
+
+[power]
+mode = "$power_mode"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [files]
 synth = "build/flow/denc_slice/synth.v"

@@ -940,6 +940,7 @@ module denc_tb;
     test_mode = 1'b1;
     scan_en = 1'b1;
     #10.0;
+    $display("FIGURE shift_start_ns %0.3f", $realtime);
     fork
       scan_clock(0, periods);
       scan_clock(1, periods);
@@ -954,6 +955,7 @@ module denc_tb;
         end
       end
     join
+    $display("FIGURE shift_end_ns %0.3f", $realtime);
     #10.0;
     scan_en = 1'b0;
     test_mode = 1'b0;

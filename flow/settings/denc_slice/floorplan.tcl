@@ -11,13 +11,13 @@ set engine_channel 10.8
 # south band: staging slots in facing pairs in the west half, the output FIFO pair at the east end
 set staging_pairs {{u_slot0 u_slot1} {u_slot2 u_slot3}}
 set fifo_pair {u_fifo_lo u_fifo_hi}
-set staging_channel 21.6
-set fifo_channel 21.6
+set staging_channel 43.2
+set fifo_channel 43.2
 set band_below 10.8
 
 # nothing crosses over the engines east and west, whose obstructions reach M6 and leave only M7, which
 # runs north and south; the load bus, the instruction buses and the chains run in this strip
-set band_above 21.6
+set band_above 32.4
 
 # north strip for the register block beside the AXI pins
 set north_strip 12.96
