@@ -17,3 +17,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/netlist.v
 estimate_parasitics -placement -spef_file $out/estimated.spef
+
+# flat names hold slashes, so the divider is declared as | as in the sign-off's own SPEF; the estimate stands in
+# for both corners
+set stream [open $out/estimated.spef]
+set text [read $stream]
+close $stream
+regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
+file mkdir $out/parasitics
+foreach corner {slow fast} {
+  set stream [open $out/parasitics/$corner.spef w]
+  puts -nonewline $stream $text
+  close $stream
+}
