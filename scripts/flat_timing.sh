@@ -7,6 +7,7 @@ engine_netlist=${ENGINE_NETLIST:-build/signoff/denc_engine/layout/final.v}
 slice_spef=${SLICE_PARASITICS:-build/signoff/denc_slice/parasitics}
 engine_spef=${ENGINE_PARASITICS:-build/signoff/denc_engine/parasitics}
 out=${FLAT_OUT:-build/own_sta/flat}
+sdc=${SLICE_SDC:-flow/sdc/denc_slice.sdc}
 session_limit=${SESSION_TIMEOUT:-1800}
 jobs=${JOBS:-3}
 max_unannotated_pct=${MAX_UNANNOTATED_PCT:-0.1}
@@ -30,7 +31,7 @@ fail() { echo "flat_timing: FAIL: $*"; exit 1; }
 # inputs
 command -v sta > /dev/null || fail "sta is not on PATH"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-inputs="$slice_netlist $engine_netlist"
+inputs="$sdc $slice_netlist $engine_netlist"
 if [ $parasitics = 1 ]; then
   inputs="$inputs $slice_spef/slow.spef $slice_spef/fast.spef $engine_spef/slow.spef $engine_spef/fast.spef"
 fi
@@ -58,13 +59,13 @@ run_session() {
     spef_slice=$out/spef/slice_$corner.spef
     spef_engine=$out/spef/engine_$corner.spef
   fi
-  OUT=$folder CORNER=$corner SIGNOFF_MODE=$mode SDC=flow/sdc/denc_slice.sdc \
+  OUT=$folder CORNER=$corner SIGNOFF_MODE=$mode SDC=$sdc \
     SLICE_NETLIST=$slice_netlist ENGINE_NETLIST=$engine_netlist SLICE_SPEF=$spef_slice ENGINE_SPEF=$spef_engine \
     timeout "$session_limit" sta -no_init -no_splash -exit -threads 1 scripts/own/flat_timing.tcl > "$folder/sta.log" 2>&1
   echo $? > "$folder/status"
 }
 export -f run_session
-export out parasitics slice_netlist engine_netlist session_limit
+export out parasitics slice_netlist engine_netlist sdc session_limit
 printf '%s\n' "func slow" "func fast" "shift slow" "shift fast" "capture slow" "capture fast" |
   xargs -P "$jobs" -L 1 bash -c 'run_session $0 $1'
 

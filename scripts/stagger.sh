@@ -10,6 +10,7 @@ chains=${SLICE_CHAINS:-build/flow/denc_slice/reports/scan_chains.tsv}
 engine_chains=${ENGINE_CHAINS:-build/flow/denc_engine/reports/scan_chains.tsv}
 out=${STAGGER_OUT:-build/own_sta/stagger}
 doc=""
+sdc=${SLICE_SDC:-flow/sdc/denc_slice.sdc}
 session_limit=${SESSION_TIMEOUT:-1800}
 max_unannotated_pct=${MAX_UNANNOTATED_PCT:-0.1}
 parasitics=1
@@ -36,7 +37,7 @@ fail() { echo "stagger: FAIL: $*"; exit 1; }
 # inputs
 command -v sta > /dev/null || fail "sta is not on PATH"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-inputs="$slice_netlist $engine_netlist $chains $engine_chains"
+inputs="$sdc $slice_netlist $engine_netlist $chains $engine_chains"
 if [ $parasitics = 1 ]; then
   inputs="$inputs $slice_spef/slow.spef $slice_spef/fast.spef $engine_spef/slow.spef $engine_spef/fast.spef"
 fi
@@ -65,7 +66,7 @@ for corner in slow fast; do
     spef_engine=$out/spef/engine_$corner.spef
   fi
   (
-    OUT=$folder CORNER=$corner SDC=flow/sdc/denc_slice.sdc SLICE_NETLIST=$slice_netlist ENGINE_NETLIST=$engine_netlist \
+    OUT=$folder CORNER=$corner SDC=$sdc SLICE_NETLIST=$slice_netlist ENGINE_NETLIST=$engine_netlist \
       SLICE_SPEF=$spef_slice ENGINE_SPEF=$spef_engine \
       timeout "$session_limit" sta -no_init -no_splash -exit -threads 1 scripts/own/stagger.tcl > "$folder/sta.log" 2>&1
     echo $? > "$folder/status"
