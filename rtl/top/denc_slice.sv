@@ -52,7 +52,10 @@ module denc_slice (
   logic              merge_active;
 
   logic [3:0]        alloc_slot;
-  logic              free_next;
+  logic              free_if_idle;
+  logic              free_if_taken;
+  logic              beat_first;
+  logic              drop_if_taken;
   logic              claim;
   logic              drop;
   logic [3:0]        beat_slot;
@@ -145,10 +148,13 @@ module denc_slice (
     .fab_in_tag   (fab_in_tag),
     .fab_in_last  (fab_in_last),
     .alloc_slot   (alloc_slot),
-    .free_next    (free_next),
-    .claim        (claim),
-    .drop         (drop),
-    .beat_slot    (beat_slot),
+    .free_if_idle  (free_if_idle),
+    .free_if_taken (free_if_taken),
+    .claim         (claim),
+    .drop          (drop),
+    .beat_first    (beat_first),
+    .drop_if_taken (drop_if_taken),
+    .beat_slot     (beat_slot),
     .close        (close),
     .close_slot   (close_slot),
     .write_enable (write_enable),
@@ -164,10 +170,13 @@ module denc_slice (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
     .alloc_slot   (alloc_slot),
-    .free_next    (free_next),
-    .claim        (claim),
-    .drop         (drop),
-    .beat_slot    (beat_slot),
+    .free_if_idle  (free_if_idle),
+    .free_if_taken (free_if_taken),
+    .claim         (claim),
+    .drop          (drop),
+    .beat_first    (beat_first),
+    .drop_if_taken (drop_if_taken),
+    .beat_slot     (beat_slot),
     .close        (close),
     .close_slot   (close_slot),
     .write_enable (write_enable),

@@ -8,9 +8,12 @@ module fab_rx (
   input  logic [7:0]      fab_in_tag,
   input  logic            fab_in_last,
   input  logic [3:0]      alloc_slot,
-  input  logic            free_next,
+  input  logic            free_if_idle,
+  input  logic            free_if_taken,
   output logic            claim,
   output logic            drop,
+  output logic            beat_first,
+  output logic            drop_if_taken,
   output logic [3:0]      beat_slot,
   output logic            close,
   output logic [3:0]      close_slot,
@@ -27,7 +30,6 @@ module fab_rx (
   logic         first_beat;
   logic         final_beat;
   logic         closing;
-  logic         pair_continues;
   logic [7:0]   beat_count;
   logic [3:0]   pair_slot;
   logic         take_q;
@@ -44,9 +46,10 @@ module fab_rx (
   assign final_beat = beat_count == 8'd255;
   assign closing = fab_in_last | final_beat;
   assign claim = accept & first_beat;
-  assign drop = accept & (fab_in_last ^ final_beat);
+  assign drop_if_taken = fab_in_last ^ final_beat;
+  assign drop = accept & drop_if_taken;
+  assign beat_first = first_beat;
   assign beat_slot = first_beat ? alloc_slot : pair_slot;
-  assign pair_continues = accept ? ~closing : ~first_beat;
 
   always_ff @(posedge clk_stage) begin
     if (!rst_n) begin
@@ -63,7 +66,7 @@ module fab_rx (
     if (!rst_n) begin
       fab_in_ready <= 1'b0;
     end else begin
-      fab_in_ready <= pair_continues | free_next;
+      fab_in_ready <= accept ? ~closing | free_if_taken : ~first_beat | free_if_idle;
     end
   end
 

@@ -2,9 +2,12 @@ module stage_ctrl (
   input  logic              clk,
   input  logic              rst_n,
   output logic [3:0]        alloc_slot,
-  output logic              free_next,
+  output logic              free_if_idle,
+  output logic              free_if_taken,
   input  logic              claim,
   input  logic              drop,
+  input  logic              beat_first,
+  input  logic              drop_if_taken,
   input  logic [3:0]        beat_slot,
   input  logic              close,
   input  logic [3:0]        close_slot,
@@ -34,7 +37,13 @@ module stage_ctrl (
   assign slot_free_next = (slot_free & ~({4{claim}} & alloc_slot))
                         | ({4{drop}} & beat_slot)
                         | ({4{read_last}} & read_enable);
-  assign free_next = |slot_free_next;
+
+  // a slot free at the next edge, worked out for both outcomes of this cycle's fabric handshake, so that
+  // the fabric's valid only selects between them at fab_in_ready
+  assign free_if_idle = |(slot_free | ({4{read_last}} & read_enable));
+  assign free_if_taken = |((slot_free & ~({4{beat_first}} & alloc_slot))
+                         | ({4{drop_if_taken}} & beat_slot)
+                         | ({4{read_last}} & read_enable));
   assign slot_used = ~slot_free;
 
   always_ff @(posedge clk) begin
