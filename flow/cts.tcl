@@ -16,11 +16,32 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# buffers that placement repair put ahead of the clock gates and blocks would stay in the tree unbalanced
+set ahead {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    set pin [$inst findITerm CLK]
+  } elseif {[$master getName] in $hard_blocks} {
+    set pin [$inst findITerm clk]
+  } else {
+    continue
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend ahead [[$driver getInst] getName]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+if {[llength $ahead]} {
+  remove_buffers {*}[lsort -unique $ahead]
+}
+
 # the tree on M5, whose resistance is well under the platform's clock estimate
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable \
-  -balance_levels -dont_use_dummy_load
+  -dont_use_dummy_load {*}$cts_args
 
 # each memory gets its own buffer, fed from the net above the leaf buffer nearest to its clock pin, so
 # that it sees the insertion of the registers around it
@@ -49,6 +70,7 @@ foreach {pin net} $macro_clocks {
   $buffer setLocation [expr {($x + [lindex [$leaf_inst getLocation] 0]) / 2}] $y
   $buffer setPlacementStatus PLACED
 }
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
@@ -57,6 +79,18 @@ set ::clock_tree_built 1
 read_constraints $timing_mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$balance_gates} {
+  balance_gates
+  detailed_placement
+  estimate_parasitics -placement
+  set means [latency_by_source]
+}
+if {[llength $hard_blocks]} {
+  balance_blocks
+  detailed_placement
+  estimate_parasitics -placement
+  balance_blocks 0
+}
 report_clock_skew > $out/reports/cts_tree.txt
 report_register_latency $out/reports/cts_latency.txt
 report_clock_latency -include_internal_latency >> $out/reports/cts_tree.txt

@@ -38,7 +38,17 @@ step slice_signoff signoff run signoff/denc_slice.toml
 step slice_shift_ir signoff run signoff/denc_slice.toml "${shift_power[@]}" --only power,ir --out build/signoff/denc_slice_shift
 
 # the project's own checks
+python3 -m pip install --quiet matplotlib > "$out/pip.log" 2>&1 || echo "matplotlib not installed: see $out/pip.log"
 step xcheck bash scripts/xcheck.sh
+step scan_flush_engine bash scripts/scan_flush.sh denc_engine build/flow/denc_engine/final.v build/flow/denc_engine/reports/scan_chains.tsv
+step scan_flush_slice bash scripts/scan_flush.sh denc_slice build/flow/denc_slice/final.v build/flow/denc_slice/reports/scan_chains.tsv \
+  build/flow/denc_engine/final.v build/flow/denc_engine/reports/scan_chains.tsv
+step flat_timing bash scripts/flat_timing.sh
+step stagger bash scripts/stagger.sh --doc doc/scan_chains.rst
+step slvt_share bash scripts/slvt_share.sh
+step level_figures bash scripts/level_figures.sh
+step ir_maps_engine bash scripts/ir_maps.sh --level denc_engine
+step ir_maps_slice bash scripts/ir_maps.sh --level denc_slice
 
 for name in "${names[@]}"; do
   echo "failed: $name"

@@ -53,11 +53,6 @@ modes = ["func"]
 output_ns = [0.0, 0.55]          # status reaches dispatch and the counters
 
 [[timing.port]]
-name = ["scan_en"]
-modes = ["capture"]
-input_ns = [2.0, 5.0]
-
-[[timing.port]]
 name = ["load_*", "cfg_*", "rst_n", "inst_ready", "scan_in*"]
 modes = ["shift", "capture"]
 input_ns = [2.0, 8.5]            # the neighbouring groups' edges lie 2 to 8 ns from this one

@@ -1,7 +1,7 @@
 set core_area [expr {($cell_area * $area_growth + $macro_area) / $target_utilization}]
 
 proc column_height {insts} {
-  set height 0.0
+  set height [expr {([llength $insts] - 1) * $::macro_gap}]
   foreach inst $insts {
     set height [expr {$height + [[$inst getMaster] getHeight] / 1e3}]
   }
@@ -35,6 +35,7 @@ proc stack {insts x orientation} {
     set y [expr {$y - [[$inst getMaster] getHeight] / 1e3}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
+    set y [expr {$y - $::macro_gap}]
   }
 }
 proc place_plan_macros {} {

@@ -25,7 +25,9 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # scan_en falls a whole scan period ahead of the capture pulses, so capture times it as a constant
   set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # derates
@@ -69,8 +71,4 @@ if {$mode ne "func"} {
   set_input_delay {*}$outside -min 2000 [concat $functional_inputs [get_ports scan_in*]]
   set_output_delay {*}$outside -max 8500 [concat $functional_outputs [get_ports scan_out*]]
   set_output_delay {*}$outside -min 0 [concat $functional_outputs [get_ports scan_out*]]
-}
-if {$mode eq "capture"} {
-  set_input_delay {*}$outside -max 5000 [get_ports scan_en]
-  set_input_delay {*}$outside -min 2000 [get_ports scan_en]
 }

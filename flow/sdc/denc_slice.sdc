@@ -35,7 +35,9 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
+  # scan_en falls a whole scan period ahead of the capture pulses, so capture times it as a constant
   set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode ne "func"} {
   # in test mode every root mux, the engines' too, selects its scan clock, so clk reaches no register
@@ -77,6 +79,8 @@ foreach port [get_ports scan_in*] {
 if {$mode eq "func" && $stitched} {
   # with scan_en low every scan flop ignores its scan input, so nothing that enters at scan_in is captured
   set_false_path -from [get_ports scan_in*]
+  # the same holds for the chains' entries into the engines
+  set_false_path -through [get_pins u_engine*/scan_in*]
   # scan_out follows the last flop of each chain in engine 3, which toggles with its function, but nothing
   # outside samples scan_out in func
   set_false_path -to [get_ports scan_out*]
@@ -111,9 +115,4 @@ if {$mode ne "func"} {
   set outside [at_mean_arrival scan_clk_eng3]
   set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-}
-if {$mode eq "capture"} {
-  set outside [at_mean_arrival scan_clk_top]
-  set_input_delay {*}$outside -max 5000 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

@@ -12,6 +12,10 @@ set max_routing_layer M6
 set macro_halo 2.16
 set tap_distance 25
 
+# a pin at the foot of a memory needs 72 nm to the wide obstruction of the one below it, so stacked
+# memories stand two M4 tracks apart
+set macro_gap 0.096
+
 set west_column {u_bucket u_ref_bank*}
 set east_column {u_tgt_bank*}
 
