@@ -20,14 +20,16 @@ read_verilog $::env(SLICE_NETLIST)
 link_design denc_slice
 set ::env(SIGNOFF_MODE) func
 read_sdc flow/sdc/denc_slice.sdc
-set_propagated_clock [all_clocks]
 
 set engines {}
 foreach inst [get_cells *] {
   if {[get_property $inst ref_name] eq "denc_engine"} { lappend engines [get_full_name $inst] }
 }
 if {[llength $engines] != 4} { error "expected four denc_engine instances, found [llength $engines]" }
+# clocks stay ideal without parasitics, since a netlist from before the clock tree would give every
+# register the slew of one unbuffered net
 if {$::env(SLICE_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(SLICE_SPEF)
   foreach engine $engines {
     read_spef -path $engine $::env(ENGINE_SPEF)
