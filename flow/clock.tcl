@@ -88,28 +88,26 @@ proc balance_blocks {{apply 1}} {
   set missing [expr {$own - $inside}]
   if {!$apply || abs($missing) < 15} { return }
 
-  # the early side gets the chain: the blocks' branch off the port, or everything behind this level's
-  # clock mux
-  if {$missing > 0} {
-    set branch {}
-    foreach inst $insts {
-      lassign [branch_top [$inst findITerm clk]] feed pin
-      lappend branch $pin
+  # the early side gets the chain, at the net where the blocks' branch leaves this level's clock
+  set branch {}
+  foreach inst $insts {
+    lassign [branch_top [$inst findITerm clk]] feed pin
+    lappend branch $pin
+  }
+  set branch [lsort -unique $branch]
+  if {$missing < 0} {
+    set own {}
+    foreach name [dict keys [latency_by_source]] {
+      set inst [$block findInst $name]
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        lassign [branch_top $pin] net top
+        if {$net eq $feed && $top ni $branch} { lappend own $top }
+      }
     }
-    set branch [lsort -unique $branch]
-  } else {
-    set gate [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {
-      expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : ""}}] ?*] 0]
-    lassign [branch_top [[$block findInst $gate] findITerm CLK]] root_net pin
-    set branch {}
-    foreach pin [$root_net getITerms] {
-      if {[$pin isInputSignal]} { lappend branch $pin }
-    }
-    set driver [$root_net getFirstOutput]
-    set feed [odb::dbNet_create $block clkdelay_root_net]
-    $feed setSigType CLOCK
-    $driver disconnect
-    $driver connect $feed
+    if {![llength $own]} { error "no branch of this level's own registers leaves the blocks' clock net" }
+    set branch [lsort -unique $own]
   }
   pad_chain $feed $branch [expr {abs($missing)}] clkdelay
 }
@@ -163,37 +161,57 @@ proc latency_by_source {} {
 # padded by a buffer chain up to the latest one
 proc balance_gates {} {
   set block [ord::get_db_block]
-  set root ""
-  set entries {}
+  set roots {}
+  set gates {}
   dict for {name mean} [latency_by_source] {
     set inst [$block findInst $name]
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      set root [[$inst getFirstOutput] getNet]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } elseif {[string match clone* $name]} {
+      lappend roots $inst
+    } else {
+      set roots [linsert $roots 0 $inst]
     }
   }
-  if {$root eq ""} { error "no ungated registers to balance the gates against" }
-  set tree {}
-  foreach pin [$root getITerms] {
-    if {[$pin isInputSignal]} { lappend tree $pin }
+  if {![llength $roots]} { error "no ungated registers to balance the gates against" }
+
+  # the tree builder may clone the mux, so each copy's tree hangs from it by a buffer of its own
+  set entries {}
+  foreach inst $roots {
+    set net [[$inst getFirstOutput] getNet]
+    set tree {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} { lappend tree $pin }
+    }
+    set prefix clkhang_[string map {/ _} [$inst getName]]
+    pad_chain $net $tree 0 $prefix
+    dict set entries $inst [[$block findInst ${prefix}_0] findITerm A]
   }
-  pad_chain $root $tree 0 clkhang_root
-  dict set entries [[$root getFirstOutput] getInst] [[$block findInst clkhang_root_0] findITerm A]
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set root [[[lindex $roots 0] getFirstOutput] getNet]
+  foreach inst $gates {
     set prefix clkhang_[string map {/ _} [$inst getName]]
     pad_chain $root [list [$inst findITerm CLK]] 0 $prefix
     dict set entries $inst [[$block findInst ${prefix}_0] findITerm A]
   }
 
-  estimate_parasitics -placement
-  set means [latency_by_source]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  dict for {inst entry} $entries {
-    set missing [expr {$target - [dict get $means [$inst getName]]}]
-    if {$missing < 10} continue
-    pad_chain $root [list $entry] $missing clkpad_[string map {/ _} [$inst getName]]
+  # a buffer's delay depends on its wire, so the pads grow in rounds and stop short of the target
+  for {set round 0} {$round < 5} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set means [latency_by_source]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set padded 0
+    dict for {inst entry} $entries {
+      set missing [expr {$target - [dict get $means [$inst getName]]}]
+      if {$missing < 12} continue
+      set prefix clkpad${round}_[string map {/ _} [$inst getName]]
+      pad_chain [$entry getNet] [list $entry] [expr {max(20, $missing * 0.8)}] $prefix
+      dict set entries $inst [[$block findInst ${prefix}_0] findITerm A]
+      incr padded
+    }
+    puts "clock gates: round $round, target [format %.1f $target] ps, $padded branches padded"
+    if {!$padded} break
   }
-  puts "clock gates: every branch padded to [format %.1f $target] ps"
 }
 
 # a chain of buffers, about 20 ps each at the slow corner, from a net to the given pins
@@ -229,4 +247,75 @@ proc pad_chain {net pins delay prefix} {
 proc pin_arrival {iterm} {
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   return [get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise]
+}
+
+# registers on port paths that the tree left far from their clock's mean move to a nearby leaf whose
+# registers are close to it, since port budgets count from the mean
+proc align_port_registers {window reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+
+  # each leaf net with the median arrival of its registers, by clock
+  set leaves {}
+  set means {}
+  dict for {clock pins} $latencies {
+    set sum 0.0
+    set arrivals {}
+    dict for {pin corners} $pins {
+      set time [expr {[dict get $corners slow] * 1e12}]
+      set sum [expr {$sum + $time}]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      dict lappend arrivals [$iterm getNet] $time
+    }
+    dict set means $clock [expr {$sum / [dict size $pins]}]
+    dict for {net times} $arrivals {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      dict set leaves $clock $net [list [lindex [lsort -real $times] [expr {[llength $times] / 2}]] \
+        {*}[lrange [$driver getAvgXY] 1 2] 0]
+    }
+  }
+
+  set registers {}
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+    lappend registers $inst
+  }
+  set moved 0
+  set left 0
+  foreach inst [lsort -unique $registers] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    set found ""
+    dict for {clock nets} $leaves {
+      if {[dict exists $nets $net]} { set found $clock }
+    }
+    if {$found eq ""} continue
+    set mean [dict get $means $found]
+    set now [lindex [dict get $leaves $found $net] 0]
+    if {abs($now - $mean) <= $window} continue
+    lassign [$pin getAvgXY] ok x y
+    set best ""
+    dict for {candidate spec} [dict get $leaves $found] {
+      lassign $spec time leaf_x leaf_y added
+      if {$added >= 8 || abs($time - $mean) > $window / 2.0} continue
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach * $units} continue
+      if {[clock_source $pin] ne [clock_source [$candidate getFirstOutput]]} continue
+      if {$best eq "" || abs($time - $mean) < abs([lindex [dict get $leaves $found $best] 0] - $mean)} {
+        set best $candidate
+      }
+    }
+    if {$best eq ""} { incr left; continue }
+    $pin disconnect
+    $pin connect $best
+    dict set leaves $found $best [lreplace [dict get $leaves $found $best] 3 3 \
+      [expr {[lindex [dict get $leaves $found $best] 3] + 1}]]
+    incr moved
+  }
+  puts "port registers: $moved moved toward their clock's mean, $left with no leaf in reach"
 }

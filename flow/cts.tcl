@@ -16,12 +16,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# buffers that placement repair put ahead of the clock gates and blocks would stay in the tree unbalanced
+# buffers that placement repair put ahead of the clock gates, blocks and the root mux would stay in the
+# tree unbalanced
 set ahead {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match ICG* [$master getName]]} {
     set pin [$inst findITerm CLK]
+  } elseif {$balance_gates && [string match *clk_mux/* [$inst getName]] && [string match AO21* [$master getName]]} {
+    set pin [$inst findITerm A1]
   } elseif {[$master getName] in $hard_blocks} {
     set pin [$inst findITerm clk]
   } else {
@@ -84,6 +87,11 @@ if {$balance_gates} {
   detailed_placement
   estimate_parasitics -placement
   set means [latency_by_source]
+}
+if {$balance_gates} {
+  align_port_registers 20 60
+  detailed_placement
+  estimate_parasitics -placement
 }
 if {[llength $hard_blocks]} {
   balance_blocks

@@ -79,8 +79,10 @@ foreach port [get_ports scan_in*] {
 if {$mode eq "func" && $stitched} {
   # with scan_en low every scan flop ignores its scan input, so nothing that enters at scan_in is captured
   set_false_path -from [get_ports scan_in*]
-  # the same holds for the chains' entries into the engines
+  # the same holds for the chains' entries into the engines, and for the scan input of every flop here,
+  # whose chains cross between clk and clk_axi
   set_false_path -through [get_pins u_engine*/scan_in*]
+  set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == SI"]
   # scan_out follows the last flop of each chain in engine 3, which toggles with its function, but nothing
   # outside samples scan_out in func
   set_false_path -to [get_ports scan_out*]

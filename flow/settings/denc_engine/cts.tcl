@@ -2,3 +2,4 @@ set hold_margin 10
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_args {-balance_levels}
 set balance_gates 0
+set setup_repair_args {}
