@@ -24,7 +24,8 @@ module out_fifo (
   logic         spare_valid;
   logic [255:0] spare_data;
   logic         take;
-  logic         load_out;
+  logic         load_if_ready;
+  logic         load_if_stalled;
 
   // single-port macros take a write and a read in alternate cycles
   assign beat_taken = write_phase & beat_valid;
@@ -74,7 +75,11 @@ module out_fifo (
   // output register, two beats
   // a read is issued only with a free place, so read data is never lost
   assign take = fab_out_valid & fab_out_ready;
-  assign load_out = (~fab_out_valid | fab_out_ready) & (spare_valid | read_pending);
+
+  // the load is worked out for both values of fab_out_ready, which then only selects between them at
+  // the 256 data registers
+  assign load_if_ready = spare_valid | read_pending;
+  assign load_if_stalled = ~fab_out_valid & (spare_valid | read_pending);
 
   always_ff @(posedge clk_merge) begin
     if (!rst_n) begin
@@ -93,7 +98,7 @@ module out_fifo (
   end
 
   always_ff @(posedge clk_merge) begin
-    if (load_out) begin
+    if (fab_out_ready ? load_if_ready : load_if_stalled) begin
       fab_out_data <= spare_valid ? spare_data : read_data;
     end
   end
