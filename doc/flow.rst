@@ -29,14 +29,32 @@ first, because the slice reads its abstract and timing views.
      - ``flow/place.tcl``
      - ``pdn.odb``
      - ``place.odb``
+   * - clock tree
+     - ``flow/cts.tcl`` with ``flow/clock.tcl``, then ``flow/hold.tcl`` in shift mode
+     - ``place.odb``
+     - ``cts.odb``
+   * - global route
+     - ``flow/grt.tcl``, then ``flow/hold.tcl`` in shift mode
+     - ``cts.odb``
+     - ``grt.odb``
+   * - detailed route
+     - ``flow/route.tcl``
+     - ``grt.odb``
+     - ``route.odb``
+   * - finish
+     - ``flow/finish.tcl``, then ``flow/gds.sh`` (KLayout)
+     - ``route.odb``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
    * - engine views
      - ``flow/views.tcl``, one corner a session
-     - the engine's ``place.odb``
+     - the engine's ``final.odb``
      - ``views/denc_engine.lef``, ``views/denc_engine_CORNER.lib``
 
-``make engine`` and ``make slice`` build a level through placement, ``make synth``, ``make floorplan``,
-``make pdn`` and ``make place`` build one stage at both levels, and ``make views`` writes the engine's
-views. ``THREADS`` (default 4) sets the thread count of every OpenROAD session.
+``make engine`` and ``make slice`` build a level through placement, ``make engine-final`` and
+``make slice-final`` through the stream, ``make synth``, ``make floorplan``, ``make pdn`` and ``make place``
+build one stage at both levels, and ``make views`` writes the engine's views. ``THREADS`` (default 8) sets
+the thread count of every OpenROAD session. ``make signoff`` builds both levels to GDS and runs the sign-off
+command and the project's own checks (``scripts/signoff.sh``).
 
 A stage runs again when the content of one of its inputs changes, not its date. Before each stage make
 writes the hashes of the stage's scripts, settings, constraints and input database into ``STAGE.stamp``, and
@@ -69,16 +87,19 @@ repair buffers, plus the area of its nine macros, at 54% utilization. Its height
 macro column and the height that gives the planned shape of 1.2 (height over width), rounded up so that the
 top edge lies on a multiple of 4.32 um, which is common to the 0.27 um rows and the 0.048 um M4 tracks. The
 reference banks and the bucket macro are stacked from the top edge, flush with the west edge and mirrored so
-that their pins face east. The target banks are stacked flush with the east edge, pins facing west. Rows are
+that their pins face east. The target banks are stacked flush with the east edge, pins facing west. Stacked
+macros stand 0.096 um (two M4 tracks) apart, because a pin at the foot of one needs 72 nm to the wide
+obstruction of the one below it. Rows are
 cut 2.16 um around every macro.
 
 The slice's width is the engine row: four engines and three channels of 10.8 um. Its height is the south
-band (the 84 um macros with 10.8 um below and 21.6 um above), the engines and a north strip of 12.96 um for
+band (the 84 um macros with 10.8 um below and 32.4 um above), the engines and a north strip of 12.96 um for
 the register block. No wire can cross an engine east or west, since its obstructions reach M6 and M7 runs
 north and south, so the load bus, the four instruction buses and the chains between engines all run in the
-strip above the macros. The staging slots stand in two facing pairs from the west edge, each pair around a 21.6 um
+strip above the macros. The staging slots stand in two facing pairs from the west edge, each pair around a 43.2 um
 channel for the logic that writes and reads them, and the output FIFO's halves face each other across a
-21.6 um channel at the east edge.
+43.2 um channel at the east edge. With channels and strip at half these widths, the slice's trial global
+route overflowed by 1,904, mostly on M2 between the facing pins; at these widths it had none.
 
 Pins are placed by side in groups, each group on its own span of the edge in bus order, with spans in
 proportion to the groups' pin counts.
@@ -138,7 +159,7 @@ Constraints
      - ``test_mode`` 1, ``scan_en`` 1
    * - ``capture``
      - as in ``shift``
-     - ``test_mode`` 1
+     - ``test_mode`` 1, ``scan_en`` 0
 
 Uncertainty is 28 ps for setup and 8 ps for hold. Cell and net delays carry 5% early and late derates, and
 the SRAM macros, which have a typical view only, 10%. Every port budget counts from the mean clock arrival
@@ -177,7 +198,10 @@ east end of the band, up to about 380 um for engine 0.
 
 In ``func`` the chains' ports keep the budgets of the load port (``scan_in``) and of the status outputs
 (``scan_out``). At the slice they keep the fabric budgets, and their paths are false in ``func``: with
-``scan_en`` low no scan flop captures its scan input, and nothing outside samples ``scan_out``. In the test modes the neighbouring groups' edges
+``scan_en`` low no scan flop captures its scan input, and nothing outside samples ``scan_out``. For the same
+reason the paths into the engines' ``scan_in`` pins and into the scan input of every slice flop are false
+in ``func``, where the chains cross between ``clk`` and ``clk_axi``. In ``capture`` ``scan_en`` is held low,
+since the tester drops it a whole scan period ahead of the capture pulses. In the test modes the neighbouring groups' edges
 lie 2 to 8 ns from the engine's own, so the engine's ports are given 8.5 ns outside of the 10 ns period and
 2 ns as the earliest input change. ``signoff/denc_engine.toml`` states the same budgets.
 
@@ -195,8 +219,42 @@ would otherwise stay unbuffered. With ideal clocks the timer places an engine's 
 same arrival as the slice's own, taking the insertion delay from the engine's view, which is what the
 slice's tree will achieve.
 
-The engine's timing views are written in one session per corner (slow, typical and fast), from an SDC without
-port drivers, since a view would count the clock pin's driver into every arc. The view carries arcs for both
-``clk`` and ``scan_clk``. While the engine has no clock tree, its views are written after a tree built in
-that session alone, so that they carry an estimated insertion delay. The abstract obstructs M1 to M6 over
-the whole engine.
+The engine's timing views are written from the routed engine with its extracted parasitics, in one
+session per corner (slow, typical and fast), from an SDC without port drivers, since a view would count the
+clock pin's driver into every arc. The view carries arcs for both ``clk`` and ``scan_clk`` and the clock tree
+latency of each. The abstract obstructs M1 to M6 over the whole engine.
+
+Clock trees
+-----------
+
+The tree builder runs with LVT buffers of x4 to x12, root buffer x12, sink clustering and clock wires
+estimated on M5. Buffers that placement repair put ahead of a clock gate, a block's clock pin or the slice's
+root mux are removed first. The memories' clock pins are taken off the net while the tree is built, since the
+builder would give them a macro tree of their own far from the registers that feed them. Each then gets a
+buffer of the leaf buffer's size, fed from the net above the leaf buffer nearest to it.
+
+The engine's tree balances its root gate's branch against the free-running registers by the builder's own
+level balancing. At the slice the builder's latency balancing is off, since it chained 60 buffers ahead of
+the AXI gate, and ``flow/clock.tcl`` balances the tree instead. Every branch gate, the root mux and any copy
+of the mux that the builder made hang from the root through a buffer each, and each branch is padded with
+buffer chains in up to five rounds until the mean arrival of its registers is within 12 ps of the latest
+branch. The AXI gate is one of these branch gates, so it sits below the root with its own chain. Registers
+on port paths more than 20 ps from their clock's mean then move to a leaf of the same branch within 60 um
+whose registers lie within 10 ps of it. Last, either the slice's tree or the engines' branch off the clock
+port gets a chain, so that the slice's registers meet the engines' internal registers, whose clock tree
+latency is read from the engines' slow view. runs/clock_trees.rst gives the trials behind these steps.
+
+The constraints are then read again with the tree built, so that the port budgets follow it, and setup and
+hold are repaired with propagated clocks and a hold margin of 10 ps. Shift mode's hold is repaired in a
+session of its own, because one mode's port budgets can't be replaced by another's in the same session.
+
+Routing and finish
+------------------
+
+Global routing uses M2 to M6 at the engine and M2 to M7 at the slice, clocks from M4, with a capacity
+adjustment of 0.25 on every layer. Setup and hold are repaired again on global-route parasitics, with the
+routes updated incrementally, and shift mode's hold once more in its own session. The kit has no antenna
+diode cell, so antenna repair can only reroute. Detailed routing runs up to 64 iterations. The finish stage
+fills every row with the filler and decap cells of all three flavors, writes the database, DEF and Verilog
+netlist, and streams the GDS with KLayout through the flow scripts' ``def2stream.py``, with the kit's cell
+GDS (and at the slice the engine's). The fakeram macros have no layout and stay empty cells.

@@ -70,46 +70,42 @@ proc own_register_latency {} {
   return [expr {$sum / $count * 1e12}]
 }
 
-# a chain of buffers between the clock port and the blocks' branch, so that the registers inside the
-# blocks see the same latency as this level's own
+# chains at the blocks' clock pins, or ahead of this level's root mux and its copies, so that the registers
+# inside the blocks see the same latency as this level's own; in rounds, since each chain loads the port
 proc balance_blocks {{apply 1}} {
   set block [ord::get_db_block]
-  set own [own_register_latency]
-  set sum 0.0
-  set insts {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::hard_blocks} continue
-    lappend insts $inst
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set sum [expr {$sum + $arrival + [block_insertion [[$inst getMaster] getName]]}]
-  }
-  set inside [expr {$sum / [llength $insts]}]
-  puts "clock balance: own registers [format %.1f $own] ps, block registers [format %.1f $inside] ps"
-  set missing [expr {$own - $inside}]
-  if {!$apply || abs($missing) < 15} { return }
+  for {set round 0} {$round < 3} {incr round} {
+    set own [own_register_latency]
+    set sum 0.0
+    set insts {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $::hard_blocks} continue
+      lappend insts $inst
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      set sum [expr {$sum + $arrival + [block_insertion [[$inst getMaster] getName]]}]
+    }
+    set inside [expr {$sum / [llength $insts]}]
+    puts "clock balance: own registers [format %.1f $own] ps, block registers [format %.1f $inside] ps"
+    set missing [expr {$own - $inside}]
+    if {!$apply || abs($missing) < 15} { return }
 
-  # the early side gets the chain, at the net where the blocks' branch leaves this level's clock
-  set branch {}
-  foreach inst $insts {
-    lassign [branch_top [$inst findITerm clk]] feed pin
-    lappend branch $pin
-  }
-  set branch [lsort -unique $branch]
-  if {$missing < 0} {
-    set own {}
-    foreach name [dict keys [latency_by_source]] {
-      set inst [$block findInst $name]
-      if {[string match ICG* [[$inst getMaster] getName]]} continue
-      foreach pin [$inst getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-        lassign [branch_top $pin] net top
-        if {$net eq $feed && $top ni $branch} { lappend own $top }
+    set pins {}
+    if {$missing > 0} {
+      foreach inst $insts { lappend pins [$inst findITerm clk] }
+    } else {
+      foreach name [dict keys [latency_by_source]] {
+        set inst [$block findInst $name]
+        if {[string match AO21* [[$inst getMaster] getName]]} { lappend pins [$inst findITerm A1] }
       }
     }
-    if {![llength $own]} { error "no branch of this level's own registers leaves the blocks' clock net" }
-    set branch [lsort -unique $own]
+    if {![llength $pins]} { error "no clock pin to pad" }
+    foreach pin $pins {
+      pad_chain [$pin getNet] [list $pin] [expr {max(20, abs($missing) * 0.8)}] \
+        clkdelay${round}_[string map {/ _} [[$pin getInst] getName]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
   }
-  pad_chain $feed $branch [expr {abs($missing)}] clkdelay
 }
 
 # the net at the top of a clock branch, where buffers end at a port or a gate, and the pin on it that

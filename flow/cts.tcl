@@ -95,8 +95,6 @@ if {$balance_gates} {
 }
 if {[llength $hard_blocks]} {
   balance_blocks
-  detailed_placement
-  estimate_parasitics -placement
   balance_blocks 0
 }
 report_clock_skew > $out/reports/cts_tree.txt

@@ -25,7 +25,7 @@ step() {
   fi
 }
 
-shift_power=(-D power_mode=shift -D power_run=shift -D power_from=shift_start_ns -D power_to=shift_end_ns)
+shift_power=(-D power_mode=shift -D power_run=test=shift,seed=4 -D power_from=shift_start_ns -D power_to=shift_end_ns)
 
 # layouts
 step engine_flow make -s engine-final views THREADS=$threads

@@ -2,10 +2,10 @@ include = "signoff/denc_engine.limits.toml"
 design = "designs/denc_engine.json"
 
 # the drop is judged in func on the workload window and in shift on the shift run (-D power_mode=shift
-# -D power_run=shift -D power_from=shift_start_ns -D power_to=shift_end_ns)
+# -D power_run=test=shift,seed=4 -D power_from=shift_start_ns -D power_to=shift_end_ns)
 [vars]
 power_mode = "func"
-power_run = "workload"
+power_run = "test=workload,seed=1"
 power_from = "window_start_ns"
 power_to = "window_end_ns"
 
@@ -76,3 +76,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["inst_data[99]", "inst_data[100]", "inst_data[101]", "inst_data[102]", "inst_data[103]"]
+reason = "bits 103 to 99 of an instruction word are reserved and always zero"

@@ -3,10 +3,10 @@ design = "design.json"
 patience = 4
 
 # the drop is judged in func on the workload window and in shift on the shift run (-D power_mode=shift
-# -D power_run=shift -D power_from=shift_start_ns -D power_to=shift_end_ns)
+# -D power_run=test=shift,seed=4 -D power_from=shift_start_ns -D power_to=shift_end_ns)
 [vars]
 power_mode = "func"
-power_run = "workload"
+power_run = "test=workload,seed=1"
 power_from = "window_start_ns"
 power_to = "window_end_ns"
 
