@@ -68,3 +68,33 @@ from global routing on.
      - not run
      - 111.35 x 141.48
      - engine_cts_trial.rst
+   * - engine route 1
+     - ``b4cc05e``
+     - detailed route, 64 iterations
+     - not extracted
+     - not extracted
+     - met at global route
+     - 0
+     - 7 (M4 spacing at memory foot pins)
+     - 111.46 x 141.48
+     - engine_route.rst
+   * - engine route 2 and sign-off
+     - ``10583c7``
+     - GDS, sign-off of every mode
+     - +13.9
+     - 0
+     - +2.5 ps (FF), all modes
+     - 0
+     - 0 (router and deck)
+     - 111.46 x 141.48
+     - engine_route.rst
+   * - slice tree trials
+     - ``1d2b6ea``
+     - clock tree, on the placed engine's views
+     - -731 to -24
+     - -10,028 to -315
+     - see record
+     - 0 (global route trial)
+     - not run
+     - 486.54 x 288.36
+     - clock_trees.rst

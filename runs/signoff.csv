@@ -1,0 +1,25 @@
+name,figure,value
+denc_engine,bench_axi_reset_first_access_edges,5
+denc_engine,bench_core_reset_first_beat_edges,5
+denc_engine,bench_cycles,8051
+denc_engine,bench_ext_all_window_cycles,416
+denc_engine,bench_idle_end_ns,3785.95
+denc_engine,bench_idle_start_ns,37.948
+denc_engine,bench_nomatch_bytes_per_cycle,3.4074
+denc_engine,bench_nomatch_max_pair_cycles,4803
+denc_engine,bench_shift_end_ns,4056.64
+denc_engine,bench_shift_start_ns,47.641
+denc_engine,bench_window_end_ns,2020.64
+denc_engine,bench_window_start_ns,1630.85
+denc_engine,cell_area_um2,4791.35
+denc_engine,core_area_um2,15768.8
+denc_engine,die_area_um2,16319.8
+denc_engine,excepted_endpoints,0
+denc_engine,exceptions,6
+denc_engine,hold_slack_ns,0.002479
+denc_engine,period_ns,0.937
+denc_engine,power_mw,61.4359
+denc_engine,setup_slack_ns,0.013916
+denc_engine,synth_cells,29777
+denc_engine,timed_endpoints,34926
+denc_engine,wire_length_um,219681
