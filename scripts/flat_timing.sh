@@ -33,7 +33,7 @@ command -v sta > /dev/null || fail "sta is not on PATH"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 inputs="$sdc $slice_netlist $engine_netlist"
 if [ $parasitics = 1 ]; then
-  inputs="$inputs $slice_spef/slow.spef $slice_spef/fast.spef $engine_spef/slow.spef $engine_spef/fast.spef"
+  inputs="$inputs $slice_spef/SS.spef $slice_spef/FF.spef $engine_spef/SS.spef $engine_spef/FF.spef"
 fi
 for file in $inputs; do
   [ -s "$file" ] || fail "missing input $file"
@@ -43,9 +43,11 @@ mkdir -p "$out/spef"
 
 # parasitics in the timer's naming
 if [ $parasitics = 1 ]; then
+  # the sign-off names its parasitics by the kit's corners
   for corner in slow fast; do
-    perl -p scripts/own/spef_names.pl "$slice_spef/$corner.spef" > "$out/spef/slice_$corner.spef" || fail "cannot read $slice_spef/$corner.spef"
-    perl -p scripts/own/spef_names.pl "$engine_spef/$corner.spef" > "$out/spef/engine_$corner.spef" || fail "cannot read $engine_spef/$corner.spef"
+    kit=$([ $corner = slow ] && echo SS || echo FF)
+    perl -p scripts/own/spef_names.pl "$slice_spef/$kit.spef" > "$out/spef/slice_$corner.spef" || fail "cannot read $slice_spef/$kit.spef"
+    perl -p scripts/own/spef_names.pl "$engine_spef/$kit.spef" > "$out/spef/engine_$corner.spef" || fail "cannot read $engine_spef/$kit.spef"
   done
 else
   echo "flat_timing: DEVELOPMENT RUN without parasitics and with ideal clocks: not a sign-off figure"

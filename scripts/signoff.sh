@@ -44,7 +44,7 @@ step scan_flush_engine bash scripts/scan_flush.sh denc_engine build/flow/denc_en
 step scan_flush_slice bash scripts/scan_flush.sh denc_slice build/flow/denc_slice/final.v build/flow/denc_slice/reports/scan_chains.tsv \
   build/flow/denc_engine/final.v build/flow/denc_engine/reports/scan_chains.tsv
 step idle_ratio bash scripts/idle_ratio.sh build/flow/denc_slice/final.v build/flow/denc_engine/final.v \
-  build/signoff/denc_slice/parasitics/typical.spef build/signoff/denc_engine/parasitics/typical.spef
+  build/signoff/denc_slice/parasitics/TT.spef build/signoff/denc_engine/parasitics/TT.spef
 step flat_timing bash scripts/flat_timing.sh
 step stagger bash scripts/stagger.sh --doc doc/scan_chains.rst
 step slvt_share bash scripts/slvt_share.sh
