@@ -15,12 +15,14 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt
 # repair on global-route parasitics, with the routes kept up to date
 estimate_parasitics -global_routing
 report_stage grt_before_repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
-repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repair.rpt
+if {$grt_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
+  repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repair.rpt
+}
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

@@ -4,6 +4,10 @@ source flow/clock.tcl
 # shift mode's hold repair runs in a session of its own, since the port budgets of one mode can't be
 # replaced by another's in the same session
 set stage $::env(STAGE)
+if {$stage eq "grt" && !$grt_repair} {
+  puts "no repair at global route"
+  exit
+}
 load_stage $stage {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set ::clock_tree_built 1

@@ -5,3 +5,6 @@ set cts_args {-no_insertion_delay}
 set balance_gates 1
 # setup repair on global-route parasitics crashed in its last pass on the slice
 set setup_repair_args {-skip_last_gasp}
+# incremental routing after repair on global-route wires ran for over 40 minutes on the slice without
+# an end, so the slice keeps the repair made with the tree
+set grt_repair 0
