@@ -252,8 +252,10 @@ Routing and finish
 ------------------
 
 Global routing uses M2 to M6 at the engine and M2 to M7 at the slice, clocks from M4, with a capacity
-adjustment of 0.25 on every layer. Setup and hold are repaired again on global-route parasitics, with the
-routes updated incrementally, and shift mode's hold once more in its own session. The kit has no antenna
+adjustment of 0.25 on every layer. At the engine, setup and hold are repaired again on global-route
+parasitics, with the routes updated incrementally, and shift mode's hold once more in its own session. The
+slice skips that repair (``grt_repair``), since its incremental route after repair did not finish in 40
+minutes (runs/slice_route.rst). The kit has no antenna
 diode cell, so antenna repair can only reroute. Detailed routing runs up to 64 iterations. The finish stage
 fills every row with the filler and decap cells of all three flavors, writes the database, DEF and Verilog
 netlist, and streams the GDS with KLayout through the flow scripts' ``def2stream.py``, with the kit's cell
