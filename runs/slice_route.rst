@@ -1,6 +1,9 @@
 Slice route
 ===========
 
+.. image:: images/slice_final.png
+   :width: 500
+
 The slice of commit ``fe6079d`` was placed over the routed engine's views, given its tree as described in
 clock_trees.rst, routed and streamed with the four engines' GDS (8 threads).
 
@@ -33,3 +36,23 @@ after which the incremental global route ran for more than 40 minutes without fi
 repair there chased clk to clk_axi misses of up to 474 ps that exist only in a session holding two corners
 (clock_trees.rst). The slice therefore keeps the repair made with its tree, and the misses that global-route
 wires add stand until a repair on the routed, extracted database is in the flow.
+
+Detailed routing converged from 5,563 markers after the first pass to none, and the stream merged the four
+engines' GDS. The first whole sign-off run of the slice gave, among the checks finished when this record was
+written:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10379 ns, u_dispatch/idle[2] to u_dispatch/idle[3]; 227 of 4557 endpoints miss, by 6.881 ns in all
+   fail hold/func/SS: -0.10438 ns, u_slice_stats/count[171] to u_axil_regs/axi_rdata[11]; 272 of 4553 endpoints miss
+   fail hold/shift/SS: -0.22851 ns, axi_rst_n to u_clk_rst/u_axi_sync/sync_q[0]; 411 of 6844 endpoints miss
+   fail slew/func/SS: 448 pins over; worst u_scan_lockup_20_3/CLK 1.399 ns (at most 0.32)
+   fail capacitance/func/SS: 4 pins over; worst u_dispatch/_0851_/Y 97.31 fF (at most 92.16)
+   fail macros: 96 of 2574 macro inputs differ from the synthesised netlist: u_engine3/scan_in[0] ...
+
+The setup misses are the ones global-route wires added (above). The hold misses between ``clk`` and
+``clk_axi`` are real at one corner too: the hold repair with two corners loaded saw them 450 ps worse and
+gave up on them. The scan clock nets were never given a tree, because the tree is built in ``func`` where
+they are held low, so the lockup latches see the raw port slew. The engines' ``scan_in`` pins differ from the
+synthesized netlist because the chains are stitched into them, which the configuration does not yet list as
+inserted. Each stands in ``signoff/pending``.

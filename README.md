@@ -6,11 +6,13 @@ hardened copy/add encoder engines (`denc_engine`, nine 128x64 SRAMs each) sit on
 (`denc_slice`: staging in four 256x256 SRAMs, dispatch, merge through two 256x128 SRAMs, AXI4-Lite
 registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip holds four slices.
 
-<img src="runs/images/engine_final.png" width="300" alt="routed engine: nine memories in two columns around the logic">
+<img src="runs/images/slice_final.png" width="420" alt="routed slice: four engines in a row over the staging and output band">
 
-**Status: not signed off.** The engine is routed to GDS and its sign-off run is OPEN with three misses;
-the slice is routed with its four engines and its first sign-off run is recorded below. RTL is frozen at
-commit `d6aa459`. The figures below come from commit `dfda5c3` and the runs named beside them.
+**Status: not signed off.** Both levels are routed to GDS: the engine with no router or deck marker, the
+slice with its four engines and no router marker. The engine's whole sign-off run is OPEN with three misses;
+the slice's first run misses setup, hold, slew and several listed checks, and had not finished every check
+when this was written. RTL is frozen at commit `d6aa459`. The figures below come from the flow of commit
+`fe6079d` and the runs named beside them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,9 +30,19 @@ commit `d6aa459`. The figures below come from commit `dfda5c3` and the runs name
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | chain description |
 | Engine cells | about 24,000 | 29,777 synthesized at EXTEND_BYTES 8 (placed 32,658) | runs/engine_sizing.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 15 of 20 at the engine | signoff `mutants` |
+| Slice timing, SS and FF | no violation | setup -103.8 ps (`func` SS, 227 endpoints); hold -104.4 ps (`func` SS), -228.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
+| Slice routing | clean | 0 router markers, no global-route overflow | runs/slice_route.rst |
+| SLVT over the slice | at most 35% | 18 of 144,908 cells (0.0%) | `scripts/slvt_share.sh` |
+| Die at 54% engine utilization and 12 um channels | | engine 110.47 x 139.65 um, slice 480.16 x 286.53 um (137,581 um2) | from the engine run's cell and macro area, below |
 
 The engine is over its cell estimate at every legal `EXTEND_BYTES` (8 to 24); the width was set to 8, the
 value nearest the estimate, and nothing was cut (runs/engine_sizing.rst).
+
+The die at freeze follows the specification's rule (placed cell and macro area at 54% utilization, the
+engine's aspect kept): 4,791.4 um2 of cells and 3,250.4 um2 of macros from the engine's sign-off run give a
+14,892 um2 core, 108.31 x 137.49 um. The slice keeps its band and strips, with four such engines and 12 um
+channels. The routed engine's own utilization is 51.3% by the same rule (38.3% counting standard cells over
+the core less the macros).
 
 ## Open
 
@@ -39,6 +51,13 @@ value nearest the estimate, and nothing was cut (runs/engine_sizing.rst).
   the `func` drop at the memories' supply pins. Each stands in `signoff/pending` with its figure and next step.
 - The SDCs set no clock-path transition limit, so no clock-pin slew script is needed; the sign-off's clocks
   check holds clock pins to 60 ps at typical (engine: 24.3 ps).
+- Slice: setup and hold misses on routed wires, because the repair on global-route wires did not finish and
+  the flow has no repair on the routed database yet; the scan clocks have no tree (1.4 ns slew at the lockup
+  latches); lockup latches, constant and unread AXI bits and the scan clocks' fixed phase are not yet listed in
+  the configuration. runs/slice_route.rst gives the causes.
+- The project's own checks on the final netlists: the engine's scan flush passes (24 chains), the SLVT
+  share passes at every level; the slice's flush, flat timing, the stagger, the idle ratio and the slice's IR
+  maps were running or waiting for the slice's sign-off outputs when this was written.
 - Every item still open stands in `signoff/pending` with its figure.
 
 ## Using the repository
