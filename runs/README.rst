@@ -98,3 +98,13 @@ from global routing on.
      - not run
      - 486.54 x 288.36
      - clock_trees.rst
+   * - slice route and sign-off 1
+     - ``fe6079d``
+     - GDS with four engines, sign-off of every mode
+     - -103.8
+     - -6,881
+     - -104.4 ps (``func`` SS), -228.5 ps (``shift`` SS)
+     - 0
+     - 0 (router)
+     - 486.97 x 288.36
+     - slice_route.rst

@@ -56,3 +56,11 @@ gave up on them. The scan clock nets were never given a tree, because the tree i
 they are held low, so the lockup latches see the raw port slew. The engines' ``scan_in`` pins differ from the
 synthesized netlist because the chains are stitched into them, which the configuration does not yet list as
 inserted. Each stands in ``signoff/pending``.
+
+The drop analysis of the same run, fed at the bump points of ``signoff/denc_slice.bumps.toml``, gave 6.29%
+on VDD at engine 1 and 13.3% on VSS at engine 3, against the top's 2%. Flat timing of both levels with their
+parasitics (``scripts/flat_timing.sh``) agrees with the slice's own run within a few ps and shows the
+engine boundary's worst paths: instruction data into ``merge`` (-63 ps setup) and load data into engine 0
+(-76 ps hold) at SS. Both scan flushes pass on the final netlists. The stagger misses at the top group,
+whose lockup latches sit on the untreed scan clock at 0.05 ns while its registers arrive up to 1.15 ns after
+the edge.

@@ -31,7 +31,11 @@ when this was written. RTL is frozen at commit `d6aa459`. The figures below come
 | Engine cells | about 24,000 | 29,777 synthesized at EXTEND_BYTES 8 (placed 32,658) | runs/engine_sizing.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 15 of 20 at the engine | signoff `mutants` |
 | Slice timing, SS and FF | no violation | setup -103.8 ps (`func` SS, 227 endpoints); hold -104.4 ps (`func` SS), -228.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
-| Slice routing | clean | 0 router markers, no global-route overflow | runs/slice_route.rst |
+| Slice routing, LVS trace | clean | 0 router markers, no global-route overflow, no open or short | runs/slice_route.rst |
+| Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 6.29% VDD, 13.3% VSS at the engines | signoff `denc_slice` (open) |
+| Flat timing across both levels | no violation | `func` setup -122 ps, hold -104 ps (SS); `capture` hold -228 ps | `scripts/flat_timing.sh` |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992 flops, lengths and polarity exact | `scripts/scan_flush.sh` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | 0.976 ns top to eng0 and 1.317 ns eng3 to top (SS); engine to engine 1.62 to 1.74 ns | `scripts/stagger.sh`, doc/scan_chains.rst |
 | SLVT over the slice | at most 35% | 18 of 144,908 cells (0.0%) | `scripts/slvt_share.sh` |
 | Die at 54% engine utilization and 12 um channels | | engine 110.47 x 139.65 um, slice 480.16 x 286.53 um (137,581 um2) | from the engine run's cell and macro area, below |
 
@@ -55,9 +59,11 @@ the core less the macros).
   the flow has no repair on the routed database yet; the scan clocks have no tree (1.4 ns slew at the lockup
   latches); lockup latches, constant and unread AXI bits and the scan clocks' fixed phase are not yet listed in
   the configuration. runs/slice_route.rst gives the causes.
-- The project's own checks on the final netlists: the engine's scan flush passes (24 chains), the SLVT
-  share passes at every level; the slice's flush, flat timing, the stagger, the idle ratio and the slice's IR
-  maps were running or waiting for the slice's sign-off outputs when this was written.
+- The slice's drop misses by far (6.29% and 13.3% against 2%) at the engines, which take their supply only
+  through the M7 straps that cross them; not yet diagnosed.
+- The project's own checks on the final netlists: both scan flushes and the SLVT share pass; flat timing and
+  the stagger miss (figures above); the idle ratio and the slice's IR maps were still running when this was
+  written.
 - Every item still open stands in `signoff/pending` with its figure.
 
 ## Using the repository
