@@ -35,6 +35,7 @@ when this was written. RTL is frozen at commit `d6aa459`. The figures below come
 | Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 6.29% VDD, 13.3% VSS at the engines | signoff `denc_slice` (open) |
 | Flat timing across both levels | no violation | `func` setup -122 ps, hold -104 ps (SS); `capture` hold -228 ps | `scripts/flat_timing.sh` |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992 flops, lengths and polarity exact | `scripts/scan_flush.sh` |
+| Idle standard-cell power | at most 15% of full load | 7.31% (5.22 mW idle against 71.45 mW in the workload window, TT, final netlists with parasitics) | `scripts/idle_ratio.sh` |
 | Shift stagger at the registers | group edges at least 1.5 ns apart | 0.976 ns top to eng0 and 1.317 ns eng3 to top (SS); engine to engine 1.62 to 1.74 ns | `scripts/stagger.sh`, doc/scan_chains.rst |
 | SLVT over the slice | at most 35% | 18 of 144,908 cells (0.0%) | `scripts/slvt_share.sh` |
 | Die at 54% engine utilization and 12 um channels | | engine 110.47 x 139.65 um, slice 480.16 x 286.53 um (137,581 um2) | from the engine run's cell and macro area, below |
@@ -61,9 +62,9 @@ the core less the macros).
   the configuration. runs/slice_route.rst gives the causes.
 - The slice's drop misses by far (6.29% and 13.3% against 2%) at the engines, which take their supply only
   through the M7 straps that cross them; not yet diagnosed.
-- The project's own checks on the final netlists: both scan flushes and the SLVT share pass; flat timing and
-  the stagger miss (figures above); the idle ratio and the slice's IR maps were still running when this was
-  written.
+- The project's own checks on the final netlists: both scan flushes, the SLVT share and the idle ratio pass;
+  flat timing and the stagger miss (figures above); the slice's IR maps wait for its shift-mode drop run,
+  which was still running when this was written.
 - Every item still open stands in `signoff/pending` with its figure.
 
 ## Using the repository
