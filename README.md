@@ -32,7 +32,7 @@ when this was written. RTL is frozen at commit `d6aa459`. The figures below come
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 15 of 20 at the engine | signoff `mutants` |
 | Slice timing, SS and FF | no violation | setup -103.8 ps (`func` SS, 227 endpoints); hold -104.4 ps (`func` SS), -228.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
 | Slice routing, LVS trace | clean | 0 router markers, no global-route overflow, no open or short | runs/slice_route.rst |
-| Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 6.29% VDD, 13.3% VSS at the engines | signoff `denc_slice` (open) |
+| Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 6.29% VDD, 13.3% VSS; `shift` 6.25%, 13.4% | signoff `denc_slice` (open), maps in runs/images/ir |
 | Flat timing across both levels | no violation | `func` setup -122 ps, hold -104 ps (SS); `capture` hold -228 ps | `scripts/flat_timing.sh` |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992 flops, lengths and polarity exact | `scripts/scan_flush.sh` |
 | Idle standard-cell power | at most 15% of full load | 7.31% (5.22 mW idle against 71.45 mW in the workload window, TT, final netlists with parasitics) | `scripts/idle_ratio.sh` |
@@ -60,11 +60,12 @@ the core less the macros).
   the flow has no repair on the routed database yet; the scan clocks have no tree (1.4 ns slew at the lockup
   latches); lockup latches, constant and unread AXI bits and the scan clocks' fixed phase are not yet listed in
   the configuration. runs/slice_route.rst gives the causes.
-- The slice's drop misses by far (6.29% and 13.3% against 2%) at the engines, which take their supply only
-  through the M7 straps that cross them; not yet diagnosed.
+- The slice's drop misses by far (6.29% and 13.3% against 2%, the same in both modes). The maps show 20 mV or
+  more everywhere, even beside the bumps, so the path from the M9 straps down is the first suspect; not yet
+  diagnosed.
 - The project's own checks on the final netlists: both scan flushes, the SLVT share and the idle ratio pass;
-  flat timing and the stagger miss (figures above); the slice's IR maps wait for its shift-mode drop run,
-  which was still running when this was written.
+  flat timing and the stagger miss (figures above); the IR maps of both levels and modes are in
+  runs/images/ir.
 - Every item still open stands in `signoff/pending` with its figure.
 
 ## Using the repository
