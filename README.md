@@ -66,6 +66,14 @@ the core less the macros).
 - The project's own checks on the final netlists: both scan flushes, the SLVT share and the idle ratio pass;
   flat timing and the stagger miss (figures above); the IR maps of both levels and modes are in
   runs/images/ir.
+- The slice's DRC deck had not finished when this was written, so its first whole run has no verdict yet and
+  no row in `runs/signoff.csv`.
+- `make signoff` has not yet run end to end from a clean checkout. Each of its steps (both flows to GDS, the
+  sign-off runs at both levels and in the shift-mode drop variant, and the project's checks) was run here on
+  its own, on the build of the flow at commit `fe6079d`.
+- Two pending rows start with `tool:`: the sign-off command's `[[inserted]]` table names only top-level
+  ports, so the chains stitched into the engines' `scan_in` pins count as differences in `equiv` and `rtl`
+  at the slice. The scan flush through every chain on the final netlists (`scripts/scan_flush.sh`) stands in.
 - Every item still open stands in `signoff/pending` with its figure.
 
 ## Using the repository
