@@ -10,8 +10,8 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 
 **Status: not signed off.** Both levels are routed to GDS: the engine with no router or deck marker, the
 slice with its four engines and no router marker. The engine's whole sign-off run is OPEN with three misses;
-the slice's first run misses setup, hold, slew and several listed checks, and had not finished every check
-when this was written. RTL is frozen at commit `d6aa459`. The figures below come from the flow of commit
+the slice's first whole run passes DRC, the LVS trace, routing, the bench on its final netlist and mutants,
+and misses setup, hold, slew, drop and several listed checks. RTL is frozen at commit `d6aa459`. The figures below come from the flow of commit
 `fe6079d` and the runs named beside them.
 
 | Target | Specification | Measured | Run |
@@ -29,9 +29,10 @@ when this was written. RTL is frozen at commit `d6aa459`. The figures below come
 | Channels between engines | at most 12 um | 10.81 um | slice floorplan |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | chain description |
 | Engine cells | about 24,000 | 29,777 synthesized at EXTEND_BYTES 8 (placed 32,658) | runs/engine_sizing.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 15 of 20 at the engine | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20, slice 27 of 30 and 19 of 20 | signoff `mutants` |
 | Slice timing, SS and FF | no violation | setup -103.8 ps (`func` SS, 227 endpoints); hold -104.4 ps (`func` SS), -228.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
-| Slice routing, LVS trace | clean | 0 router markers, no global-route overflow, no open or short | runs/slice_route.rst |
+| Slice routing, DRC, LVS trace | clean | 0 router markers, no global-route overflow, 0 deck markers beyond the stock ones, no open or short | signoff `denc_slice`, runs/slice_route.rst |
+| Slice power | | `func` 296.3 mW with four engines | signoff `denc_slice` |
 | Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 6.29% VDD, 13.3% VSS; `shift` 6.25%, 13.4% | signoff `denc_slice` (open), maps in runs/images/ir |
 | Flat timing across both levels | no violation | `func` setup -122 ps, hold -104 ps (SS); `capture` hold -228 ps | `scripts/flat_timing.sh` |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992 flops, lengths and polarity exact | `scripts/scan_flush.sh` |
@@ -66,8 +67,8 @@ the core less the macros).
 - The project's own checks on the final netlists: both scan flushes, the SLVT share and the idle ratio pass;
   flat timing and the stagger miss (figures above); the IR maps of both levels and modes are in
   runs/images/ir.
-- The slice's DRC deck had not finished when this was written, so its first whole run has no verdict yet and
-  no row in `runs/signoff.csv`.
+- The slice's first whole run ended SIGNOFF FAIL, every failure either a pending row or an open miss; it was
+  not run with `--record`, so `runs/signoff.csv` holds only the engine's row.
 - `make signoff` has not yet run end to end from a clean checkout. Each of its steps (both flows to GDS, the
   sign-off runs at both levels and in the shift-mode drop variant, and the project's checks) was run here on
   its own, on the build of the flow at commit `fe6079d`.
