@@ -64,3 +64,14 @@ engine boundary's worst paths: instruction data into ``merge`` (-63 ps setup) an
 (-76 ps hold) at SS. Both scan flushes pass on the final netlists. The stagger misses at the top group,
 whose lockup latches sit on the untreed scan clock at 0.05 ns while its registers arrive up to 1.15 ns after
 the edge.
+
+The whole run ended after 38 minutes, most of it in the DRC deck, with no marker beyond the kit's stock
+ones, an LVS trace without opens or shorts, the bench passing on the final netlist, mutants at 27 of 30 and
+19 of 20, and 296.3 mW in ``func`` with the four engines at their own run's power:
+
+.. code-block:: text
+
+   SIGNOFF FAIL denc_slice (not signed off): 7 passed; open: equiv, rtl, structure, crossings, ir, slack,
+   clocks, electrical, levels, record
+
+Every other failure of that run was a pending row written before the run, since removed.
