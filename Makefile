@@ -125,7 +125,10 @@ $(ENGINE)/views/denc_engine.lef: $(ENGINE)/views/denc_engine_typical.lib
 $(ENGINE)/reports/scan_chains.tsv: $(ENGINE)/final.odb
 
 # layout pictures of the placed levels
-images: $(FLOW_DIR)/images/denc_engine_place.png $(FLOW_DIR)/images/denc_slice_place.png
+images: $(foreach level,denc_engine denc_slice,$(foreach stage,place final,$(FLOW_DIR)/images/$(level)_$(stage).png))
+$(FLOW_DIR)/images/%_final.png: $(FLOW_DIR)/%/final.odb flow/image.py
+	@mkdir -p $(@D)
+	LEFS="$(KIT_LEFS) $(abspath $(wildcard $(ENGINE)/views/denc_engine.lef))" DEF=$(<:.odb=.def) PNG=$(abspath $@) $(PYTHON_EXE) flow/image.py
 $(FLOW_DIR)/images/%_place.png: $(FLOW_DIR)/%/place.odb flow/image.py
 	@mkdir -p $(@D)
 	echo "read_db $<; write_def $(<:.odb=.def)" | openroad -exit -no_init > /dev/null

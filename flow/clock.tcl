@@ -52,7 +52,9 @@ proc report_register_latency {file} {
 
 # clock tree latency inside a hardened block, from its slow view
 proc block_insertion {block} {
-  set text [read [open $::env(FLOW_DIR)/$block/views/${block}_slow.lib]]
+  set stream [open $::env(FLOW_DIR)/$block/views/${block}_slow.lib]
+  set text [read $stream]
+  close $stream
   if {![regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
     error "no clock tree latency for clk in the $block view"
   }
@@ -105,19 +107,6 @@ proc balance_blocks {{apply 1}} {
     }
     detailed_placement
     estimate_parasitics -placement
-  }
-}
-
-# the net at the top of a clock branch, where buffers end at a port or a gate, and the pin on it that
-# leads down to the given one
-proc branch_top {pin} {
-  while {1} {
-    set net [$pin getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return [list $net $pin]
-    }
-    set pin [[$driver getInst] findITerm A]
   }
 }
 
@@ -238,11 +227,6 @@ proc pad_chain {net pins delay prefix} {
     $pin connect $feed
   }
   puts "clock pads: $prefix, $count buffers"
-}
-
-proc pin_arrival {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  return [get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise]
 }
 
 # registers on port paths that the tree left far from their clock's mean move to a nearby leaf whose

@@ -86,9 +86,6 @@ if {$balance_gates} {
   balance_gates
   detailed_placement
   estimate_parasitics -placement
-  set means [latency_by_source]
-}
-if {$balance_gates} {
   align_port_registers 20 60
   detailed_placement
   estimate_parasitics -placement
@@ -102,8 +99,6 @@ report_register_latency $out/reports/cts_latency.txt
 report_clock_latency -include_internal_latency >> $out/reports/cts_tree.txt
 repair_timing -setup -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
-
-
 detailed_placement
 check_placement -verbose
 global_connect

@@ -24,10 +24,10 @@ and misses setup, hold, slew, drop and several listed checks. RTL is frozen at c
 | Engine slew | 320 ps | 15 pins at up to 321.1 ps (SS), 16 at up to 325.4 ps (FF) | signoff `denc_engine` (open) |
 | Engine static IR drop | 0.4% at 1.25 x peak (its share of 3%) | `func` 0.589% VDD, 0.537% VSS at a memory's pins; `shift` within | signoff `denc_engine` (open) |
 | Engine power | | `func` 61.4 mW, `shift` 23.8 mW | signoff `denc_engine` |
-| SLVT share | at most 35% | engine 0% (routed) | runs/engine_route.rst |
+| SLVT share | at most 35% | engine 2 of 32,658 cells (0.0%), routed | `scripts/slvt_share.sh` |
 | Engine utilization | 54% | 51.3% (routed) | signoff `denc_engine` |
-| Channels between engines | at most 12 um | 10.81 um | slice floorplan |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | chain description |
+| Channels between engines | at most 12 um | 10.80 um (routed slice) | `scripts/level_figures.sh` |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | doc/scan_chains.rst |
 | Engine cells | about 24,000 | 29,777 synthesized at EXTEND_BYTES 8 (placed 32,658) | runs/engine_sizing.rst |
 | Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20, slice 27 of 30 and 19 of 20 | signoff `mutants` |
 | Slice timing, SS and FF | no violation | setup -103.8 ps (`func` SS, 227 endpoints); hold -104.4 ps (`func` SS), -228.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
@@ -92,6 +92,7 @@ runs early sign-off on both levels.
 |---|---|
 | `make engine`, `make slice` | a level through synthesis, floorplan, power grid and placement, in `build/flow/LEVEL/` |
 | `make engine-final`, `make slice-final` | a level through clock tree, routing and the GDS stream |
+| `make images` | layout pictures of both levels, placed and routed |
 | `make views` | the engine's abstract and timing views for the slice, from the routed engine |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at both levels and the project's own checks (hours; outside CI) |
 | `make cases` | the testbench's cases from the reference model |
