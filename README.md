@@ -12,7 +12,8 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 slice with its four engines and no router marker. The engine's whole sign-off run is OPEN with three misses;
 the slice's first whole run passes DRC, the LVS trace, routing, the bench on its final netlist and mutants,
 and misses setup, hold, slew, drop and several listed checks. RTL is frozen at commit `d6aa459`. The figures below come from the flow of commit
-`fe6079d` and the runs named beside them.
+`fe6079d` and the runs named beside them; later commits change the flow only by removing unused clock
+helpers and merging two blocks of the same steps (`b362c19`), so `make` will rebuild from the tree onward.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
