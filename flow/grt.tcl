@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 if {$grt_repair} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
   repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
   detailed_placement

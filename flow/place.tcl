@@ -20,7 +20,7 @@ source flow/scan/stitch.tcl
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 read_constraints $timing_mode
 
