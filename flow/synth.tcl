@@ -47,10 +47,33 @@ read_slang {*}$slang_args {*}$::env(RTL)
 setattr -unset init
 hierarchy -check -top $top
 
+# synth's coarse steps, with memory -nowiden
+# memory_share would join neighbouring words of an array into one register named after the first word,
+# and the RTL comparison matches registers by name
+proc coarse {} {
+  procs
+  opt_expr
+  opt_clean
+  check
+  opt -nodffe -nosdff
+  fsm
+  opt
+  wreduce
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt
+  memory -nomap -nowiden
+  opt_clean
+}
+
 # every module keeps its boundary, so pipeline registers of equal lanes stay apart
-synth -top $top -run :fine
+coarse
 setattr -mod -set keep_hierarchy 1 *
-synth -top $top -flatten -noabc -run coarse:
+flatten
+coarse
+synth -top $top -noabc -run fine:
 
 chformal -remove
 delete t:\$print
