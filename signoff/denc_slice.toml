@@ -2,6 +2,10 @@ include = ["signoff/denc_slice.limits.toml", "signoff/denc_slice.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# the tester drives the five scan clocks from one source at fixed offsets, rising at 0, 2, 4, 6 and 8 ns
+# of each 10 ns period, and the SDC times them together
+related_clocks = [["scan_clk_top", "scan_clk_eng0", "scan_clk_eng1", "scan_clk_eng2", "scan_clk_eng3"]]
+
 # the drop is judged in func on the workload window and in shift on the shift run (-D power_mode=shift
 # -D power_run=test=shift,seed=4 -D power_from=shift_start_ns -D power_to=shift_end_ns)
 [vars]
@@ -55,16 +59,54 @@ gds = "build/flow/denc_engine/final.gds"
 lib = { slow = "build/flow/denc_engine/views/denc_engine_slow.lib", typical = "build/flow/denc_engine/views/denc_engine_typical.lib", fast = "build/flow/denc_engine/views/denc_engine_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added in the layout; the RTL ties scan_out low"
+reason = "scan flops, chains and lockup latches are added in the layout. The RTL ties scan_out and the engines' scan_in low, and an engine ignores scan_in while scan_en is low, which the engine's own equiv check proves with scan_in free"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized on assertion and release by reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.inst_data[99]", "u_engine*.inst_data[100]", "u_engine*.inst_data[101]", "u_engine*.inst_data[102]",
+  "u_engine*.inst_data[103]"]
+modes = ["func", "capture"]
+reason = "reserved bits 103 to 99 of the instruction word are tied to 0 inside the engine, so its views carry no arc from these pins"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "DLLx1 lockup latches added by the scan stitch where a chain crosses into the next shift group, each on the upstream group's scan clock"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the registers answer OKAY (0) or SLVERR (2) only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "address bits 1:0 are ignored, so an unaligned address reaches its word"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no register has a writable field in bytes 2 and 3"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[10]", "axi_wdata[11]",
+  "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
+  "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+  "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+  "axi_wdata[30]", "axi_wdata[31]",
+]
+reason = "no register field is written from these data bits. CTRL takes bits 3:0 and 8 to 9, ERROR takes bit 0, and any write clears PAIR_CYCLES_MAX"
 
 [[timing.port]]
 name = ["clk_axi_en"]
