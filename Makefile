@@ -88,10 +88,11 @@ $(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
 # clock tree, then setup and hold repair with propagated clocks
-$(FLOW_DIR)/%/cts.stamp: flow/cts.tcl flow/clock.tcl flow/hold.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_cts) $(FLOW_DIR)/%/place.odb FORCE
+$(FLOW_DIR)/%/cts.stamp: flow/cts.tcl flow/clock.tcl flow/scan_clocks.tcl flow/hold.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_cts) $(FLOW_DIR)/%/place.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/%/cts.odb: $(FLOW_DIR)/%/cts.stamp
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts_scan,$(OPENROAD) flow/scan_clocks.tcl)
 	$(call run,cts_shift,STAGE=cts $(OPENROAD) flow/hold.tcl)
 
 # global route with repair on its parasitics, detailed route, then fill and the stream

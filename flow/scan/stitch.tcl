@@ -120,7 +120,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach engine $engines {
     set latch_name "u_scan_lockup_${chain}_${engine_index}"
     set latch [odb::dbInst_create $block $latch_master $latch_name]
-    [$latch findITerm CLK] connect [net_of_bterm $block $upstream_clock]
+    if {$upstream_clock eq "scan_clk_top" && [info exists ::scan_top_latch_net]} {
+      set clock_net [$block findNet $::scan_top_latch_net]
+      if {$clock_net eq "NULL"} {
+        utl::error FLW 4 "scan: no net $::scan_top_latch_net for the top's lockup latches"
+      }
+      [$latch findITerm CLK] connect $clock_net
+    } else {
+      [$latch findITerm CLK] connect [net_of_bterm $block $upstream_clock]
+    }
     [$latch findITerm D] connect $net
     set net [odb::dbNet_create $block "${latch_name}_q"]
     [$latch findITerm Q] connect $net
