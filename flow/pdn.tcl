@@ -22,12 +22,20 @@ foreach {layer strap} $straps {
   set below $layer
 }
 
-# macros and blocks meet the straps that cross them
+# macros and blocks meet the straps that cross them, or straps of their own
 foreach {master layers} $macro_grids {
   define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo [lrepeat 4 $macro_halo]
-  set connect [list -grid $master -layers $layers]
-  if {[dict exists $cut_pitches [lindex $layers 1]]} { lappend connect -cut_pitch [dict get $cut_pitches [lindex $layers 1]] }
-  add_pdn_connect {*}$connect
+  if {[info exists macro_straps] && [dict exists $macro_straps $master]} {
+    foreach {layer strap} [dict get $macro_straps $master] {
+      lassign $strap width spacing pitch offset
+      add_pdn_stripe -grid $master -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    }
+  }
+  foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
+    set connect [list -grid $master -layers [list $lower $upper]]
+    if {[dict exists $cut_pitches $upper]} { lappend connect -cut_pitch [dict get $cut_pitches $upper] }
+    add_pdn_connect {*}$connect
+  }
 }
 
 pdngen
