@@ -107,7 +107,13 @@ $(FLOW_DIR)/%/route.stamp: flow/route.tcl flow/clock.tcl flow/common.tcl $(SETTI
 $(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/route.odb $$(GDS_$$*) FORCE
+# repair on the routed layout's own parasitics, then the changed nets routed again
+$(FLOW_DIR)/%/eco.stamp: flow/eco.tcl flow/eco.sh flow/clock.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_route) $(FLOW_DIR)/%/route.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/%/eco.odb: $(FLOW_DIR)/%/eco.stamp
+	$(call run,eco,flow/eco.sh "$(OPENROAD)")
+
+$(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/eco.odb $$(GDS_$$*) FORCE
 	$(stamp)
 $(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-load_stage route {slow}
+load_stage eco {slow}
 
 # the rows hold all three flavors, and each needs fill of its own
 set fills {}
