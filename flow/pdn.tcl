@@ -23,8 +23,9 @@ foreach {layer strap} $straps {
 }
 
 # macros and blocks meet the straps that cross them, or straps of their own
+if {![info exists grid_halo]} { set grid_halo $macro_halo }
 foreach {master layers} $macro_grids {
-  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo [lrepeat 4 $macro_halo]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo [lrepeat 4 $grid_halo]
   if {[info exists macro_straps] && [dict exists $macro_straps $master]} {
     foreach {layer strap} [dict get $macro_straps $master] {
       lassign $strap width spacing pitch offset

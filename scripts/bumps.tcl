@@ -3,63 +3,110 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set pitch [expr {$::env(PITCH) * $units}]
-set pad [expr {8.0 * $units}]
+set pitch [expr {round($::env(PITCH) * $units)}]
 
-# centre lines of each supply's straps on the top layer
+# a pad is 16 um across and feeds every strap of its net that lies wholly under it
+set pad_size 16
+set half [expr {$pad_size * $units / 2}]
+
+# straps of each supply, M9 running north and south, M8 east and west
 set straps {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "no net $name" }
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      if {[$box getDY] < [$box getDX]} continue
-      dict lappend straps $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9" && [$box getDY] > [$box getDX]} {
+        dict lappend straps $name,x [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      } elseif {$layer eq "M8" && [$box getDX] > [$box getDY]} {
+        dict lappend straps $name,y [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
     }
   }
-  if {![dict exists $straps $name]} { error "$name has no M9 straps" }
+  foreach axis {x y} {
+    if {![dict exists $straps $name,$axis]} { error "$name has no straps across $axis" }
+  }
 }
 
-# bumps in a checkerboard over the die, each fed where its net's nearest strap runs under the pad
+# straps lying wholly within a pad's span
+proc covered {straps center half} {
+  lmap strap $straps {
+    lassign $strap low high
+    if {$low < $center - $half || $high > $center + $half} continue
+    set strap
+  }
+}
+
+# bumps in a checkerboard over the die
 set die [$block getDieArea]
 set columns [expr {int([$die dx] / $pitch)}]
 set rows [expr {int([$die dy] / $pitch)}]
 set x0 [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2}]
 
-# columns on the power straps, whose pitch divides the bumps'
-set nearest ""
-foreach strap [dict get $straps VDD] {
-  set strap_x [lindex $strap 0]
-  if {$nearest eq "" || abs($strap_x - $x0) < abs($nearest - $x0)} { set nearest $strap_x }
+# shift the bump array, within a quarter pitch, to where each pad covers the most straps of its net
+set step [expr {$units / 10}]
+set origin [dict create x $x0 y $y0]
+foreach axis {x y} count [list $columns $rows] {
+  set start [dict get $origin $axis]
+  set best ""
+  for {set shift [expr {-$pitch / 4}]} {$shift <= $pitch / 4} {incr shift $step} {
+    set fewest ""
+    set total 0
+    foreach name {VDD VSS} {
+      for {set i 0} {$i < $count} {incr i} {
+        set found [llength [covered [dict get $straps $name,$axis] [expr {$start + $shift + $i * $pitch}] $half]]
+        if {$fewest eq "" || $found < $fewest} { set fewest $found }
+        incr total $found
+      }
+    }
+    set score [expr {$fewest * 1000000 + $total * 1000 - abs($shift) / $step}]
+    if {$best eq "" || $score > $best} {
+      set best $score
+      dict set origin $axis [expr {$start + $shift}]
+    }
+  }
 }
-set x0 $nearest
+set x0 [dict get $origin x]
+set y0 [dict get $origin y]
+
+# feed points along every strap under each pad, at most 2 um apart
+# the sign-off draws a 1.6 um square around each point, so the points stay 0.8 um inside the pad
 set points {VDD {} VSS {}}
+set feeds {VDD 0 VSS 0}
+set inset [expr {$units * 8 / 10}]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set x [expr {$x0 + $column * $pitch}]
     set y [expr {$y0 + $row * $pitch}]
-    set best ""
-    foreach strap [dict get $straps $name] {
-      lassign $strap strap_x low high
-      if {$y < $low || $y > $high} continue
-      if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} { set best $strap }
+    set under [lmap strap [covered [dict get $straps $name,x] $x $half] {
+      lassign $strap left right low high
+      if {$low > $y - $half || $high < $y + $half} continue
+      expr {($left + $right) / 2}
+    }]
+    if {$under eq ""} { error "no $name strap under the pad at [expr {$x / double($units)}] [expr {$y / double($units)}]" }
+    set span [expr {2 * ($half - $inset)}]
+    set gaps [expr {int(ceil($span / (2.0 * $units)))}]
+    foreach strap_x $under {
+      for {set i 0} {$i <= $gaps} {incr i} {
+        set point_y [expr {$y - $half + $inset + $span * $i / double($gaps)}]
+        dict lappend points $name [format {["M9", %.3f, %.3f]} [expr {$strap_x / double($units)}] [expr {$point_y / $units}]]
+      }
     }
-    if {$best eq "" || abs([lindex $best 0] - $x) > $pad} { error "no $name strap under the bump at $x $y" }
-    foreach offset [list -$pad 0 $pad] {
-      dict lappend points $name [format {["M9", %.3f, %.3f]} [expr {[lindex $best 0] / double($units)}] \
-        [expr {($y + $offset) / double($units)}]]
-    }
+    dict incr feeds $name [llength $under]
   }
 }
 
 set file [open $::env(OUT) w]
-puts $file "# generated by scripts/bumps.tcl from the slice's layout: bumps every $::env(PITCH) um, supplies alternating"
+puts $file "# generated by scripts/bumps.tcl from the slice's layout: bumps every $::env(PITCH) um, supplies alternating, $pad_size um pads fed on every strap under them"
 puts $file "\[power\]"
 foreach name {VDD VSS} {
   puts $file "sources.$name = \[\n  [join [dict get $points $name] ",\n  "],\n\]"
 }
 close $file
-puts "bumps: [expr {[llength [dict get $points VDD]] / 3}] VDD, [expr {[llength [dict get $points VSS]] / 3}] VSS"
+foreach name {VDD VSS} {
+  puts "bumps: $name straps fed [dict get $feeds $name], points [llength [dict get $points $name]]"
+}
