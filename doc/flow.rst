@@ -30,7 +30,8 @@ first, because the slice reads its abstract and timing views.
      - ``pdn.odb``
      - ``place.odb``
    * - clock tree
-     - ``flow/cts.tcl`` with ``flow/clock.tcl``, then ``flow/hold.tcl`` in shift mode
+     - ``flow/cts.tcl`` with ``flow/clock.tcl``, ``flow/scan_clocks.tcl``, then ``flow/hold.tcl`` in shift
+       mode
      - ``place.odb``
      - ``cts.odb``
    * - global route
@@ -41,9 +42,13 @@ first, because the slice reads its abstract and timing views.
      - ``flow/route.tcl``
      - ``grt.odb``
      - ``route.odb``
+   * - ECO
+     - ``flow/eco.sh``, which runs ``flow/eco.tcl`` once a step
+     - ``route.odb``
+     - ``eco.odb``
    * - finish
      - ``flow/finish.tcl``, then ``flow/gds.sh`` (KLayout)
-     - ``route.odb``
+     - ``eco.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
    * - engine views
      - ``flow/views.tcl``, one corner a session
@@ -74,6 +79,12 @@ period. ``DFFHQx4`` and ``DFFLQx4`` have no scan twin and are not used, nor are 
 strengths, scan flops and clock gates, which the RTL instantiates through its wrappers. The SRAM macros are
 read from their Liberty views as black boxes. At the slice the engine is a black box with the ports of its
 RTL, written without parameters since it is instantiated with its defaults.
+
+The coarse steps of Yosys's ``synth`` are written out in the script and run before and after flattening,
+followed by ``synth``'s fine steps. They differ from ``synth``'s own in one command, ``memory -nomap
+-nowiden``. Without ``-nowiden``, ``memory_share`` joins neighbouring words of an unpacked array into one
+wide register named after the first word, while the sign-off's RTL comparison matches registers by name.
+Each word therefore stays a register of its own, with its RTL name and width.
 
 ``reports/synth_cells.txt`` counts the cells of the flattened netlist by flavor and counts the macros. The
 share of SLVT cells is counted again after placement (``reports/place_flavors.txt``), where timing repair
@@ -130,12 +141,83 @@ Every plain flop is then replaced by its scan twin, except the reset synchronize
 Power grid
 ----------
 
-Both levels have M1 and M2 rails at the 0.54 um row pitch, with M5 straps of 0.12 um and M6 straps of
-0.288 um, each net every 5.4 um, so that every 16.72 um wide macro is crossed by three pairs of M5 straps
-that meet its M4 supply bars. The engine's M6 straps are its supply pins. At the slice, M7 straps of 0.544 um
-every 10.8 um cross the engines and meet their M6 pins, and M8 and M9 carry a mesh of 1.6 um straps every
-25 um, whose M9 straps are the slice's supply pins. Vias between M6 and M7 and between M8 and M9 are placed
-at a cut pitch of 0.078 um and 0.114 um, since the default arrays break the cut spacing rules.
+Both levels have M1 and M2 rails at the 0.54 um row pitch and the straps in the table below. The pitch is
+that of one net, so a VDD and VSS pair stands every pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - engine
+     - M5
+     - 0.12
+     - 0.072
+     - 5.184
+     - 3.78
+   * - engine, over each memory
+     - M5
+     - 0.216
+     - 0.072
+     - 2.7
+     - 0.6
+   * - engine
+     - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - slice
+     - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.300
+   * - slice
+     - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - slice
+     - M7
+     - 0.544
+     - 0.192
+     - 10.368
+     - 4.624
+   * - slice
+     - M8, M9
+     - 2.0
+     - 1.0
+     - 6.25
+     - 5.0
+
+The engine's memories have a grid of their own, whose M5 straps meet the memory's M4 supply bars and are
+joined to the M6 straps above. Each memory draws about 7 mA, which the shared core straps would bring down
+through too few V5 cuts. The engine's core M5 pitch of 5.184 um puts a strap pair just outside the keep-out
+of each memory column, where the memories' clock buffers stand. The engine's M6 straps are its supply pins.
+
+At the slice, the M7 straps cross the engines and meet their M6 pins. Twelve M7 pitches make one engine
+pitch (the 113.616 um engine and a 10.8 um channel), with a pair astride each engine's middle, because the
+drop analysis feeds every block pin at its middle. M8 and M9 carry power only and have a high sheet
+resistance in the sign-off's extraction (0.4 ohm a square), so their straps are as wide as M8 allows, at the
+wide-metal spacing. The M9 straps are the slice's supply pins. The slice's memories meet the M5 straps that
+cross them. Macro grids at the slice have a halo of 1.08 um (``grid_halo``), half the 2.16 um keep-out, so
+the core straps reach into the keep-out and the rail along its edge gets vias. The engine keeps the full
+keep-out as its halo. Vias between M6 and M7 and between M8 and M9 are placed at a cut pitch of 0.078 um and
+0.114 um, since the default arrays break the cut spacing rules.
+
+The bumps for the sign-off's drop analysis are written from the slice's layout by ``scripts/bumps.tcl``
+into ``signoff/denc_slice.bumps.toml``. They stand in a checkerboard of VDD and VSS at a 50 um pitch,
+centred on the die. Each pad is 16 um across and feeds every M9 strap of its net that runs across the whole
+pad, through points at most 2 um apart along the strap and 0.8 um inside the pad's edge, since the sign-off
+draws a 1.6 um square around each point. The array is shifted by up to a quarter pitch in each direction,
+to where the pad that covers the fewest straps of its net covers the most (M9 straps for the columns, M8
+straps for the rows). A pad without a strap of its net stops the script.
 
 Constraints
 -----------
@@ -212,12 +294,13 @@ low, since every root mux, the engines' included, selects its scan clock.
 Placement and views
 -------------------
 
-Placement is timing driven, with ideal clocks. The ports are buffered, the design is repaired for slew,
-capacitance and fanout, and setup is repaired first without SLVT cells and then with them. ``test_mode`` and
-``scan_en`` are released from their case analysis for port buffering and electrical repair, since their nets
-would otherwise stay unbuffered. With ideal clocks the timer places an engine's internal registers at the
-same arrival as the slice's own, taking the insertion delay from the engine's view, which is what the
-slice's tree will achieve.
+Placement is timing driven, with ideal clocks. The ports are buffered and the design is repaired for slew,
+capacitance and fanout. Electrical repair aims 10% under the slew and load limits (``slew_margin``), because
+routed wires add to the placement estimates. Setup is repaired first without SLVT cells and then with them.
+``test_mode`` and ``scan_en`` are released from their case analysis for port buffering and electrical repair,
+since their nets would otherwise stay unbuffered. With ideal clocks the timer places an engine's internal
+registers at the same arrival as the slice's own, taking the insertion delay from the engine's view, which is
+what the slice's tree will achieve.
 
 The engine's timing views are written from the routed engine with its extracted parasitics, in one
 session per corner (slow, typical and fast), from an SDC without port drivers, since a view would count the
@@ -245,18 +328,84 @@ port gets a chain, so that the slice's registers meet the engines' internal regi
 latency is read from the engines' slow view. runs/clock_trees.rst gives the trials behind these steps.
 
 The constraints are then read again with the tree built, so that the port budgets follow it, and setup and
-hold are repaired with propagated clocks and a hold margin of 10 ps. Shift mode's hold is repaired in a
-session of its own, because one mode's port budgets can't be replaced by another's in the same session.
+hold are repaired with propagated clocks and a hold margin of 10 ps.
 
-Routing and finish
-------------------
+At the slice the scan clocks are balanced next, in shift mode at the slow corner (``flow/scan_clocks.tcl``).
+The groups' edges must stay at least 1.5 ns apart at the registers, which needs every group at about the same
+latency. The top's scan clock passes the root mux and the whole tree, while each engine's reaches its
+``scan_clk`` pin straight from the port. The top group's lockup latches are therefore stitched onto the
+top's tree below the root mux (``scan_top_latch_net``, net ``clk_core``), so that they share its registers'
+latency, and ``scan_clk_top`` drives the root mux through a buffer at its port. The mean latency of the top
+registers is then the target for the other groups. Each engine's scan clock gets a buffer chain from the
+port to its pin until the engine's registers, at the pin's arrival plus the mean scan clock insertion of the
+engine's slow view, meet the target. The lockup latches on that engine's clock get a chain of their own
+until their mean arrival leads the target by 60 ps (``latch_lead``), so that the data leaving the engine
+holds past them. A chain is built of buffers of about 20 ps at the slow corner, in up to five rounds with
+legalization after each, and stops within 15 ps of its target. The engine has a single scan group and
+skips this step.
+
+Shift mode's hold is repaired last, in a session of its own, because one mode's port budgets can't be
+replaced by another's in the same session.
+
+Routing
+-------
 
 Global routing uses M2 to M6 at the engine and M2 to M7 at the slice, clocks from M4, with a capacity
-adjustment of 0.25 on every layer. At the engine, setup and hold are repaired again on global-route
-parasitics, with the routes updated incrementally, and shift mode's hold once more in its own session. The
-slice skips that repair (``grt_repair``), since its incremental route after repair did not finish in 40
-minutes (runs/slice_route.rst). The kit has no antenna
-diode cell, so antenna repair can only reroute. Detailed routing runs up to 64 iterations. The finish stage
-fills every row with the filler and decap cells of all three flavors, writes the database, DEF and Verilog
-netlist, and streams the GDS with KLayout through the flow scripts' ``def2stream.py``, with the kit's cell
-GDS (and at the slice the engine's). The fakeram macros have no layout and stay empty cells.
+adjustment of 0.25 on every layer. At the engine, the design is repaired again on global-route parasitics,
+with the routes updated incrementally. Electrical repair aims 10% under the limits as at placement, setup
+and hold follow, and shift mode's hold is repaired once more in its own session. The slice skips that repair
+(``grt_repair``), since its incremental route after repair did not finish in 40 minutes
+(runs/slice_route.rst), and is repaired on its routed wires in the ECO stage instead. The kit has no antenna
+diode cell, so antenna repair can only reroute. Detailed routing runs up to 64 iterations.
+
+ECO
+---
+
+The ECO stage repairs the routed slice on its own extracted parasitics. ``flow/eco.sh`` runs
+``flow/eco.tcl`` once for each step of ``eco_steps`` (route settings), each a session with the step's mode and
+corners, and once more for the detailed route. The first step reads ``route.odb`` and every later session
+reads and writes ``eco.odb``. The engine sets no steps, so its ``eco.odb`` is a copy of ``route.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice step
+     - Mode
+     - Corners
+     - Repair
+   * - 0
+     - ``func``
+     - slow
+     - clock padding, slew and load, setup, hold
+   * - 1
+     - ``func``
+     - fast
+     - hold
+   * - 2
+     - ``shift``
+     - slow and fast
+     - hold
+
+Each step extracts the routed wires with the kit's extraction rules and reads the result for each of its
+corners. Nets whose wires an earlier step removed have no parasitics yet and count as unloaded. Routing moves
+the clock branches apart, so in ``func`` at the slow corner the gated branches, the root mux's copies and
+the engines are padded once more toward the latest branch, by 90% of what each lacks. Electrical repair then
+aims 10% under the limits and setup is repaired. Every step repairs hold with the 10 ps margin. Functional
+hold is judged one corner at a time, because with both corners loaded the AXI clock takes the slow latency
+up to its gate at the fast corner too.
+
+Only new and resized cells are placed, with every other cell locked, so the rest keep their wires. Nets whose
+pins changed or whose cells moved lose their wires and are routed again globally, with 10 congestion
+iterations and congestion allowed. The global router could not clear a few overflows at M2 pins and then ran
+for over 25 minutes, so it stops early and the detailed router settles them. The last session runs a single
+detailed route of up to 64 iterations, which routes the changed nets again, then checks the antennas and
+repairs them as the routing stage does. ``reports/eco_STEP_MODE.txt`` holds each step's timing before and
+after its repair.
+
+Finish
+------
+
+The finish stage reads the ECO stage's database and fills every row with the filler and decap cells of all
+three flavors. It writes the database, DEF and Verilog netlist, and streams the GDS with KLayout through the
+flow scripts' ``def2stream.py``, with the kit's cell GDS (and at the slice the engine's). The fakeram macros
+have no layout and stay empty cells.
