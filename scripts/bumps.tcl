@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pitch [expr {round($::env(PITCH) * $units)}]
 
-# a pad is 16 um across and feeds every strap of its net that lies wholly under it
-set pad_size 16
+# a bump is a 25 um landing pad and feeds every strap of its net that lies wholly under it
+set pad_size 25
 set half [expr {$pad_size * $units / 2}]
 
 # straps of each supply, M9 running north and south, M8 east and west
