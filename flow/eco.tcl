@@ -72,7 +72,38 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
+# routing moved the gated branches, the root mux's copies and the blocks apart, so each early one is padded
+# once more toward the latest, by the routed wires' delays
+if {$mode eq "func" && "slow" in $corners && $balance_gates} {
+  set means [latency_by_source]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    dict set means [$inst getName] [expr {$arrival + [block_insertion [[$inst getMaster] getName]]}]
+    puts [format "clock sources: %-40s block, mean %7.1f" [$inst getName] [dict get $means [$inst getName]]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {name mean} $means {
+    set missing [expr {$target - $mean}]
+    if {$missing < 15} continue
+    set inst [$block findInst $name]
+    set prefix clkeco_[string map {/ _} $name]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pins [list [$inst findITerm CLK]]
+      pad_chain [[lindex $pins 0] getNet] $pins [expr {$missing * 0.9}] $prefix
+    } elseif {[[$inst getMaster] getName] in $hard_blocks} {
+      set pins [list [$inst findITerm clk]]
+      pad_chain [[lindex $pins 0] getNet] $pins [expr {$missing * 0.9}] $prefix
+    } else {
+      set hang [$block findInst clkhang_[string map {/ _} $name]_0]
+      if {$hang eq "NULL"} { error "no buffer that hangs the tree of $name" }
+      set pins [list [$hang findITerm A]]
+      pad_chain [[lindex $pins 0] getNet] $pins [expr {$missing * 0.9}] $prefix
+    }
+  }
+  puts "clock balance: target [format %.1f $target] ps"
+}
+
 if {$mode eq "func"} {
   if {"slow" in $corners} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -119,7 +150,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $moved] new, resized or moved cells, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $out/reports/eco_${index}_congestion.rpt
+
+# the global router passes over nets that keep their wires; it can't clear a few overflows at pins on M2
+# and then ran for over 25 minutes in maze routing, so it stops early and detailed routing settles them
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out/reports/eco_${index}_congestion.rpt
 global_connect
 
 report_tns >> $report
