@@ -14,6 +14,9 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL
 KIT_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 LEFS_denc_engine :=
 LEFS_denc_slice := $(abspath $(ENGINE)/views/denc_engine.lef)
+# repair sessions after global route, whose sources count only where a level sets eco_steps
+ECO_denc_engine :=
+ECO_denc_slice := flow/eco.tcl flow/eco.sh
 GDS_denc_engine :=
 GDS_denc_slice := $(ENGINE)/final.gds
 
@@ -96,24 +99,19 @@ $(FLOW_DIR)/%/cts.odb: $(FLOW_DIR)/%/cts.stamp
 	$(call run,cts_shift,STAGE=cts $(OPENROAD) flow/hold.tcl)
 
 # global route with repair on its parasitics, detailed route, then fill and the stream
-$(FLOW_DIR)/%/grt.stamp: flow/grt.tcl flow/hold.tcl flow/clock.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_route) $(FLOW_DIR)/%/cts.odb FORCE
+$(FLOW_DIR)/%/grt.stamp: flow/grt.tcl flow/hold.tcl flow/clock.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_route) $$(ECO_$$*) $(FLOW_DIR)/%/cts.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/%/grt.odb: $(FLOW_DIR)/%/grt.stamp
 	$(call run,grt,$(OPENROAD) flow/grt.tcl)
 	$(call run,grt_shift,STAGE=grt $(OPENROAD) flow/hold.tcl)
+	$(call run,grt_eco,flow/eco.sh "$(OPENROAD)")
 
 $(FLOW_DIR)/%/route.stamp: flow/route.tcl flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/grt.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-# repair on the routed layout's own parasitics, then the changed nets routed again
-$(FLOW_DIR)/%/eco.stamp: flow/eco.tcl flow/eco.sh flow/clock.tcl flow/common.tcl flow/sdc/%.sdc $(SETTINGS_route) $(FLOW_DIR)/%/route.odb FORCE
-	$(stamp)
-$(FLOW_DIR)/%/eco.odb: $(FLOW_DIR)/%/eco.stamp
-	$(call run,eco,flow/eco.sh "$(OPENROAD)")
-
-$(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/eco.odb $$(GDS_$$*) FORCE
+$(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/route.odb $$(GDS_$$*) FORCE
 	$(stamp)
 $(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

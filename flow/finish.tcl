@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-load_stage eco {slow}
+load_stage route {slow}
 
 # the rows hold all three flavors, and each needs fill of its own
 set fills {}
