@@ -6,7 +6,8 @@ source flow/clock.tcl
 # clock takes the slow latency up to its gate at the fast corner too
 set index $::env(STEP)
 if {$index >= [llength $eco_steps]} exit
-lassign [lindex $eco_steps $index] mode corners
+# the constraints set a global named mode, so the step's mode has a name of its own
+lassign [lindex $eco_steps $index] step_mode corners
 
 read_db $out/grt.odb
 read_libraries $corners
@@ -14,7 +15,7 @@ set_dont_use_cells
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set ::clock_tree_built 1
-read_constraints [expr {$mode eq "balance" ? "func" : $mode}]
+read_constraints [expr {$step_mode eq "balance" ? "func" : $step_mode}]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -23,7 +24,7 @@ foreach {layers adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/eco_${index}_congestion_before.rpt
 estimate_parasitics -global_routing
-set report $out/reports/eco_${index}_$mode.txt
+set report $out/reports/eco_${index}_$step_mode.txt
 report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
@@ -33,7 +34,7 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 # global routing moved the gated branches, the root mux's copies and the blocks apart, so each early one
 # is padded once more toward the latest, in a session of its own since the resizer takes no edits made
 # beside it; the next session routes the pads
-if {$mode eq "balance"} {
+if {$step_mode eq "balance"} {
   set means [latency_by_source]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $hard_blocks} continue
@@ -67,7 +68,7 @@ if {$mode eq "balance"} {
 
 global_route -start_incremental
 
-if {$mode eq "func" && "slow" in $corners} {
+if {$step_mode eq "func" && "slow" in $corners} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
 }
