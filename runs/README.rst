@@ -88,6 +88,16 @@ from global routing on.
      - 0 (router and deck)
      - 111.46 x 141.48
      - engine_route.rst
+   * - engine route 3 and sign-off
+     - ``8a2edc1``
+     - GDS, sign-off of every mode
+     - +21.0
+     - 0
+     - +1.8 ps, all modes
+     - 0
+     - 0 (router and deck)
+     - 111.46 x 141.48
+     - engine_route.rst
    * - slice tree trials
      - ``1d2b6ea``
      - clock tree, on the placed engine's views

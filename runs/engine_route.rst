@@ -68,3 +68,59 @@ and need the engine to be placed and routed again.
 
 Not run here: flat timing with the slice, the scan flush and the other project scripts, which need the
 routed slice.
+
+Third run and sign-off
+----------------------
+
+Three changes went in for the three misses. Electrical repair at placement and at global route now aims
+10% under the slew and load limits. The memory grid carries M5 straps of its own (0.216 um at 2.7 um
+pitch) and the core M5 pitch of 5.184 um puts a strap pair just outside each memory column, since the
+memories drew all their supply through two V5 bars at each of three or four crossings. Synthesis runs its
+coarse steps with ``memory -nomap -nowiden``, so each word of ``literal``, ``queue`` and ``stage_c`` keeps
+its own register and RTL name, which the register comparison matches by name (29,810 synthesized cells
+against 29,777).
+
+The whole run with ``--record`` signs the engine off.
+
+.. code-block:: text
+
+   slack      setup/func/SS 0.020993 ns, hold/func/SS 0.004848 ns (scan_in[12] to u_verify/recent[114] SI)
+   electrical slew/func/SS 0 pins over; worst u_emit/_16581_/A3 0.2566 ns (at most 0.32)
+   rtl        registers: 5473 of 5489 registers' next states proved equal to the RTL
+   ir         drop/VDD 0.29086 % (at most 0.4), 2.04 mV at u_tgt_bank2/u_ram
+              drop/VSS 0.26071 % (at most 0.4), 1.82 mV at delaybuf_7_clk
+   power      61.45 mW on the run test=workload,seed=1, mode func, corner TT
+   SIGNOFF PASS denc_engine: 27 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - Setup, ``func`` SS
+     - +13.9 ps
+     - +21.0 ps
+   * - Hold, worst mode and corner
+     - +2.5 ps
+     - +1.8 ps
+   * - Worst slew (SS)
+     - 321.1 ps
+     - 256.6 ps
+   * - Drop, VDD and VSS (``func``)
+     - 0.589%, 0.537%
+     - 0.291%, 0.261%
+   * - Registers not proved equal to the RTL
+     - 191 (31 differ, 73 undecided, 87 unmatched)
+     - 16 undecided, settled by 64 random runs of 20,000 cycles
+   * - Cell area
+     - 4,791.4 um2
+     - 4,805.6 um2
+
+The 16 registers that the proof leaves undecided lie where abc restructured XOR trees and one-hot state
+decodes (``u_scan.value``, ``u_index.queue[*][10]``, ``u_emit.copy_value[12]``, ``u_emit.literal[27]``);
+the check passes them on its random runs and calls the result not a full proof. ``literal[27]`` only
+ever loads zero, since the byte that could fill it always comes with a shift; its eight flops do no work,
+which stands as a note against the frozen RTL.
+
+The routed engine is in images/engine_final.png.
