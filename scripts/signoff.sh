@@ -31,11 +31,39 @@ shift_power=(-D power_mode=shift -D power_run=test=shift,seed=4 -D power_from=sh
 step engine_flow make -s engine-final views THREADS=$threads
 step slice_flow make -s slice-final THREADS=$threads
 
-# sign-off, the engine whole first
-step engine_signoff signoff run signoff/denc_engine.toml
-step engine_shift_ir signoff run signoff/denc_engine.toml "${shift_power[@]}" --only power,ir --out build/signoff/denc_engine_shift
-step slice_signoff signoff run signoff/denc_slice.toml
-step slice_shift_ir signoff run signoff/denc_slice.toml "${shift_power[@]}" --only power,ir --out build/signoff/denc_slice_shift
+# the committed bump file must be the one that the routed slice gives
+step bumps_current bash -c "ODB=build/flow/denc_slice/final.odb OUT=$out/bumps.toml PITCH=50 openroad -exit -no_init scripts/bumps.tcl && cmp $out/bumps.toml signoff/denc_slice.bumps.toml"
+
+# sign-off; the whole runs renew runs/signoff.csv
+declare -A jobs
+launch() {
+  local name=$1
+  shift
+  echo "=== $name $(date +%T) (background)"
+  ( "$@" > "$out/$name.log" 2>&1 ) &
+  jobs[$name]=$!
+}
+collect() {
+  local name
+  for name in "$@"; do
+    if wait "${jobs[$name]}"; then
+      passed=$((passed + 1))
+      echo "PASS $name"
+    else
+      failed=$((failed + 1))
+      names+=("$name")
+      echo "FAIL $name"
+      tail -30 "$out/$name.log"
+    fi
+  done
+}
+# the slice's levels check reads the engine's whole run, and both whole runs write the record, so the
+# whole runs go one after the other, with the shift-mode drop runs beside them
+launch engine_shift_ir signoff run signoff/denc_engine.toml "${shift_power[@]}" --only power,ir --out build/signoff/denc_engine_shift
+launch slice_shift_ir signoff run signoff/denc_slice.toml "${shift_power[@]}" --only power,ir --out build/signoff/denc_slice_shift
+step engine_signoff signoff run signoff/denc_engine.toml --record
+step slice_signoff signoff run signoff/denc_slice.toml --record
+collect engine_shift_ir slice_shift_ir
 
 # the project's own checks
 python3 -m pip install --quiet matplotlib > "$out/pip.log" 2>&1 || echo "matplotlib not installed: see $out/pip.log"
