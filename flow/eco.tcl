@@ -5,7 +5,17 @@ source flow/clock.tcl
 # route's parasitics; functional hold is judged one corner at a time, since with both loaded the AXI
 # clock takes the slow latency up to its gate at the fast corner too
 set index $::env(STEP)
-if {$index >= [llength $eco_steps]} exit
+if {$index > [llength $eco_steps]} exit
+if {$index == [llength $eco_steps]} {
+  read_db $out/grt.odb
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+  write_db $out/grt.odb
+  exit
+}
 # the constraints set a global named mode, so the step's mode has a name of its own
 lassign [lindex $eco_steps $index] step_mode corners
 
@@ -66,8 +76,6 @@ if {$step_mode eq "balance"} {
   exit
 }
 
-global_route -start_incremental
-
 if {$step_mode eq "func" && "slow" in $corners} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
@@ -77,11 +85,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# the incremental router can't clear a few overflows at pins on M2 and then ran for over 40 minutes in
-# maze routing, so it stops early and detailed routing settles them
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $out/reports/eco_${index}_congestion.rpt
-estimate_parasitics -global_routing
+# the incremental router ran for over 40 minutes in maze routing on the slice without an end, so the
+# repaired layout is routed globally whole, by the next session or by the last step
 report_tns >> $report
 report_wns >> $report
 report_worst_slack -max >> $report
