@@ -35,20 +35,17 @@ first, because the slice reads its abstract and timing views.
      - ``place.odb``
      - ``cts.odb``
    * - global route
-     - ``flow/grt.tcl``, then ``flow/hold.tcl`` in shift mode
+     - ``flow/grt.tcl``, then ``flow/hold.tcl`` in shift mode, then ``flow/eco.sh`` with ``flow/eco.tcl``
+       (slice)
      - ``cts.odb``
      - ``grt.odb``
    * - detailed route
      - ``flow/route.tcl``
      - ``grt.odb``
      - ``route.odb``
-   * - ECO
-     - ``flow/eco.sh``, which runs ``flow/eco.tcl`` once a step
-     - ``route.odb``
-     - ``eco.odb``
    * - finish
      - ``flow/finish.tcl``, then ``flow/gds.sh`` (KLayout)
-     - ``eco.odb``
+     - ``route.odb``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
    * - engine views
      - ``flow/views.tcl``, one corner a session
@@ -355,57 +352,33 @@ adjustment of 0.25 on every layer. At the engine, the design is repaired again o
 with the routes updated incrementally. Electrical repair aims 10% under the limits as at placement, setup
 and hold follow, and shift mode's hold is repaired once more in its own session. The slice skips that repair
 (``grt_repair``), since its incremental route after repair did not finish in 40 minutes
-(runs/slice_route.rst), and is repaired on its routed wires in the ECO stage instead. The kit has no antenna
-diode cell, so antenna repair can only reroute. Detailed routing runs up to 64 iterations.
+(runs/slice_route.rst). Its clock branches are balanced again on global-route delays instead, as described
+below. The kit has no antenna diode cell, so antenna repair can only reroute. Detailed routing runs up to
+64 iterations.
 
-ECO
----
+Clock padding after global route
+--------------------------------
 
-The ECO stage repairs the routed slice on its own extracted parasitics. ``flow/eco.sh`` runs
-``flow/eco.tcl`` once for each step of ``eco_steps`` (route settings), each a session with the step's mode and
-corners, and once more for the detailed route. The first step reads ``route.odb`` and every later session
-reads and writes ``eco.odb``. The engine sets no steps, so its ``eco.odb`` is a copy of ``route.odb``.
+At the slice, global routing moves the gated branches, the root mux's copies and the engines apart by up to
+190 ps at the slow corner, against their balance at the tree. ``flow/eco.sh`` runs ``flow/eco.tcl`` once for
+each step of ``eco_steps`` (route settings) and once more to route the result, each in a session of its own
+that reads and writes ``grt.odb``. The slice's one step, ``balance``, routes the layout globally, takes the
+mean arrival of each branch's registers and of each engine's registers (the pin's arrival plus the view's
+insertion), and pads every branch that is early by more than 15 ps with a buffer chain for 90% of what it
+lacks. The last session routes the whole layout globally again, which gives the detailed router the pads'
+routes. The engine sets no steps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Slice step
-     - Mode
-     - Corners
-     - Repair
-   * - 0
-     - ``func``
-     - slow
-     - clock padding, slew and load, setup, hold
-   * - 1
-     - ``func``
-     - fast
-     - hold
-   * - 2
-     - ``shift``
-     - slow and fast
-     - hold
-
-Each step extracts the routed wires with the kit's extraction rules and reads the result for each of its
-corners. Nets whose wires an earlier step removed have no parasitics yet and count as unloaded. Routing moves
-the clock branches apart, so in ``func`` at the slow corner the gated branches, the root mux's copies and
-the engines are padded once more toward the latest branch, by 90% of what each lacks. Electrical repair then
-aims 10% under the limits and setup is repaired. Every step repairs hold with the 10 ps margin. Functional
-hold is judged one corner at a time, because with both corners loaded the AXI clock takes the slow latency
-up to its gate at the fast corner too.
-
-Only new and resized cells are placed, with every other cell locked, so the rest keep their wires. Nets whose
-pins changed or whose cells moved lose their wires and are routed again globally, with 10 congestion
-iterations and congestion allowed. The global router could not clear a few overflows at M2 pins and then ran
-for over 25 minutes, so it stops early and the detailed router settles them. The last session runs a single
-detailed route of up to 64 iterations, which routes the changed nets again, then checks the antennas and
-repairs them as the routing stage does. ``reports/eco_STEP_MODE.txt`` holds each step's timing before and
-after its repair.
+The script can also run repair sessions by mode and corner on global-route parasitics (``func`` at the slow
+corner with electrical, setup and hold repair, ``func`` hold at the fast corner alone, ``shift`` hold), but
+the slice does not use them. Each repeater made the resizer route its nets again through the incremental
+global router's maze stage, and repair_design had not finished after ten minutes. Functional hold would be
+judged one corner at a time there, because with both corners loaded the AXI clock takes the slow latency up
+to its gate at the fast corner too.
 
 Finish
 ------
 
-The finish stage reads the ECO stage's database and fills every row with the filler and decap cells of all
+The finish stage reads the routed database and fills every row with the filler and decap cells of all
 three flavors. It writes the database, DEF and Verilog netlist, and streams the GDS with KLayout through the
 flow scripts' ``def2stream.py``, with the kit's cell GDS (and at the slice the engine's). The fakeram macros
 have no layout and stay empty cells.
