@@ -50,8 +50,8 @@ awk -F'\t' '
     printf "engine (denc_engine)\n"
     printf "  die %.3f x %.3f um, core %.3f x %.3f um = %.1f um2, macros %.1f um2\n", die_w, die_h, core_w, core_h, core, macros
     printf "  standard cells %.1f um2 (logic cells; taps, fill and decap %.1f um2 apart)\n", cells, physical
-    printf "  utilization %.1f%% (standard cells over core minus macros), target 54%%\n", 100 * cells / (core - macros)
-    printf "  cells and macros over core %.1f%%\n", 100 * (cells + macros) / core
+    printf "  utilization %.1f%% (cells and macros over core, the specification's measure), target 54%%\n", 100 * (cells + macros) / core
+    printf "  standard cells over core minus macros %.1f%%\n", 100 * cells / (core - macros)
 
     # engines by x, edge-to-edge distance between neighbours
     for (i = 1; i <= engines; i++) for (j = i + 1; j <= engines; j++) if (x0[j] < x0[i]) {
@@ -70,8 +70,8 @@ awk -F'\t' '
       widening += 12 - channel
     }
 
-    # engine core at 54% of the measured cell area plus macros, same aspect; margins and the row kept
-    new_core = cells / 0.54 + macros
+    # engine core from the measured cell and macro area at 54%, same aspect; margins and the row kept
+    new_core = (cells + macros) / 0.54
     new_core_w = sqrt(new_core * core_w / core_h)
     new_core_h = new_core / new_core_w
     new_die_w = new_core_w + die_w - core_w
