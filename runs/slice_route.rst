@@ -75,3 +75,39 @@ ones, an LVS trace without opens or shorts, the bench passing on the final netli
    clocks, electrical, levels, record
 
 Every other failure of that run was a pending row written before the run, since removed.
+
+Repair trials after the first run
+---------------------------------
+
+Two ways of repairing the slice on realistic wires were tried on the first run's layout (4 threads) and
+left out of the flow.
+
+An ECO on the routed database extracted the wires, padded the early clock branches, and repaired slew,
+load, setup and hold in sessions by mode and corner. The timing looked right on the extracted wires with
+the new cells unrouted:
+
+.. code-block:: text
+
+   clock sources: u_clk_rst/u_merge_gate/u_icg   939 registers, 647.4 to 663.1 ps, mean 654.8
+   clock sources: u_engine0                      block, mean 755.1
+   [INFO RSZ-0038] Inserted 228 buffers in 270 nets.
+   setup    final ... WNS 7.690 ps
+   hold     0 | -46.652 ... final | 10.058
+
+Its incremental global route of the 985 changed nets ran for 26 minutes in ``mazeRouteMSMD`` (a stack
+taken with gdb) and was stopped; a whole global route of the changed nets with congestion allowed took 13
+seconds. The detailed route that followed reported 343,363 markers at 30% of its first pass, since it
+routed every net again, and was stopped.
+
+Repair on global-route parasitics, session by session, reached the same maze stage from inside the
+resizer: each repeater of ``repair_design`` routed its nets again through the incremental router, and the
+first repair had not finished after ten minutes. The padding of the clock branches on global-route delays
+works without the resizer and stays in the flow. On the second placement it found the AXI branch about
+190 ps behind the others:
+
+.. code-block:: text
+
+   clock sources: u_clk_rst/u_merge_gate/u_icg   939 registers, 813.0 to 856.5 ps, mean 843.9
+   clock sources: u_clk_rst/u_axi_gate/u_icg      70 registers, 1024.0 to 1030.0 ps, mean 1027.3
+   clock sources: u_engine1                      block, mean 794.4
+   clock balance: target 1027.3 ps
