@@ -118,3 +118,13 @@ from global routing on.
      - 0 (router)
      - 486.97 x 288.36
      - slice_route.rst
+   * - slice route and sign-off 2
+     - ``95a438a``
+     - GDS with four engines, sign-off of every mode (``make signoff``)
+     - -312.7
+     - -8,499
+     - -102.9 ps (``func`` SS), -180.5 ps (``shift`` SS)
+     - 0
+     - 0 (router); 3,076 M4.W.3 (deck)
+     - 486.97 x 288.36
+     - slice_route.rst

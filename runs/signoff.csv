@@ -23,3 +23,28 @@ denc_engine,setup_slack_ns,0.020993
 denc_engine,synth_cells,29810
 denc_engine,timed_endpoints,34926
 denc_engine,wire_length_um,220634
+denc_slice,bench_axi_reset_first_access_edges,5
+denc_slice,bench_core_reset_first_beat_edges,5
+denc_slice,bench_cycles,8051
+denc_slice,bench_ext_all_window_cycles,416
+denc_slice,bench_idle_end_ns,3785.95
+denc_slice,bench_idle_start_ns,37.948
+denc_slice,bench_nomatch_bytes_per_cycle,3.4074
+denc_slice,bench_nomatch_max_pair_cycles,4803
+denc_slice,bench_shift_end_ns,4056.64
+denc_slice,bench_shift_start_ns,47.641
+denc_slice,bench_window_end_ns,2020.64
+denc_slice,bench_window_start_ns,1630.85
+denc_slice,cell_area_um2,1959.99
+denc_slice,core_area_um2,140423
+denc_slice,die_area_um2,142103
+denc_slice,excepted_endpoints,2249
+denc_slice,exceptions,14
+denc_slice,hold_slack_ns,-0.180485
+denc_slice,max_delays_ns,0.937
+denc_slice,period_ns,0.937
+denc_slice,power_mw,296.501
+denc_slice,setup_slack_ns,-0.312726
+denc_slice,synth_cells,8596
+denc_slice,timed_endpoints,19208
+denc_slice,wire_length_um,547195

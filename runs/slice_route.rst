@@ -111,3 +111,73 @@ works without the resizer and stays in the flow. On the second placement it foun
    clock sources: u_clk_rst/u_axi_gate/u_icg      70 registers, 1024.0 to 1030.0 ps, mean 1027.3
    clock sources: u_engine1                      block, mean 794.4
    clock balance: target 1027.3 ps
+
+Second run and sign-off
+-----------------------
+
+The slice of commit ``95a438a``'s flow (``make signoff``, 8 threads) was placed over the signed-off engine's
+views, with the rebuilt grid (M8 and M9 straps 2.0 um wide at 6.25 um pitch, M7 aligned to the engines'
+middles), the scan clock chains and the clock padding after global route. Detailed routing took 64 minutes
+and ended with no marker; the stream merged the four engines.
+
+.. code-block:: text
+
+   scan clocks: top registers at 1306.6 ps
+   scan clocks: u_engine0 registers 1313.7 ps, latches 1294.9 ps
+   scan clocks: u_engine2 registers 1403.7 ps, latches 1360.2 ps
+   [INFO DRT-0199]   Number of violations = 0.
+   ir     drop within 2% on both nets (func), 0.420% VDD and 0.582% VSS (shift)
+   slack  setup/func/SS -0.31273 ns, u_dispatch/idle[2] to u_dispatch/idle[3]; 236 of 4581 endpoints miss
+          hold/func/SS -0.10292 ns, fab_in_data[76] to u_fab_rx/data_q[76]
+          hold/shift/SS -0.18049 ns, u_axil_regs/axi_rdata[21] to u_slice_stats/count[248] SI
+   drc    rule/M4.W.3: 3076 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   SIGNOFF FAIL denc_slice (not signed off): 23 passed; failed: ir, drc, levels, record;
+          open: slack, clocks, electrical
+
+The failures of ``ir``, ``levels`` and ``record`` are pending rows that nothing fails under any more, since
+removed: the drop passes in both modes, the engine's run now passes, and the run wrote its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup, ``func`` SS
+     - -103.8 ps, 227 endpoints
+     - -312.7 ps, 236 endpoints
+   * - Hold, ``func`` SS and FF
+     - -104.4 ps, -63.4 ps
+     - -102.9 ps, -74.4 ps
+   * - Hold, ``shift`` and ``capture`` SS
+     - -228.5 ps
+     - -180.5 ps
+   * - Slew over 320 ps (SS)
+     - 448 pins, 1.40 ns at the lockup latches
+     - 364 pins, 1.33 ns at the root mux copy's select pins
+   * - Scan clock trees
+     - none
+     - every scan clock, every latch under 60 ps
+   * - Drop, ``func`` VDD and VSS
+     - 6.29%, 13.3%
+     - within 2%
+   * - Drop, ``shift`` VDD and VSS
+     - 6.25%, 13.4%
+     - 0.420%, 0.582%
+   * - DRC markers beyond the stock rules
+     - 0
+     - 3,076 (M4.W.3)
+   * - Power, ``func``
+     - 296.3 mW
+     - 296.5 mW
+
+The setup miss grew because nothing repairs the slice after its tree: the worst path leaves
+``u_dispatch/idle[2]`` through a 251 ps AO221 and long wires that reach the capture pin with 0.67 ns of slew.
+The padding after global route lined the branches up at the AXI branch's 1027 ps, so hold between branches
+improved in the test modes, while the fabric inputs' hold, measured from the mean register, is unchanged.
+The DRC markers lie inside the engines' west memory columns, in pairs 0.216 um apart, which points at the
+engine's new memory grid; the engine's own run drew DRC windows that held none of them.
+
+The slew misses at the copy of the root mux come from its select pins: the test-mode inverter and the scan
+clock AND gate drive both copies of the mux across the die without a buffer, on nets that the tree builder
+leaves alone and that are constant in every mode's timing.
