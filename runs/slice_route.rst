@@ -126,7 +126,7 @@ and ended with no marker; the stream merged the four engines.
    scan clocks: u_engine0 registers 1313.7 ps, latches 1294.9 ps
    scan clocks: u_engine2 registers 1403.7 ps, latches 1360.2 ps
    [INFO DRT-0199]   Number of violations = 0.
-   ir     drop within 2% on both nets (func), 0.420% VDD and 0.582% VSS (shift)
+   ir     drop/VDD 1.2377 %, drop/VSS 1.3693 % (func, at most 2); 0.420% VDD and 0.582% VSS (shift)
    slack  setup/func/SS -0.31273 ns, u_dispatch/idle[2] to u_dispatch/idle[3]; 236 of 4581 endpoints miss
           hold/func/SS -0.10292 ns, fab_in_data[76] to u_fab_rx/data_q[76]
           hold/shift/SS -0.18049 ns, u_axil_regs/axi_rdata[21] to u_slice_stats/count[248] SI
@@ -160,7 +160,7 @@ removed: the drop passes in both modes, the engine's run now passes, and the run
      - every scan clock, every latch under 60 ps
    * - Drop, ``func`` VDD and VSS
      - 6.29%, 13.3%
-     - within 2%
+     - 1.238%, 1.369%
    * - Drop, ``shift`` VDD and VSS
      - 6.25%, 13.4%
      - 0.420%, 0.582%
@@ -175,8 +175,10 @@ The setup miss grew because nothing repairs the slice after its tree: the worst 
 ``u_dispatch/idle[2]`` through a 251 ps AO221 and long wires that reach the capture pin with 0.67 ns of slew.
 The padding after global route lined the branches up at the AXI branch's 1027 ps, so hold between branches
 improved in the test modes, while the fabric inputs' hold, measured from the mean register, is unchanged.
-The DRC markers lie inside the engines' west memory columns, in pairs 0.216 um apart, which points at the
-engine's new memory grid; the engine's own run drew DRC windows that held none of them.
+The DRC markers lie inside the engines' memory columns, in pairs 0.216 um apart. The slice's deck draws
+only the slice's own black-box SRAMs as their LEF pins, not the ``fakeram7_128x64`` inside the engines, so the
+engine grid's via enclosures over those memories stand alone on M4 there. The engine's own deck draws them
+and found no marker in its whole run or in a second draw of windows (``--seed 7``, 314 s).
 
 The slew misses at the copy of the root mux come from its select pins: the test-mode inverter and the scan
 clock AND gate drive both copies of the mux across the die without a buffer, on nets that the tree builder

@@ -8,12 +8,12 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 
 <img src="runs/images/slice_final.png" width="420" alt="routed slice: four engines in a row over the staging and output band">
 
-**Status: the engine is signed off, the slice is not.** The engine's whole sign-off run ends SIGNOFF PASS
-(27 checks) on the flow of commit `8a2edc1`. The slice is routed to GDS with its four engines; its last
-complete sign-off run is the first one, on the flow of commit `fe6079d`, and its figures below come from that
-run. The slice flow has since gained scan clock chains, a clock padding pass after global route, a rebuilt
-grid and 25 um bumps (doc/flow.rst); those changes have not yet been through a whole slice sign-off run.
-RTL is frozen at commit `d6aa459`.
+**Status: the engine is signed off, the slice is not.** `make signoff` ran from commit `95a438a` to its end:
+both levels were built to GDS, the sign-off command ran on both in `func`, `shift` and `capture` at every
+corner with the drop in `func` and `shift`, and the project's checks followed; the figures below come from
+that run unless their row names another. The engine's whole run ends SIGNOFF PASS (27 checks). The slice's
+ends SIGNOFF FAIL: it routes clean, its drop is within 2% in both modes and its scan clocks have trees, but
+setup, hold, slew, clock slew and DRC miss (Open, below). RTL is frozen at commit `d6aa459`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,11 +30,11 @@ RTL is frozen at commit `d6aa459`.
 | Channels between engines | at most 12 um | 10.80 um (routed slice) | `scripts/level_figures.sh` |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | doc/scan_chains.rst |
 | Engine cells | about 24,000 | 29,810 synthesized at EXTEND_BYTES 8 | runs/engine_sizing.rst, signoff `denc_engine` |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20, slice 27 of 30 and 19 of 20 | signoff `mutants` |
-| Slice timing, SS and FF | no violation | setup -103.8 ps (`func` SS, 227 endpoints); hold -104.4 ps (`func` SS), -228.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
-| Slice routing, DRC, LVS trace | clean | 0 router markers, no global-route overflow, 0 deck markers beyond the stock ones, no open or short | signoff `denc_slice`, runs/slice_route.rst |
-| Slice power | | `func` 296.3 mW with four engines | signoff `denc_slice` |
-| Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 6.29% VDD, 13.3% VSS; `shift` 6.25%, 13.4% | signoff `denc_slice` (open), maps in runs/images/ir |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20, slice 27 of 30 and 19 of 20; slice survivors 20 (`core_reset_n` in the stage gate's enable) and 22 (an engine's test clock at its mux) | signoff `mutants` |
+| Slice timing, SS and FF | no violation | setup -312.7 ps (`func` SS, 236 endpoints); hold -102.9 ps (`func` SS), -180.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
+| Slice routing, DRC, LVS trace | clean | 0 router markers, no open or short; 3,076 M4.W.3 markers at the engines' memory columns | signoff `denc_slice`, runs/slice_route.rst |
+| Slice power | | `func` 296.5 mW with four engines | signoff `denc_slice` |
+| Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 1.238% VDD, 1.369% VSS; `shift` 0.420% VDD, 0.582% VSS | signoff `denc_slice`, bumps as 25 um pads |
 | Flat timing across both levels | no violation | `func` setup -122 ps, hold -104 ps (SS); `capture` hold -228 ps | `scripts/flat_timing.sh` |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992 flops, lengths and polarity exact | `scripts/scan_flush.sh` |
 | Idle standard-cell power | at most 15% of full load | 7.31% (5.22 mW idle against 71.45 mW in the workload window, TT, final netlists with parasitics) | `scripts/idle_ratio.sh` |
@@ -54,28 +54,29 @@ engine run of `fe6079d` (4,791.4 um2 of cells), was 110.47 x 139.65 um and 480.1
 
 ## Open
 
-- Slice: the first whole run missed setup (-103.8 ps) and hold (-104.4 ps in `func`, -228.5 ps in the test
-  modes) on routed wires, slew at the lockup latches' clock pins (no tree on the scan clocks), and drop
-  (6.29% VDD, 13.3% VSS against 2%). The flow changes that answer them are committed but not yet signed off:
-  buffer chains on the engines' scan clocks and their latches, sized in shift to the top's latency, with the
-  top group's latches on the top tree; the clock branches and engines padded again on global-route delays;
-  M8 and M9 straps 2.0 um wide at 6.25 um pitch and M7 aligned to the engines' middles, with the bumps as
-  25 um landing pads, which an IR trial on the first run's layout put at 1.70% VDD and 1.59% VSS (with 16 um
-  pads). runs/slice_route.rst gives the causes.
-- Repair of the slice after global route stays out of the flow: each repeater sent the resizer through the
-  incremental global router's maze stage, and repair_design had not finished after ten minutes. A repair on
-  the routed database was tried as well and sent the detailed router back over every net.
-- The slice's structure, crossings, equiv and rtl checks pass with the entries of `signoff/denc_slice.toml`
-  (lockup latches, constant and unread AXI bits, the engines' reserved instruction bits, the scan clocks' fixed
-  phase, and the engines' `scan_in` pins held low for the functional comparison), run on the first layout.
-- The project's own checks on the first slice layout: both scan flushes, the SLVT share and the idle ratio
-  pass; flat timing and the stagger miss (figures above); the IR maps are in runs/images/ir.
-- `make signoff` (`scripts/signoff.sh`) has not run to its end: its run on this commit was still in the
-  slice's detailed route. Each of its steps was run on its own on the flow of commit `fe6079d`, and the
-  engine's sign-off on the flow of commit `8a2edc1`.
+- Slice timing: setup -312.7 ps at SS in `func` (236 endpoints, the worst through `u_dispatch` on long
+  wires), hold -102.9 ps in `func` (fabric inputs into `u_fab_rx`) and -180.5 ps in the test modes (AXI read
+  data into the statistics counters' scan inputs). Nothing repairs the slice after its clock tree: repair on
+  global-route parasitics stalled in the incremental global router, and an ECO on the routed layout sent the
+  detailed router over every net (runs/slice_route.rst). The flow keeps only a padding of the clock branches
+  on global-route delays. An ECO whose changed nets the detailed router takes alone is the next step.
+- Slice slew: 364 pins over 320 ps at SS, the worst (1.33 ns) at the root mux copy's select pins, which the
+  test-mode inverter and the scan clock gate drive across the die unbuffered; one dispatch driver at 92.24 fF
+  against 92.16 fF. Clock slew 79.6 ps against 60 ps on 26 register pins at TT, and `axi_phase` 71.3 ps from
+  the clock's mean against 46.85 ps.
+- DRC, a `tool:` row: the slice's run found 3,076 M4.W.3 markers (an M4 width that is an even multiple of
+  the minimum), all inside the engines' memory columns. The slice's deck draws only the slice's own black-box
+  SRAMs as their LEF pins, not the `fakeram7_128x64` inside the engines, so the engine grid's M4 via enclosures
+  over those memories stand alone there. The engine's own deck, which draws them, found none in two window
+  draws (the whole run and `--seed 7`); that engine-level run stands in. The markers have not been matched
+  shape by shape.
 - The engine's register comparison leaves 16 registers undecided by proof and settles them on 64 random runs
   (runs/engine_route.rst). `u_emit.literal[27]` only ever loads zero, so its eight flops do no work; the RTL
   is frozen and this stands as a note.
+- Two slice mutants survive (20: `core_reset_n` stuck in the stage gate's enable; 22: an engine's test clock
+  stuck at its mux); the bench gets no test for them yet.
+- The false paths to the scan inputs and through the engines' `scan_in` pins in `func` (the slice SDC) rest on
+  `scan_en` held low by case analysis; no testbench assertion covers them yet.
 - Every item still open stands in `signoff/pending` with its figure.
 
 ## Using the repository
