@@ -96,7 +96,7 @@ runs early sign-off on both levels.
 | `make engine-final`, `make slice-final` | a level through clock tree, routing and the GDS stream |
 | `make images` | layout pictures of both levels, placed and routed |
 | `make views` | the engine's abstract and timing views for the slice, from the routed engine |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at both levels and the project's own checks (hours; outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, a check that the committed bump file is the routed slice's, the sign-off command at both levels (whole runs recorded, shift-mode drop beside them) and the project's own checks (about three hours on 8 threads; outside CI) |
 | `make cases` | the testbench's cases from the reference model |
 | `make model` | the reference model's self-test |
 | `scripts/xcheck.sh` | four-state simulation of the slice after reset with every clock gate closed |
