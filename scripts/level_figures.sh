@@ -50,7 +50,7 @@ awk -F'\t' '
     printf "engine (denc_engine)\n"
     printf "  die %.3f x %.3f um, core %.3f x %.3f um = %.1f um2, macros %.1f um2\n", die_w, die_h, core_w, core_h, core, macros
     printf "  standard cells %.1f um2 (logic cells; taps, fill and decap %.1f um2 apart)\n", cells, physical
-    printf "  utilization %.1f%% (cells and macros over core, the specification's measure), target 54%%\n", 100 * (cells + macros) / core
+    printf "  utilization %.1f%% (cells and macros over core, as the specification measures it), target 54%%\n", 100 * (cells + macros) / core
     printf "  standard cells over core minus macros %.1f%%\n", 100 * cells / (core - macros)
 
     # engines by x, edge-to-edge distance between neighbours

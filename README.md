@@ -25,7 +25,7 @@ setup, hold, slew, clock slew and DRC miss (Open, below). RTL is frozen at commi
 | Engine slew | 320 ps | worst 256.6 ps (SS) | signoff `denc_engine` |
 | Engine static IR drop | 0.4% at 1.25 x peak (its share of 3%) | `func` 0.291% VDD, 0.261% VSS | signoff `denc_engine` |
 | Engine power | | `func` 61.45 mW | signoff `denc_engine` |
-| SLVT share | at most 35% | engine 2 of 32,658 cells (0.0%), routed, flow of `fe6079d` | `scripts/slvt_share.sh` |
+| SLVT share | at most 35% | engine 6 of 32,777 cells (0.0%), slice top 11 of 14,265 (0.1%) | `scripts/slvt_share.sh` |
 | Engine utilization | 54% | 51.1% (routed, cells and macros over the core) | signoff `denc_engine` |
 | Channels between engines | at most 12 um | 10.80 um (routed slice) | `scripts/level_figures.sh` |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | doc/scan_chains.rst |
@@ -35,11 +35,11 @@ setup, hold, slew, clock slew and DRC miss (Open, below). RTL is frozen at commi
 | Slice routing, DRC, LVS trace | clean | 0 router markers, no open or short; 3,076 M4.W.3 markers at the engines' memory columns | signoff `denc_slice`, runs/slice_route.rst |
 | Slice power | | `func` 296.5 mW with four engines | signoff `denc_slice` |
 | Slice static IR drop | 2.0% at 1.25 x peak (its share of 3%) | `func` 1.238% VDD, 1.369% VSS; `shift` 0.420% VDD, 0.582% VSS | signoff `denc_slice`, bumps as 25 um pads |
-| Flat timing across both levels | no violation | `func` setup -122 ps, hold -104 ps (SS); `capture` hold -228 ps | `scripts/flat_timing.sh` |
+| Flat timing across both levels | no violation | `func` setup -313 ps, hold -46 ps (SS), hold -43 ps (FF); `shift` hold -54 ps (SS), -66 ps (FF); `capture` hold -181 ps (SS) | `scripts/flat_timing.sh` |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992 flops, lengths and polarity exact | `scripts/scan_flush.sh` |
-| Idle standard-cell power | at most 15% of full load | 7.31% (5.22 mW idle against 71.45 mW in the workload window, TT, final netlists with parasitics) | `scripts/idle_ratio.sh` |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | 0.976 ns top to eng0 and 1.317 ns eng3 to top (SS); engine to engine 1.62 to 1.74 ns | `scripts/stagger.sh`, doc/scan_chains.rst |
-| SLVT over the slice | at most 35% | 18 of 144,908 cells (0.0%) | `scripts/slvt_share.sh` |
+| Idle standard-cell power | at most 15% of full load | 7.81% (5.60 mW idle against 71.68 mW in the workload window, TT, final netlists with parasitics) | `scripts/idle_ratio.sh` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.702 ns (SS, top to eng0) and 1.710 ns (FF) | `scripts/stagger.sh`, doc/scan_chains.rst |
+| SLVT over the slice | at most 35% | 35 of 145,373 cells (0.0%) | `scripts/slvt_share.sh` |
 | Die at 54% engine utilization and 12 um channels | | engine 110.57 x 139.77 um, slice 480.54 x 286.65 um (137,749 um2) | from the engine run of `8a2edc1`, below |
 
 The engine is over its cell estimate at every legal `EXTEND_BYTES` (8 to 24); the width was set to 8, the
@@ -77,6 +77,10 @@ engine run of `fe6079d` (4,791.4 um2 of cells), was 110.47 x 139.65 um and 480.1
   stuck at its mux); the bench gets no test for them yet.
 - The false paths to the scan inputs and through the engines' `scan_in` pins in `func` (the slice SDC) rest on
   `scan_en` held low by case analysis; no testbench assertion covers them yet.
+- `make signoff` itself ended with 4 of its 17 steps failing: the slice's sign-off and its shift-mode drop
+  run (pending rows that nothing failed under any more, since removed; the slice's own misses above), flat
+  timing (above), and the level figures, whose script broke on a quote in a comment line of that commit and
+  passed once fixed (run on its own afterwards).
 - Every item still open stands in `signoff/pending` with its figure.
 
 ## Using the repository
