@@ -14,7 +14,7 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL
 KIT_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 LEFS_denc_engine :=
 LEFS_denc_slice := $(abspath $(ENGINE)/views/denc_engine.lef)
-# repair sessions after global route, whose sources count only where a level sets eco_steps
+# clock padding sessions after global route, whose sources count only where a level sets eco_steps
 ECO_denc_engine :=
 ECO_denc_slice := flow/eco.tcl flow/eco.sh
 GDS_denc_engine :=

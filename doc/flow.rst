@@ -368,12 +368,10 @@ insertion), and pads every branch that is early by more than 15 ps with a buffer
 lacks. The last session routes the whole layout globally again, which gives the detailed router the pads'
 routes. The engine sets no steps.
 
-The script can also run repair sessions by mode and corner on global-route parasitics (``func`` at the slow
-corner with electrical, setup and hold repair, ``func`` hold at the fast corner alone, ``shift`` hold), but
-the slice does not use them. Each repeater made the resizer route its nets again through the incremental
-global router's maze stage, and repair_design had not finished after ten minutes. Functional hold would be
-judged one corner at a time there, because with both corners loaded the AXI clock takes the slow latency up
-to its gate at the fast corner too.
+The slice is not repaired after its tree. Repair on global-route parasitics made the resizer route each
+repeater's nets again through the incremental global router's maze stage, and repair_design had not finished
+after ten minutes; a repair on the routed layout sent the detailed router over every net
+(runs/slice_route.rst).
 
 Finish
 ------

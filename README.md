@@ -14,6 +14,9 @@ corner with the drop in `func` and `shift`, and the project's checks followed; t
 that run unless their row names another. The engine's whole run ends SIGNOFF PASS (27 checks). The slice's
 ends SIGNOFF FAIL: it routes clean, its drop is within 2% in both modes and its scan clocks have trees, but
 setup, hold, slew, clock slew and DRC miss (Open, below). RTL is frozen at commit `d6aa459`.
+Later commits remove the unused repair path from the script that pads the clock branches after global route
+(`flow/eco.tcl`, same steps for the one session the slice runs), so `make` rebuilds the slice from global
+route onward; the engine is unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
