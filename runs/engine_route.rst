@@ -123,4 +123,4 @@ the check passes them on its random runs and calls the result not a full proof. 
 ever loads zero, since the byte that could fill it always comes with a shift; its eight flops do no work,
 which stands as a note against the frozen RTL.
 
-The routed engine is in images/engine_final.png.
+The routed engine of this third run is in images/engine_final.png, which replaced the second run's picture.

@@ -115,7 +115,8 @@ works without the resizer and stays in the flow. On the second placement it foun
 Second run and sign-off
 -----------------------
 
-The slice of commit ``95a438a``'s flow (``make signoff``, 8 threads) was placed over the signed-off engine's
+The picture at the top of this record shows this second run's layout, where M8 and M9 cover most of the
+die. The slice of commit ``95a438a``'s flow (``make signoff``, 8 threads) was placed over the signed-off engine's
 views, with the rebuilt grid (M8 and M9 straps 2.0 um wide at 6.25 um pitch, M7 aligned to the engines'
 middles), the scan clock chains and the clock padding after global route. Detailed routing took 64 minutes
 and ended with no marker; the stream merged the four engines.
