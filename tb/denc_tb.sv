@@ -34,6 +34,8 @@ module denc_tb;
   localparam int FIFO_BEATS = 256;
   localparam int OUTPUT_REGISTER_BEATS = 2;
   localparam int ROTATION_BEATS = 16;
+  localparam int CAPTURE_RESET_PERIODS = 8;
+  localparam int CAPTURE_RELEASE_PERIODS = 4;
 
   // inputs change a little after the clk edge, so the design and the bench never race on an edge
   localparam real DRIVE_NS = 0.05;
@@ -365,6 +367,33 @@ module denc_tb;
   longint axi_rise_edge = NEVER;
   longint axi_fall_clk = NEVER;
 
+  // functional operation, from the release of a full reset until test mode is entered
+  bit functional = 1'b0;
+  int noise_seed;
+  longint scan_en_fault_edge = NEVER;
+
+  // the func-mode false paths into the scan inputs hold only while scan_en and test_mode stay low, and then
+  // no scan input may decide a flop's next state, so the scan inputs carry noise and every result is checked
+  always @(functional, scan_en, test_mode) begin
+    if (functional) begin
+      assert (!scan_en && !test_mode)
+        else $error("scan_en %b and test_mode %b in functional operation at edge %0d", scan_en, test_mode, cycle);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (functional) begin
+      scan_in <= #DRIVE_NS 24'($random(noise_seed));
+    end
+  end
+
+  // negative test of the assertion, kept out of the run list: +scan_en_fault=EDGE raises scan_en there
+  always @(posedge clk) begin
+    if (functional && cycle == scan_en_fault_edge) begin
+      scan_en <= #DRIVE_NS 1'b1;
+    end
+  end
+
   logic [255:0] held_data;
   bit held = 1'b0;
 
@@ -482,6 +511,7 @@ module denc_tb;
     axi_rise_edge = axi_cycle;
     core_resetting = 1'b0;
     axi_resetting = 1'b0;
+    functional = 1'b1;
     fab_out_ready <= #DRIVE_NS 1'b1;
     cycles(8);
   endtask
@@ -926,8 +956,35 @@ module denc_tb;
     end
   endtask
 
+  // core_rst_n held low over capture pulses of every scan clock, moved half a period after the top's edge as
+  // the tester drives it
+  task automatic capture_reset(input int low_periods, input int high_periods);
+    core_resetting = 1'b1;
+    core_epoch++;
+    core_fall_edge = cycle;
+    core_rise_edge = NEVER;
+    forget_pairs();
+    fork
+      scan_clock(0, low_periods + high_periods);
+      scan_clock(1, low_periods + high_periods);
+      scan_clock(2, low_periods + high_periods);
+      scan_clock(3, low_periods + high_periods);
+      scan_clock(4, low_periods + high_periods);
+      begin
+        #5.0;
+        core_rst_n = 1'b0;
+        #(10.0 * low_periods);
+        core_rst_n = 1'b1;
+      end
+    join
+    core_rise_edge = cycle;
+    core_resetting = 1'b0;
+  endtask
+
   task automatic test_shift();
     int periods = 400;
+    int polls;
+    logic [31:0] status;
     load_cases("shift");
     watchdog_ns = 30000.0;
     start_up();
@@ -935,6 +992,7 @@ module denc_tb;
     // test_mode changes only while every clock stands still
     fab_out_ready <= #DRIVE_NS 1'b0;
     cycles(2);
+    functional = 1'b0;
     clock_on = 1'b0;
     #10.0;
     test_mode = 1'b1;
@@ -966,6 +1024,51 @@ module denc_tb;
     read_expect(CTRL, CTRL_RESET, "after shift");
     feed(0, 0, 0, 1'b0);
     drain(100);
+
+    // a core reset in capture mode, with a pair on every engine
+    load_cases("workload");
+    feeding = 1'b1;
+    fork
+      begin
+        feed(0, 3, 0, 1'b0);
+        feeding = 1'b0;
+      end
+    join_none
+    polls = 0;
+    do begin
+      read_reg(STATUS, status);
+      polls++;
+    end while (status[3:0] != 4'hf && polls < 400);
+    if (status[3:0] != 4'hf) begin
+      fail($sformatf("STATUS %08h: not every engine busy before the capture reset", status));
+    end
+    wait (!feeding);
+    cycles(1);
+    functional = 1'b0;
+    clock_on = 1'b0;
+    #10.0;
+    test_mode = 1'b1;
+    #10.0;
+    capture_reset(CAPTURE_RESET_PERIODS, CAPTURE_RELEASE_PERIODS);
+    $display("shift: core reset in capture mode after edge %0d, %0d reads of STATUS until every engine was busy, %0d pairs lost",
+             core_fall_edge, polls, pairs_lost);
+    #10.0;
+    test_mode = 1'b0;
+    #10.0;
+    functional = 1'b1;
+    clock_on = 1'b1;
+
+    // no functional reset follows, so the one in capture mode must have cleared every partition
+    cycles(8);
+    read_expect(STATUS, 0, "after a core reset in capture mode");
+    check_cleared("after a core reset in capture mode");
+    read_expect(PAIRS_IN, 0, "after a core reset in capture mode");
+    read_expect(PAIRS_OUT, 0, "after a core reset in capture mode");
+    read_expect(CTRL, CTRL_RESET, "after a core reset in capture mode");
+    feed(0, 3, 0, 1'b0);
+    drain(100);
+    read_expect(PAIRS_IN, 4, "pairs after a core reset in capture mode");
+    read_expect(PAIRS_OUT, 4, "pairs after a core reset in capture mode");
   endtask
 
   // a beat offered through a core reset must not be taken inside it, and must be taken soon after the release
@@ -1968,7 +2071,9 @@ module denc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("scan_en_fault=%d", scan_en_fault_edge));
     void'($urandom(seed));
+    noise_seed = seed;
     for (int tag = 0; tag < 256; tag++) begin
       tag_position[tag] = 0;
     end
