@@ -356,22 +356,34 @@ and hold follow, and shift mode's hold is repaired once more in its own session.
 below. The kit has no antenna diode cell, so antenna repair can only reroute. Detailed routing runs up to
 64 iterations.
 
-Clock padding after global route
---------------------------------
+Repair after global route
+-------------------------
 
-At the slice, global routing moves the gated branches, the root mux's copies and the engines apart by up to
-190 ps at the slow corner, against their balance at the tree. ``flow/eco.sh`` runs ``flow/eco.tcl`` once for
-each step of ``eco_steps`` (route settings) and once more to route the result, each in a session of its own
-that reads and writes ``grt.odb``. The slice's one step, ``balance``, routes the layout globally, takes the
-mean arrival of each branch's registers and of each engine's registers (the pin's arrival plus the view's
-insertion), and pads every branch that is early by more than 15 ps with a buffer chain for 90% of what it
-lacks. The last session routes the whole layout globally again, which gives the detailed router the pads'
-routes. The engine sets no steps.
+At the slice, the placement estimates miss what global routing finds. Nets between the staging band, the
+dispatch logic and the engines cross the engine row and take detours that the estimate does not see (the
+worst path of the first routed slice had 27 fF estimated and 48 fF routed on its last net), and global
+routing moves the gated branches, the root mux's copies and the engines apart by up to 190 ps at the slow
+corner. ``flow/eco.sh`` therefore runs ``flow/eco.tcl`` once for each step of ``eco_steps`` (route
+settings) and once more at the end, each in a session of its own that reads and writes ``grt.odb``. Every
+session routes the whole layout globally (about two and a half minutes) and writes the global-route
+parasitics as a SPEF.
 
-The slice is not repaired after its tree. Repair on global-route parasitics made the resizer route each
-repeater's nets again through the incremental global router's maze stage, and repair_design had not finished
-after ten minutes; a repair on the routed layout sent the detailed router over every net
-(runs/slice_route.rst).
+- ``balance`` takes the mean arrival of each branch's registers and of each engine's registers (the pin's
+  arrival plus the view's insertion) and pads every branch that is early by more than 15 ps with a buffer
+  chain for 90% of what it lacks.
+- ``repair MODE CORNER`` repairs in that mode with that corner alone loaded. The resizer is given
+  placement estimates for every net, and the global-route SPEF is then read over them, so that the nets it
+  changes get estimates and every other net keeps its routed parasitics. The estimates are scaled by
+  ``estimate_detour`` (1.5). In ``func`` at the slow corner the step first buffers the root mux copies'
+  select nets every 50 um, splits each clock net whose registers see more than ``clock_slew_limit`` (52 ps)
+  with a second driver beside its far half, moves port registers to leaves near their clock's mean, and
+  then repairs slew, capacitance and setup. Every repair step repairs hold.
+- The last session routes the whole layout globally again, which gives the detailed router its guides, and
+  reports timing at the slow corner on those routes.
+
+The resizer's own incremental global routing is not used. On the slice its maze stage ran for tens of
+minutes on the first repeaters without finishing, while a whole global route takes minutes. The engine
+sets no steps and runs only the last session.
 
 Finish
 ------

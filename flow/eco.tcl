@@ -1,72 +1,177 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-# global routing moves the gated branches, the root mux's copies and the blocks apart, so each early one
-# is padded once more toward the latest on global-route delays, in a session for each step of eco_steps,
-# and the last session routes the whole layout globally again for the detailed router
+# sessions after global route, one for each step of eco_steps and a last one that routes the whole layout
+# globally again for the detailed router; the constraints set a global named mode, so the step's mode has
+# a name of its own
 set index $::env(STEP)
 if {$index > [llength $eco_steps]} exit
-if {$index == [llength $eco_steps]} {
-  read_db $out/grt.odb
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  foreach {layers adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-  global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
-  write_db $out/grt.odb
-  exit
+set last [expr {$index == [llength $eco_steps]}]
+if {$last} {
+  set step {report func slow}
+} else {
+  set step [lindex $eco_steps $index]
 }
-# the constraints set a global named mode, so the step's mode has a name of its own
-lassign [lindex $eco_steps $index] step_mode corners
-if {$step_mode ne "balance"} { error "unknown step $step_mode in eco_steps" }
+lassign $step kind step_mode corner
+if {$kind ni {balance repair report}} { error "unknown step $kind in eco_steps" }
 
 read_db $out/grt.odb
-read_libraries $corners
+read_libraries $corner
 set_dont_use_cells
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $step_mode
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/eco_${index}_congestion_before.rpt
-estimate_parasitics -global_routing
-set report $out/reports/eco_${index}_$step_mode.txt
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/eco_${index}_congestion.rpt
+set spef $out/eco_${index}.spef
+estimate_parasitics -global_routing -spef_file $spef
+set report $out/reports/eco_${index}_${kind}_${step_mode}_$corner.txt
 report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
-set means [latency_by_source]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $hard_blocks} continue
-  set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-  dict set means [$inst getName] [expr {$arrival + [block_insertion [[$inst getMaster] getName]]}]
-  puts [format "clock sources: %-40s block, mean %7.1f" [$inst getName] [dict get $means [$inst getName]]]
+if {$last} {
+  report_checks -path_delay max -group_path_count 20 -format end >> $report
+  report_checks -path_delay min -group_path_count 20 -format end >> $report
+  write_db $out/grt.odb
+  exit
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
-dict for {name mean} $means {
-  set missing [expr {$target - $mean}]
-  if {$missing < 15} continue
-  set inst [$block findInst $name]
-  set prefix clkeco_[string map {/ _} $name]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set pins [list [$inst findITerm CLK]]
-  } elseif {[[$inst getMaster] getName] in $hard_blocks} {
-    set pins [list [$inst findITerm clk]]
-  } else {
-    set hang [$block findInst clkhang_[string map {/ _} $name]_0]
-    if {$hang eq "NULL"} { error "no buffer that hangs the tree of $name" }
-    set pins [list [$hang findITerm A]]
+
+# the gated branches, the root mux's copies and the blocks move apart in global routing, so each early one
+# is padded once more toward the latest on global-route delays
+if {$kind eq "balance"} {
+  set means [latency_by_source]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    dict set means [$inst getName] [expr {$arrival + [block_insertion [[$inst getMaster] getName]]}]
+    puts [format "clock sources: %-40s block, mean %7.1f" [$inst getName] [dict get $means [$inst getName]]]
   }
-  pad_chain [[lindex $pins 0] getNet] $pins [expr {$missing * 0.9}] $prefix
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {name mean} $means {
+    set missing [expr {$target - $mean}]
+    if {$missing < 15} continue
+    set inst [$block findInst $name]
+    set prefix clkeco_[string map {/ _} $name]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pins [list [$inst findITerm CLK]]
+    } elseif {[[$inst getMaster] getName] in $hard_blocks} {
+      set pins [list [$inst findITerm clk]]
+    } else {
+      set hang [$block findInst clkhang_[string map {/ _} $name]_0]
+      if {$hang eq "NULL"} { error "no buffer that hangs the tree of $name" }
+      set pins [list [$hang findITerm A]]
+    }
+    pad_chain [[lindex $pins 0] getNet] $pins [expr {$missing * 0.9}] $prefix
+  }
+  puts "clock balance: target [format %.1f $target] ps"
 }
-puts "clock balance: target [format %.1f $target] ps"
+
+# clock nets whose far registers see too much slew get a second driver beside them, fed like the first;
+# a net with one or two loads gets a stronger driver instead
+proc split_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$net eq "NULL" || $driver eq "NULL"} { error "no driver for clock net $name" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      puts "clock nets: $name is driven by $master and left"
+      continue
+    }
+    set sinks {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} { lappend sinks [list $pin {*}[lrange [$pin getAvgXY] 1 2]] }
+    }
+    if {[llength $sinks] < 3} {
+      if {$master ne [$strong getName]} { $inst swapMaster $strong }
+      puts "clock nets: $name driver now [$strong getName]"
+      continue
+    }
+    set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+    set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set twin [odb::dbInst_create $block [$inst getMaster] clksplit${::index}_[string map {/ _} [$inst getName]]]
+    set output [odb::dbNet_create $block clksplit${::index}_[string map {/ _} [$inst getName]]_net]
+    $output setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $output
+    foreach group $groups cell [list $inst $twin] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    foreach sink [lindex $groups 1] {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+    }
+    puts "clock nets: $name split, [llength [lindex $groups 1]] of [llength $sorted] loads to a second driver"
+  }
+}
+
+# repair on global-route delays without the incremental router, which stalls on this layout; the next
+# step's global route measures the result
+if {$kind eq "repair"} {
+  if {$step_mode eq "func" && $corner eq "slow"} {
+    # the root mux's copies take their test select and scan clock from one gate each, across the die, on
+    # nets that the resizer leaves alone, so each far copy gets a buffer every 50 um
+    set units [$block getDbUnitsPerMicron]
+    foreach name {u_clk_rst/u_clk_mux/_0_ u_clk_rst/u_clk_mux/_1_} {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { error "no driven net $name" }
+      lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal] || [string match clksel* [[$pin getInst] getName]]} continue
+        lassign [$pin getAvgXY] found x y
+        set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $units}]
+        if {$distance < 40} continue
+        set count [expr {int(ceil($distance / 50.0))}]
+        pad_chain $net [list $pin] [expr {$count * 20}] \
+          clksel_[string map {/ _} [[$pin getInst] getName]]_[[$pin getMTerm] getName]
+      }
+    }
+    split_clock_nets $clock_slew_limit
+    align_port_registers 20 80
+  }
+
+  # the nets that these edits and the resizer change get placement estimates, every other net keeps its
+  # global-route parasitics
+  set_wire_rc -signal -resistance [expr {3.63251e-02 * $estimate_detour}] \
+    -capacitance [expr {1.53955e-01 * $estimate_detour}]
+  estimate_parasitics -placement
+  read_spef $spef
+  if {$step_mode eq "func" && $corner eq "slow"} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
+  report_tns >> $report
+  report_wns >> $report
+  report_worst_slack -min >> $report
+}
+
 detailed_placement
 check_placement -verbose
+global_connect
 write_db $out/grt.odb
