@@ -134,19 +134,26 @@ proc split_clock_nets {limit} {
 # step's global route measures the result
 if {$kind eq "repair"} {
   if {$step_mode eq "func" && $corner eq "slow"} {
-    # the root mux's copies take their test select and scan clock from one gate each, across the die, on
-    # nets that the resizer leaves alone, so each far copy gets a buffer every 50 um
+    # the root mux's copies take their test select from one inverter, across the die, on a net that the
+    # resizer leaves alone, so each copy gets a chain with a buffer for every 50 um to the farthest one;
+    # the scan clock's net to the copies is left as it is, since a chain there would move the top's shift
+    # clock against the engines' and the stagger
     set units [$block getDbUnitsPerMicron]
-    foreach name {u_clk_rst/u_clk_mux/_0_ u_clk_rst/u_clk_mux/_1_} {
+    foreach name {u_clk_rst/u_clk_mux/_0_} {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { error "no driven net $name" }
       lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+      set loads {}
+      set farthest 0.0
       foreach pin [$net getITerms] {
         if {![$pin isInputSignal] || [string match clksel* [[$pin getInst] getName]]} continue
         lassign [$pin getAvgXY] found x y
-        set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $units}]
-        if {$distance < 40} continue
-        set count [expr {int(ceil($distance / 50.0))}]
+        lappend loads $pin
+        set farthest [expr {max($farthest, double(abs($x - $x0) + abs($y - $y0)) / $units)}]
+      }
+      if {$farthest < 40} continue
+      set count [expr {int(ceil($farthest / 50.0))}]
+      foreach pin $loads {
         pad_chain $net [list $pin] [expr {$count * 20}] \
           clksel_[string map {/ _} [[$pin getInst] getName]]_[[$pin getMTerm] getName]
       }
