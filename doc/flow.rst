@@ -375,11 +375,20 @@ parasitics as a SPEF.
   placement estimates for every net, and the global-route SPEF is then read over them, so that the nets it
   changes get estimates and every other net keeps its routed parasitics. The estimates are scaled by
   ``estimate_detour`` (1.5). In ``func`` at the slow corner the step first buffers the root mux copies'
-  select nets every 50 um, splits each clock net whose registers see more than ``clock_slew_limit`` (52 ps)
-  with a second driver beside its far half, moves port registers to leaves near their clock's mean, and
-  then repairs slew, capacitance and setup. Every repair step repairs hold.
+  test select with a buffer every 50 um, splits each clock net whose registers see more than
+  ``clock_slew_limit`` (52 ps) with a second driver beside its far half, moves port registers to leaves
+  near their clock's mean, and then repairs slew, capacitance and setup. Every repair step repairs hold.
+  The slice runs three such rounds, all in ``func`` at the slow corner.
 - The last session routes the whole layout globally again, which gives the detailed router its guides, and
   reports timing at the slow corner on those routes.
+
+The test modes and the fast corner get no repair here. Capture mode's paths are the functional ones, so its
+hold buffers cost ``func`` setup that its session can't see: in a trial one capture-mode round took ``func``
+setup on global-route wires to -1,172 ps. After a round at the fast corner (630 hold buffers, most of them
+at the fabric inputs) or two shift-mode rounds, the next global route did not end in 15 to 26 minutes, in
+the maze stage of FastRoute. Those modes and corners keep the hold repair made with the tree.
+The scan clock's net to the mux copies is not buffered either, because a chain there moves the top's shift
+clock against the engines' and with it the stagger (runs/slice_route.rst).
 
 The resizer's own incremental global routing is not used. On the slice its maze stage ran for tens of
 minutes on the first repeaters without finishing, while a whole global route takes minutes. The engine
