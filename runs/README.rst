@@ -128,3 +128,13 @@ from global routing on.
      - 0 (router); 3,076 M4.W.3 (deck)
      - 486.97 x 288.36
      - slice_route.rst
+   * - slice repair after global route
+     - ``8571e40``
+     - global route after three ``func`` repair rounds at SS (not routed in detail)
+     - -101.1
+     - -1,101
+     - -22.9 ps (``func`` SS)
+     - 0
+     - not run
+     - 486.97 x 288.36
+     - slice_route.rst

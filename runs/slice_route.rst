@@ -184,3 +184,82 @@ and found no marker in its whole run or in a second draw of windows (``--seed 7`
 The slew misses at the copy of the root mux come from its select pins: the test-mode inverter and the scan
 clock AND gate drive both copies of the mux across the die without a buffer, on nets that the tree builder
 leaves alone and that are constant in every mode's timing.
+
+Repair after global route
+-------------------------
+
+.. image:: images/slice_grt_repair.png
+   :width: 500
+
+The picture is the placement of the flow of ``8571e40`` after its last repair round.
+
+The slice's misses above come from wires that the placement estimate does not see. The worst path's last
+net had 27 fF estimated and 48 fF on global-route wires, and its slew at the capture pin went from 210 ps to
+500 ps. The incremental global router still stalls on this layout, so each repair round in
+``flow/eco.tcl`` routes the whole layout globally, reads the global-route parasitics over placement
+estimates scaled by 1.5, repairs, and leaves the measure to the next round's global route (doc/flow.rst,
+Repair after global route). Figures are at SS on global-route parasitics, each at the start of the named
+session, before its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Trial 1 (``e867902``)
+     - Trial 2 (``3595f72``)
+     - Flow of ``8571e40``
+   * - after the tree, no repair
+     - -281.2 ps, TNS -2,199 ps, hold -193.0 ps
+     - same
+     - same
+   * - 1, ``func`` SS (after the padding)
+     - -310.1 ps, TNS -13,070 ps, hold -100.7 ps
+     - same
+     - same
+   * - 2, ``func`` SS
+     - -104.3 ps, TNS -3,854 ps, hold -20.1 ps
+     - -70.6 ps, TNS -9,561 ps, hold -27.8 ps
+     - same as trial 2
+   * - 3, ``func`` SS
+     - -124.2 ps, TNS -283 ps, hold -16.9 ps
+     - -143.2 ps, TNS -542 ps, hold -47.8 ps
+     - same as trial 2
+   * - 4
+     - ``func`` SS: -40.5 ps, TNS -231 ps, hold -16.5 ps
+     - ``func`` FF: setup met, hold -53.3 ps
+     - the last global route, ``func`` SS: -101.1 ps, TNS -1,101 ps, hold -22.9 ps
+   * - 5
+     - ``func`` FF: -36.5 ps, hold -46.2 ps
+     - ``shift`` SS: hold -87.5 ps
+     -
+   * - later
+     - after hold rounds in ``shift`` and one in ``capture`` (-222.5 ps), ``func`` SS: -1,172.3 ps, TNS
+       -54,815 ps
+     - after two ``shift`` rounds, the global route did not end in 26 minutes
+     -
+
+Trial 1 buffered both select nets of the root mux's copies and ran four ``func`` rounds at SS, one at FF, two
+in ``shift``, one in ``capture`` and a last one in ``func``. The -1,172 ps at the last one is put down to the
+``capture`` round, whose hold buffers sit on functional paths whose setup its session does not time. Trial 2
+left the scan clock's net to the copies alone and dropped ``capture``. Its global route after the two
+``shift`` rounds stayed in FastRoute's maze stage (a stack taken with gdb) until it was stopped, and so did
+the one after the FF round in a rerun that ended with it, 15 minutes in. The flow therefore keeps three
+``func`` rounds at SS.
+
+On the flow of ``8571e40`` the last global route (no congestion report, which the router writes only on
+overflow) leaves 61 pins over the 320 ps slew limit, against 344 after the padding; the worst are still the
+scan clock's inputs of the root mux's copies (1.67 ns), whose net the flow leaves unbuffered. The worst setup
+endpoints are now fabric input registers (``u_fab_rx/data_q[155]``, -101.1 ps), whose paths carry 420 ps of
+outside delay and the hold buffers of the earlier rounds, then ``dispatch``'s load registers (-36.2 ps). Hold
+misses by up to 22.9 ps at the statistics counters. The same layout timed on global-route wires in its other
+sessions (one mode and corner each) gives hold -53.3 ps in ``func`` at FF, -90.1 ps and -68.0 ps in ``shift``
+at SS and FF, and -202.1 ps in ``capture`` at SS, with setup met in all of them. Detailed routing is started
+only with timing nearly met, so this layout was not routed in detail.
+
+Setup does not settle between rounds: a repair that clears its own estimate (-31.6 ps after session 1 of trial
+1) leaves -70 to -140 ps on the next global route, and a late round can make the endpoint worse by its own
+measure (session 4 of trial 1 went from -40.5 ps to -127.1 ps in the resizer's report). Through the rounds the
+endpoint that stays is ``u_dispatch/idle[3]``. Its launch register sits under one copy of the root mux and its
+capture register under the other, and in the routed slice of ``95a438a`` the launch clock arrived 157 ps after
+the capture clock (1.033 ns against 0.875 ns at SS). Hold at the fabric inputs needs a round at FF, and
+shift-mode hold a round in ``shift``, that the global router can take.

@@ -8,15 +8,18 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 
 <img src="runs/images/slice_final.png" width="420" alt="routed slice: four engines in a row over the staging and output band">
 
-**Status: the engine is signed off, the slice is not.** `make signoff` ran from commit `95a438a` to its end:
-both levels were built to GDS, the sign-off command ran on both in `func`, `shift` and `capture` at every
-corner with the drop in `func` and `shift`, and the project's checks followed; the figures below come from
-that run unless their row names another. The engine's whole run ends SIGNOFF PASS (27 checks). The slice's
-ends SIGNOFF FAIL: it routes clean, its drop is within 2% in both modes and its scan clocks have trees, but
-setup, hold, slew, clock slew and DRC miss (Open, below). RTL is frozen at commit `d6aa459`.
-Later commits remove the unused repair path from the script that pads the clock branches after global route
-(`flow/eco.tcl`, same steps for the one session the slice runs), so `make` rebuilds the slice from global
-route onward; the engine is unchanged.
+**Status: the engine is signed off, the slice is not.** The sign-off figures below come from `make signoff`
+run from commit `95a438a` to its end: both levels were built to GDS, the sign-off command ran on both in
+`func`, `shift` and `capture` at every corner with the drop in `func` and `shift`, and the project's checks
+followed. The engine's whole run ends SIGNOFF PASS (27 checks). The slice's ends SIGNOFF FAIL: it routes
+clean, its drop is within 2% in both modes and its scan clocks have trees, but setup, hold, slew, clock slew
+and DRC miss (Open, below). RTL is frozen at commit `d6aa459`.
+
+Since then the slice's flow repairs setup, slew and hold after global route (doc/flow.rst, Repair after
+global route). Judged at global route on the flow of `8571e40`, the repair takes the slice's `func` setup at
+SS from -281.2 ps to -101.1 ps and its hold from -193.0 ps to -22.9 ps, and leaves 61 pins over the slew
+limit where there were 344 (runs/slice_route.rst). That layout has not yet been routed in detail or signed
+off, so the slice's sign-off figures below are still those of `95a438a`. The engine is unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +36,7 @@ route onward; the engine is unchanged.
 | Channels between engines | at most 12 um | 10.80 um (routed slice) | `scripts/level_figures.sh` |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | doc/scan_chains.rst |
 | Engine cells | about 24,000 | 29,810 synthesized at EXTEND_BYTES 8 | runs/engine_sizing.rst, signoff `denc_engine` |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20, slice 27 of 30 and 19 of 20; slice survivors 20 (`core_reset_n` in the stage gate's enable) and 22 (an engine's test clock at its mux) | signoff `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20, slice 28 of 30 and 19 of 20; slice survivors 20 (`core_reset_n` in the stage gate's enable), 31 and 90 (a clock gate not forced on during reset) | signoff `mutants` (slice: bench of `d38c0c2`, `--only bench,mutants`) |
 | Slice timing, SS and FF | no violation | setup -312.7 ps (`func` SS, 236 endpoints); hold -102.9 ps (`func` SS), -180.5 ps (`shift`, `capture` SS) | signoff `denc_slice`, runs/slice_route.rst |
 | Slice routing, DRC, LVS trace | clean | 0 router markers, no open or short; 3,076 M4.W.3 markers at the engines' memory columns | signoff `denc_slice`, runs/slice_route.rst |
 | Slice power | | `func` 296.5 mW with four engines | signoff `denc_slice` |
@@ -57,16 +60,22 @@ engine run of `fe6079d` (4,791.4 um2 of cells), was 110.47 x 139.65 um and 480.1
 
 ## Open
 
-- Slice timing: setup -312.7 ps at SS in `func` (236 endpoints, the worst through `u_dispatch` on long
-  wires), hold -102.9 ps in `func` (fabric inputs into `u_fab_rx`) and -180.5 ps in the test modes (AXI read
-  data into the statistics counters' scan inputs). Nothing repairs the slice after its clock tree: repair on
-  global-route parasitics stalled in the incremental global router, and an ECO on the routed layout sent the
-  detailed router over every net (runs/slice_route.rst). The flow keeps only a padding of the clock branches
-  on global-route delays. An ECO whose changed nets the detailed router takes alone is the next step.
+- Slice timing, routed at `95a438a`: setup -312.7 ps at SS in `func` (236 endpoints, the worst through
+  `u_dispatch` on long wires), hold -102.9 ps in `func` (fabric inputs into `u_fab_rx`) and -180.5 ps in the
+  test modes (AXI read data into the statistics counters' scan inputs). The flow now repairs the slice in
+  three `func` rounds at SS after global route. On global-route wires in the run of `8571e40` that leaves
+  setup -101.1 ps (fabric input registers) and hold -22.9 ps at SS, hold -53.3 ps at FF, -90.1 ps in
+  `shift` and -202.1 ps in `capture`. Setup at `u_dispatch/idle[3]`, whose launch and capture registers hang
+  under different copies of the root mux, does not settle between rounds, and hold at FF and in the test
+  modes is not repaired, since the global route after such a round did not end (runs/slice_route.rst). The
+  next layout is to be routed and signed off from this flow.
 - Slice slew: 364 pins over 320 ps at SS, the worst (1.33 ns) at the root mux copy's select pins, which the
   test-mode inverter and the scan clock gate drive across the die unbuffered; one dispatch driver at 92.24 fF
   against 92.16 fF. Clock slew 79.6 ps against 60 ps on 26 register pins at TT, and `axi_phase` 71.3 ps from
-  the clock's mean against 46.85 ps.
+  the clock's mean against 46.85 ps. The flow of `8571e40` buffers the test select and repairs slew after
+  global route, which leaves 61 pins over the limit at SS on global-route wires, the worst still the mux
+  copies' scan clock inputs (1.67 ns), whose net is left unbuffered to keep the shift stagger; it splits slow
+  clock nets and moves port registers toward the mean again, not yet measured on a routed layout.
 - DRC, a `tool:` row: the slice's run found 3,076 M4.W.3 markers (an M4 width that is an even multiple of
   the minimum), all inside the engines' memory columns. The slice's deck draws only the slice's own black-box
   SRAMs as their LEF pins, not the `fakeram7_128x64` inside the engines, so the engine grid's M4 via enclosures
@@ -76,10 +85,16 @@ engine run of `fe6079d` (4,791.4 um2 of cells), was 110.47 x 139.65 um and 480.1
 - The engine's register comparison leaves 16 registers undecided by proof and settles them on 64 random runs
   (runs/engine_route.rst). `u_emit.literal[27]` only ever loads zero, so its eight flops do no work; the RTL
   is frozen and this stands as a note.
-- Two slice mutants survive (20: `core_reset_n` stuck in the stage gate's enable; 22: an engine's test clock
-  stuck at its mux); the bench gets no test for them yet.
-- The false paths to the scan inputs and through the engines' `scan_in` pins in `func` (the slice SDC) rest on
-  `scan_en` held low by case analysis; no testbench assertion covers them yet.
+- Three slice mutants survive. 20 (`core_reset_n` stuck in the stage gate's enable) only keeps the staging
+  clock running while staging is idle, and the registers it then loads are read only after a take, with the
+  same values as in the design; no port shows it, and the equivalence proof ended undecided at its time
+  limit. 31 and 90 (a root gate or the merge gate not forced on during reset) matter only from a random
+  power-up state, which the bench does not start from; `scripts/xcheck.sh` covers that state. Mutant 22 (an
+  engine's test clock stuck at its mux) is now caught by the core reset in capture mode in the `shift` run.
+- The `func` false paths to the scan inputs and through the engines' `scan_in` pins (the slice SDC) rest on
+  `scan_en` being low. The bench asserts that `scan_en` and `test_mode` stay low in functional operation and
+  drives `scan_in` with noise in every functional run; `+scan_en_fault=EDGE` is the assertion's negative
+  test, outside the run list.
 - `make signoff` itself ended with 4 of its 17 steps failing: the slice's sign-off and its shift-mode drop
   run (pending rows that nothing failed under any more, since removed; the slice's own misses above), flat
   timing (above), and the level figures, whose script broke on a quote in a comment line of that commit and
