@@ -5,7 +5,7 @@ source flow/clock.tcl
 # globally again for the detailed router; the constraints set a global named mode, so the step's mode has
 # a name of its own
 set index $::env(STEP)
-if {$index > [llength $eco_steps]} exit
+if {$index > [llength $eco_steps]} { exit 3 }
 set last [expr {$index == [llength $eco_steps]}]
 if {$last} {
   set step {report func slow}
@@ -88,9 +88,8 @@ proc split_clock_nets {limit} {
   set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$net eq "NULL" || $driver eq "NULL"} { error "no driver for clock net $name" }
-    set inst [$driver getInst]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { error "no driver for clock net $name" }
+    set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master]} {
       puts "clock nets: $name is driven by $master and left"
@@ -101,8 +100,10 @@ proc split_clock_nets {limit} {
       if {[$pin isInputSignal]} { lappend sinks [list $pin {*}[lrange [$pin getAvgXY] 1 2]] }
     }
     if {[llength $sinks] < 3} {
-      if {$master ne [$strong getName]} { $inst swapMaster $strong }
-      puts "clock nets: $name driver now [$strong getName]"
+      if {$master ne [$strong getName]} {
+        $inst swapMaster $strong
+        puts "clock nets: $name driver now [$strong getName]"
+      }
       continue
     }
     set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
@@ -139,19 +140,20 @@ if {$kind eq "repair"} {
     # the scan clock's net to the copies is left as it is, since a chain there would move the top's shift
     # clock against the engines' and the stagger
     set units [$block getDbUnitsPerMicron]
-    foreach name {u_clk_rst/u_clk_mux/_0_} {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { error "no driven net $name" }
-      lassign [[$net getFirstOutput] getAvgXY] found x0 y0
-      set loads {}
-      set farthest 0.0
-      foreach pin [$net getITerms] {
-        if {![$pin isInputSignal] || [string match clksel* [[$pin getInst] getName]]} continue
-        lassign [$pin getAvgXY] found x y
-        lappend loads $pin
-        set farthest [expr {max($farthest, double(abs($x - $x0) + abs($y - $y0)) / $units)}]
-      }
-      if {$farthest < 40} continue
+    set mux [$block findInst u_clk_rst/u_clk_mux/_4_]
+    if {$mux eq "NULL"} { error "no root mux u_clk_rst/u_clk_mux/_4_" }
+    set net [[$mux findITerm A2] getNet]
+    if {[$net getFirstOutput] eq "NULL"} { error "no driver for the root mux's test select" }
+    lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+    set loads {}
+    set farthest 0.0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || [string match clksel* [[$pin getInst] getName]]} continue
+      lassign [$pin getAvgXY] found x y
+      lappend loads $pin
+      set farthest [expr {max($farthest, double(abs($x - $x0) + abs($y - $y0)) / $units)}]
+    }
+    if {$farthest >= 40} {
       set count [expr {int(ceil($farthest / 50.0))}]
       foreach pin $loads {
         pad_chain $net [list $pin] [expr {$count * 20}] \
@@ -162,8 +164,8 @@ if {$kind eq "repair"} {
     align_port_registers 20 80
   }
 
-  # the nets that these edits and the resizer change get placement estimates, every other net keeps its
-  # global-route parasitics
+  # the nets that these edits and the resizer change get placement estimates (the platform's M3 figures,
+  # scaled), every other net keeps its global-route parasitics
   set_wire_rc -signal -resistance [expr {3.63251e-02 * $estimate_detour}] \
     -capacitance [expr {1.53955e-01 * $estimate_detour}]
   estimate_parasitics -placement

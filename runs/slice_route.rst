@@ -201,6 +201,22 @@ estimates scaled by 1.5, repairs, and leaves the measure to the next round's glo
 Repair after global route). Figures are at SS on global-route parasitics, each at the start of the named
 session, before its repair.
 
+.. code-block:: text
+
+   (first repair round, flow of 8571e40)
+   clock balance: target 1027.3 ps
+   clock pads: clksel_clone_1_u_clk_rst_u_clk_mux__4__A2, 8 buffers
+   clock nets: clknet_3_3_0_clk_core split, 7 of 13 loads to a second driver
+   port registers: 5 moved toward their clock's mean, 8 with no leaf in reach
+   [INFO RSZ-0034] Found 253 slew violations.
+   [INFO RSZ-0038] Inserted 418 buffers in 243 nets.
+   [INFO RSZ-0032] Inserted 133 hold buffers.
+   (last global route, flow of 8571e40)
+   wns max -101.10
+   tns max -1100.92
+   u_fab_rx/data_q[155]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1833.73 1934.83 -101.10 (VIOLATED)
+   u_slice_stats/finished[28]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1116.77 1093.87  -22.90 (VIOLATED)
+
 .. list-table::
    :header-rows: 1
 

@@ -19,7 +19,9 @@ Since then the slice's flow repairs setup, slew and hold after global route (doc
 global route). Judged at global route on the flow of `8571e40`, the repair takes the slice's `func` setup at
 SS from -281.2 ps to -101.1 ps and its hold from -193.0 ps to -22.9 ps, and leaves 61 pins over the slew
 limit where there were 344 (runs/slice_route.rst). That layout has not yet been routed in detail or signed
-off, so the slice's sign-off figures below are still those of `95a438a`. The engine is unchanged.
+off, so the slice's sign-off figures below are still those of `95a438a`. The engine is unchanged. A later
+commit tidies `flow/eco.tcl` and `flow/eco.sh` without changing their steps, so `make` builds the slice
+again from global route.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
