@@ -129,15 +129,20 @@ foreach inst [$block getInsts] {
 }
 set engine_pins [lmap name [lsort $engine_names] { [$block findInst $name] findITerm clk }]
 if {[llength $engine_pins] != 4} { error "[llength $engine_pins] engine clock pins, not four" }
+# the engine row's middle line: registers in the channels between engines join the nearer group
+set engine_bottom ""
 set engine_top 0
 foreach name $engine_names {
-  set engine_top [expr {max($engine_top, [[[$block findInst $name] getBBox] yMax])}]
+  set box [[$block findInst $name] getBBox]
+  set engine_top [expr {max($engine_top, [$box yMax])}]
+  set engine_bottom [expr {$engine_bottom eq "" ? [$box yMin] : min($engine_bottom, [$box yMin])}]
 }
+set engine_middle [expr {($engine_bottom + $engine_top) / 2}]
 
-# free registers above the engines and below them are separate branches, each cut in halves east and
-# west while wider than free_group_width um
-set groups [list [lmap pin $free { expr {[lindex [point $pin] 1] < $engine_top ? $pin : [continue]} }] \
-  [lmap pin $free { expr {[lindex [point $pin] 1] >= $engine_top ? $pin : [continue]} }]]
+# free registers south of the engine row's middle and north of it are separate branches, each cut in
+# halves east and west while wider than free_group_width um
+set groups [list [lmap pin $free { expr {[lindex [point $pin] 1] < $engine_middle ? $pin : [continue]} }] \
+  [lmap pin $free { expr {[lindex [point $pin] 1] >= $engine_middle ? $pin : [continue]} }]]
 set free_groups {}
 while {[llength $groups]} {
   set groups [lassign $groups group]
@@ -186,7 +191,7 @@ dict for {name branch} $branches {
 }
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
-clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable \
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable {*}$leaf_args \
   -dont_use_dummy_load -no_insertion_delay -clk_nets $branch_nets
 
 # the top's trunk beside the mux, then to every branch the same number of buffers, spaced evenly on its
@@ -251,12 +256,15 @@ for {set index 0} {$index < $lag} {incr index} {
 }
 puts "clock structure: scan clock to the mux through $count buffers, $lag more at the port"
 
-# each memory gets its own buffer, fed from the net above the leaf buffer nearest to its clock pin
+# each memory gets its own buffer, fed from the net above the builder's leaf buffer nearest to its clock
+# pin; a buffer of the structure that drives registers is no leaf here, since the net above it is the
+# trunk's (two slot memories of the last routed slice hung there, 200 ps ahead of their branch)
 foreach {pin net} $macro_clocks {
   lassign [point $pin] x y
   set best ""
   set best_distance 1e12
   foreach leaf [clock_leaf_drivers $net] {
+    if {![string match clkbuf_* [[$leaf getInst] getName]]} continue
     lassign [[$leaf getInst] getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
@@ -284,23 +292,59 @@ set_wire_rc -signal {*}$estimate_rc(signal)
 
 detailed_placement
 
+# one root mux, and the structure above the leaves, which repair must neither clone, move nor buffer:
+# its cells stay fixed, and the nets they drive while the electrical repair runs, since the trims below
+# edit them; supplies first, since global connection skips a cell marked so (the last routed slice had a
+# register of the south free group in the channel between engines 2 and 3 hung on the trunk's net, where
+# the clock-net repair then buffered it)
+global_connect
+proc structure_cell {inst} {
+  set name [$inst getName]
+  return [expr {$inst eq $::mux || [string match clkroot* $name] || [string match clkcore_* $name] \
+    || [string match clkdist_* $name]}]
+}
+proc structure_nets {fixed} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![structure_cell $inst]} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { [$pin getNet] setDoNotTouch $fixed }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[structure_cell $inst]} { $inst setDoNotTouch 1 }
+}
+
 # the select cells now stand at the mux, far from their drivers; test_mode and scan_en are held in func,
 # which would leave their nets unrepaired, so they are freed for this step
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+structure_nets 1
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+structure_nets 0
 read_constraints $timing_mode
-repair_clock_nets
+# no clock-net repair for long wires here: on the last routed slice it put a buffer into the dispatch
+# branch's tree below its second level, which then reached 10 of its leaves 90 ps after the rest
 
-# one root mux, and the structure above the leaves, which repair must neither clone nor move; supplies
-# first, since global connection skips a cell marked so
-global_connect
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {$inst eq $mux || [string match clkroot* $name] || [string match clkcore_* $name] || [string match clkdist_* $name]} {
-    $inst setDoNotTouch 1
+# every load of the structure's nets is a structure cell, a gate or a free branch's buffer: a register
+# there would take the trunk's early clock
+proc stray_loads {net} {
+  set stray {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkcore_free* [$inst getName]]} continue
+    if {[structure_cell $inst] || [string match clktrim* [$inst getName]]} {
+      lappend stray {*}[stray_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend stray [$inst getName]
+    }
   }
+  return $stray
 }
+set stray [stray_loads $trunk_net]
+if {[llength $stray]} { error "clock structure: [llength $stray] loads on the trunk: [lrange $stray 0 9]" }
 detailed_placement
 
 # port budgets follow the built tree
@@ -413,4 +457,6 @@ report_stage cts
 report_checks -path_delay min -group_path_count 5 -format end >> $out/reports/cts.txt
 report_clock_skew >> $out/reports/cts.txt
 report_flavors cts
+set stray [stray_loads $trunk_net]
+if {[llength $stray]} { error "clock structure: [llength $stray] loads on the trunk: [lrange $stray 0 9]" }
 write_db $out/cts.odb

@@ -1,4 +1,8 @@
 set hold_margin 10
+# fanout limit for the electrical repair after the tree and after global route: the routed slice of
+# 166e6a2 missed setup by 148 ps through one BUFx3 that drove a fetch-slot select to 51 multiplexers
+# (304 ps of its 948 ps path)
+set max_fanout 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # the blocks are balanced by their own views' insertion below, since the builder's latency balancing chained 60 buffers ahead of the AXI gate
 set cts_args {-no_insertion_delay}
@@ -17,6 +21,9 @@ set scan_clock_step 60
 set scan_top_lag 250
 set free_group_width 480
 set distribution_step 120
+# leaves of the builder: at most 16 registers within 30 um; the routed slice of 166e6a2 gave 83.5 ps of
+# clock slew at TT (limit 60) on a leaf of 10 registers spread over 60 by 30 um in u_fab_rx
+set leaf_args {-sink_clustering_size 16 -sink_clustering_max_diameter 30}
 # a branch whose registers lead the latest by this much gets buffers of about trim_stage ps each at its
 # entry
 set trim_threshold 15
