@@ -16,7 +16,7 @@ LEFS_denc_engine :=
 LEFS_denc_slice := $(abspath $(ENGINE)/views/denc_engine.lef)
 # clock padding sessions after global route, whose sources count only where a level sets eco_steps
 ECO_denc_engine :=
-ECO_denc_slice := flow/eco.tcl flow/eco.sh
+ECO_denc_slice := flow/eco.tcl flow/eco.sh flow/eco_procs.tcl
 GDS_denc_engine :=
 GDS_denc_slice := $(ENGINE)/final.gds
 
@@ -116,10 +116,15 @@ $(FLOW_DIR)/%/route.stamp: flow/route.tcl flow/clock.tcl flow/common.tcl $(SETTI
 $(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-$(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/route.odb $$(GDS_$$*) FORCE
+# the slice's last setup misses are repaired on the routed database, then finished (flow/route_eco.sh)
+FINISH_denc_engine := $(OPENROAD) flow/finish.tcl
+FINISH_denc_slice := flow/route_eco.sh "$(OPENROAD)"
+ROUTE_ECO_denc_engine :=
+ROUTE_ECO_denc_slice := flow/route_eco.sh flow/route_eco.tcl flow/sdc/denc_slice.sdc flow/settings/denc_slice/route_eco.tcl
+$(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/route.odb $$(GDS_$$*) $$(ROUTE_ECO_$$*) FORCE
 	$(stamp)
 $(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp
-	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run,finish,$(FINISH_$*))
 	$(call run,gds,flow/gds.sh $(@D) $* "$(KIT_LEFS) $(LEFS_$*)" "$(KIT_GDS) $(GDS_$*)")
 $(FLOW_DIR)/%/final.gds: $(FLOW_DIR)/%/final.odb
 	@test -f $@

@@ -198,11 +198,12 @@ joined to the M6 straps above. Each memory draws about 7 mA, which the shared co
 through too few V5 cuts. The engine's core M5 pitch of 5.184 um puts a strap pair just outside the keep-out
 of each memory column, where the memories' clock buffers stand. The engine's M6 straps are its supply pins.
 
-At the slice, the M7 straps cross the engines and meet their M6 pins. The M7 pitch of 10.368 um was set so
-that twelve pitches made one engine pitch of the earlier engine (113.616 um and a 10.8 um channel), with a
-pair astride each engine's middle, because the drop analysis feeds every block pin at its middle. At the
-outline of RTL freeze an engine pitch is 121.728 um, so the pairs no longer stand astride the middles; the
-pitch is still the fixed figure (open with the slice's drop). M8 and M9 carry power only and have a high sheet
+At the slice, the M7 straps cross the engines and meet their M6 pins. Twelve M7 pitches of 10.144 um make one
+engine pitch (110.92 um and a 10.808 um channel), and the offset of 4.396 um centres a strap pair on each
+engine's middle, because the drop analysis feeds every block pin at its middle. The pitch is not a whole
+number of M7 tracks, so every other pair sits half a track off the grid. With the earlier fixed pitch of
+10.368 um, which fitted the engine before RTL freeze, the pairs stood up to 6 um off the middles of engines 1
+and 2, and the drop rose to 2.43% (``166e6a2``). M8 and M9 carry power only and have a high sheet
 resistance in the sign-off's extraction (0.4 ohm a square), so their straps are as wide as M8 allows, at the
 wide-metal spacing. The M9 straps are the slice's supply pins. The slice's memories meet the M5 straps that
 cross them. Macro grids at the slice have a halo of 1.08 um (``grid_halo``), half the 2.16 um keep-out, so
@@ -313,7 +314,7 @@ The tree builder runs with LVT buffers of x4 to x12, root buffer x12, sink clust
 estimated on M5. Buffers that placement repair put ahead of a clock gate, a block's clock pin or the slice's
 root mux are removed first. The memories' clock pins are taken off the net while the tree is built, since the
 builder would give them a macro tree of their own far from the registers that feed them. Each then gets a
-buffer of the leaf buffer's size, fed from the net above the leaf buffer nearest to it.
+buffer of the leaf buffer's size, fed from the net above the builder's leaf buffer nearest to it.
 
 The engine's tree balances its root gate's branch against the free-running registers by the builder's own
 level balancing.
@@ -322,8 +323,11 @@ The slice builds its structure in ``flow/slice_tree.tcl`` and leaves only each b
 builder. The root mux is one instance. It stands at the centre of the top's registers with its select
 inverter and scan clock gate beside it, and it is marked do-not-touch, so that repair can neither clone nor
 size it. Each clock gate stands at the centre of its own registers. The free-running registers form two
-branches, those below the engines' top edge and those in the north strip, each with a buffer at its centre.
-The builder makes the tree below each gate and each of those buffers, with its latency balancing off. A trunk
+branches, those south of the engine row's middle and those north of it, each with a buffer at its centre, so
+that a register in a channel between engines joins the nearer group.
+The builder makes the tree below each gate and each of those buffers, with its latency balancing off and
+leaves of at most 16 registers within 30 um (``leaf_args``), since a leaf of 10 registers spread over 60 by
+30 um gave 83.5 ps of clock slew at TT on ``166e6a2``, against 60 ps. A trunk
 buffer beside the mux then drives every branch's entry through the same number of buffers, one for every
 120 um to the farthest entry (``distribution_step``), spaced evenly on the way. The ``clk`` port drives a
 root buffer 6 um below the centre of the engines' clock pins, and the root drives one buffer for each pair
@@ -335,7 +339,12 @@ that the mean arrival of the top's registers meets that of the engines' register
 the insertion in the engine's slow view) within 10 ps. That delay stands either between the mux and the
 trunk buffer or between the root and the pair buffers, whichever trunk leads. In either place every path
 between registers of that trunk shares it, and common path pessimism removal takes it out of them. The
-structure's buffers, the gates and the mux keep the do-not-touch mark through the rest of the flow.
+structure's buffers, the gates and the mux keep the do-not-touch mark through the rest of the flow, and
+the nets they drive are marked too while the electrical repair runs. That repair limits fanout to 20
+(``max_fanout``), which splits the fetch-slot selects in ``dispatch``, and no clock-net repair runs after it,
+since on ``166e6a2`` that repair put a long-wire buffer into the dispatch branch's tree. The stage stops if
+any load of the trunk's nets is neither a structure cell, a gate nor a free branch's buffer: on ``166e6a2`` a
+register and two slot memories hung there, about 200 ps ahead of their branches.
 Registers on port paths more than 20 ps from their clock's mean then move to a leaf of the same branch within
 60 um whose registers lie within 10 ps of it. runs/slice_tree.rst gives the trials and figures, and
 runs/clock_trees.rst the earlier structure that this one replaced, in which every branch was padded to the
@@ -422,6 +431,23 @@ the tree.
 The resizer's own incremental global routing is not used. On the slice its maze stage ran for tens of
 minutes on the first repeaters without finishing, while a whole global route takes minutes. The engine
 sets no steps and runs only the last session.
+
+Repair on the routed database
+-----------------------------
+
+At the slice the routed database is repaired once more before the finish (``flow/route_eco.sh``). Each step
+of ``route_eco_steps`` (``flow/settings/denc_slice/route_eco.tcl``) is a session with one corner loaded. It
+extracts the routed wires with OpenRCX and the kit's rules, which read the worst setup path of ``166e6a2``
+at -147.82 ps where the sign-off gave -147.8 ps. The one step, ``swap func slow``, moves every cell on a
+failing setup path, from the launching register on, to the SLVT twin of its footprint, in rounds until no
+failing path has a cell left to swap. A swap keeps every pin and wire in place, so nothing is routed again.
+A cell whose pin has less than 20 ps of hold slack keeps its flavor (``swap_hold_guard``). Two more sessions
+extract the result again and report it in ``func`` at SS and in the merged mode at FF
+(``reports/route_eco_*``). The finish then runs on the last step's database.
+
+Repair that adds or moves cells is not done here. With its wires destroyed and guides of their own on the
+changed nets, the detailed router still swept the whole die, and in its first pass it reported 661,611
+violations at 60% (runs/slice_route_eco.rst).
 
 Finish
 ------

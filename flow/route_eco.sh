@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# the sessions of flow/route_eco.tcl on the routed database, until it exits with 3 past its last report,
+# then the finish (flow/finish.tcl) on the repaired database; the first argument is the openroad command
+set -u
+out=$LEVEL_DIR
+rm -rf "$out/eco"
+step=0
+while true; do
+  STEP=$step $1 flow/route_eco.tcl
+  status=$?
+  [ $status -eq 3 ] && break
+  [ $status -ne 0 ] && exit $status
+  step=$((step + 1))
+done
+
+# the finish reads route.odb from its level folder, so it runs in the repair's folder on the last step's
+# database
+last=$(ls "$out"/eco/route_eco_*.odb 2>/dev/null | sed 's/.*route_eco_\([0-9]*\)\.odb/\1/' | sort -n | tail -1)
+if [ -n "$last" ]; then
+  cp "$out/eco/route_eco_$last.odb" "$out/eco/route.odb" || exit 1
+else
+  cp "$out/route.odb" "$out/eco/route.odb" || exit 1
+fi
+LEVEL_DIR=$out/eco $1 flow/finish.tcl || exit 1
+for file in final.odb final.def final.v; do
+  mv "$out/eco/$file" "$out/$file" || exit 1
+done

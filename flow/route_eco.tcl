@@ -1,0 +1,90 @@
+source flow/common.tcl
+source flow/clock.tcl
+source flow/settings/$level/route_eco.tcl
+
+# setup repair on the routed database by threshold flavor alone, one session for each step of
+# route_eco_steps, then two sessions that measure the result; a swap keeps every pin and wire in place, so
+# nothing is routed again
+set index $::env(STEP)
+set sessions [concat $route_eco_steps {{report func slow} {report merged fast}}]
+if {$index >= [llength $sessions]} { exit 3 }
+lassign [lindex $sessions $index] kind step_mode corner
+if {$kind ni {swap report}} { error "unknown step $kind in route_eco_steps" }
+
+set eco_dir $out/eco
+file mkdir $eco_dir
+set steps [llength $route_eco_steps]
+set input [expr {min($index, $steps) == 0 ? "$out/route.odb" : "$eco_dir/route_eco_[expr {min($index, $steps) - 1}].odb"}]
+read_db $input
+read_libraries $corner
+set_dont_use_cells
+set ::clock_tree_built 1
+read_constraints $step_mode
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics by extraction of the routed wires
+set spef $eco_dir/route_eco_${index}.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+set report $out/reports/route_eco_${index}_${kind}_${step_mode}_$corner.txt
+set file [open $report w]
+puts $file "extracted parasitics of $input"
+close $file
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+if {$kind eq "report"} {
+  report_checks -path_delay max -group_path_count 20 -format end >> $report
+  report_checks -path_delay min -group_path_count 20 -format end >> $report
+  exit
+}
+
+# the cells on each failing path, from the launching register on, move to the SLVT twin of their
+# footprint, in rounds; a cell whose pin has less than swap_hold_guard ps of hold slack keeps its flavor.
+# The resizer's own flavor swap is not used: on the routed database read from disk it stopped with a
+# segmentation fault in the global router's callback on its first swap
+set swapped 0
+set held {}
+for {set round 0} {$round < 8} {incr round} {
+  # the paths' cells first, since a timing query frees the paths found
+  set candidates {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_full_name [$end pin]]
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      if {[[$inst getMaster] isSequential]} {
+        if {[get_full_name $pin] ne $endpoint} break
+        continue
+      }
+      if {![dict exists $candidates [$inst getName]]} { dict set candidates [$inst getName] [get_full_name $pin] }
+    }
+  }
+
+  set count 0
+  dict for {name pin} $candidates {
+    set inst [$block findInst $name]
+    if {[$inst isDoNotTouch] || [dict exists $held $name]} continue
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL"} continue
+    set hold_slack [get_property [get_pins $pin] slack_min]
+    if {$hold_slack ne "" && $hold_slack < $swap_hold_guard} {
+      dict set held $name 1
+      continue
+    }
+    $inst swapMaster $twin
+    incr count
+  }
+  puts "route eco: round $round, $count cells to SLVT, [dict size $held] kept for hold"
+  incr swapped $count
+  if {!$count} break
+}
+puts "route eco: $swapped cells to SLVT"
+write_db $eco_dir/route_eco_$index.odb
