@@ -86,7 +86,7 @@ last figure, 7.81%, is of `95a438a`).
 ## Using the repository
 
 Tools: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout's Python module,
-Python 3 with matplotlib (for the IR maps), and the `signoff` command, which is the project's sign-off; only its SIGNOFF PASS signs a level
+Python 3 with matplotlib (for the IR maps), SymbiYosys (for `scripts/index_queue_proof.sh`), and the `signoff` command, which is the project's sign-off; only its SIGNOFF PASS signs a level
 off. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 Test command, run by CI: `make ci`. It runs the model's self-test, checks that the committed test cases are
