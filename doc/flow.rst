@@ -436,9 +436,11 @@ Repair on the routed database
 -----------------------------
 
 At the slice the routed database is repaired once more before the finish (``flow/route_eco.sh``). Each step
-of ``route_eco_steps`` (``flow/settings/denc_slice/route_eco.tcl``) is a session with one corner loaded. It
-extracts the routed wires with OpenRCX and the kit's rules, which read the worst setup path of ``166e6a2``
-at -147.82 ps where the sign-off gave -147.8 ps. The one step, ``swap func slow``, moves every cell on a
+of ``route_eco_steps`` (``flow/settings/denc_slice/route_eco.tcl``) runs with one corner loaded, in two
+sessions. The first extracts the routed wires with OpenRCX and the kit's rules, which read the worst setup
+path of ``166e6a2`` at -147.82 ps where the sign-off gave -147.8 ps, and writes them as a SPEF. Extraction
+drops the detailed router's patches from the database, so the second session reads that SPEF on a database
+that was never extracted, repairs it and writes it. The one step, ``swap func slow``, moves every cell on a
 failing setup path, from the launching register on, to the SLVT twin of its footprint, in rounds until no
 failing path has a cell left to swap. A swap keeps every pin and wire in place, so nothing is routed again.
 A cell whose pin has less than 20 ps of hold slack keeps its flavor (``swap_hold_guard``). Two more sessions

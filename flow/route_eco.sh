@@ -1,15 +1,20 @@
 #!/usr/bin/env bash
-# the sessions of flow/route_eco.tcl on the routed database, until it exits with 3 past its last report,
-# then the finish (flow/finish.tcl) on the repaired database; the first argument is the openroad command
+# the sessions of flow/route_eco.tcl on the routed database, two for each repair step and one for each
+# report, until it exits with 3 past its last report, then the finish (flow/finish.tcl) on the repaired
+# database; the first argument is the openroad command
 set -u
 out=$LEVEL_DIR
 rm -rf "$out/eco"
 step=0
 while true; do
-  STEP=$step $1 flow/route_eco.tcl
+  STEP=$step PHASE=extract $1 flow/route_eco.tcl
   status=$?
   [ $status -eq 3 ] && break
-  [ $status -ne 0 ] && exit $status
+  if [ $status -eq 0 ]; then
+    STEP=$step PHASE=swap $1 flow/route_eco.tcl || exit 1
+  elif [ $status -ne 4 ]; then
+    exit $status
+  fi
   step=$((step + 1))
 done
 

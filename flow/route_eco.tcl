@@ -2,10 +2,14 @@ source flow/common.tcl
 source flow/clock.tcl
 source flow/settings/$level/route_eco.tcl
 
-# setup repair on the routed database by threshold flavor alone, one session for each step of
-# route_eco_steps, then two sessions that measure the result; a swap keeps every pin and wire in place, so
-# nothing is routed again
+# setup repair on the routed database by threshold flavor alone, one step of route_eco_steps at a time,
+# then two sessions that measure the result; a swap keeps every pin and wire in place, so nothing is
+# routed again. Extraction drops the detailed router's patches from the database, so each step runs as two
+# sessions: PHASE extract writes the parasitics (and reports, for a report step), PHASE swap reads them
+# on a database that was never extracted and writes it; the extract phase exits with 4 for a report step
+# and with 3 past the last session
 set index $::env(STEP)
+set phase $::env(PHASE)
 set sessions [concat $route_eco_steps {{report func slow} {report merged fast}}]
 if {$index >= [llength $sessions]} { exit 3 }
 lassign [lindex $sessions $index] kind step_mode corner
@@ -23,27 +27,30 @@ read_constraints $step_mode
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# parasitics by extraction of the routed wires
 set spef $eco_dir/route_eco_${index}.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-
-set report $out/reports/route_eco_${index}_${kind}_${step_mode}_$corner.txt
-set file [open $report w]
-puts $file "extracted parasitics of $input"
-close $file
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
-if {$kind eq "report"} {
-  report_checks -path_delay max -group_path_count 20 -format end >> $report
-  report_checks -path_delay min -group_path_count 20 -format end >> $report
+if {$phase eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set report $out/reports/route_eco_${index}_${kind}_${step_mode}_$corner.txt
+  set file [open $report w]
+  puts $file "extracted parasitics of $input"
+  close $file
+  report_tns >> $report
+  report_wns >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_check_types -max_slew -max_capacitance -violators >> $report
+  if {$kind eq "report"} {
+    report_checks -path_delay max -group_path_count 20 -format end >> $report
+    report_checks -path_delay min -group_path_count 20 -format end >> $report
+    exit 4
+  }
   exit
 }
+if {$phase ne "swap" || $kind ne "swap"} { error "phase $phase of a $kind step" }
+read_spef $spef
 
 # the cells on each failing path, from the launching register on, move to the SLVT twin of their
 # footprint, in rounds; a cell whose pin has less than swap_hold_guard ps of hold slack keeps its flavor.
