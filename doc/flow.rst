@@ -341,10 +341,10 @@ trunk buffer or between the root and the pair buffers, whichever trunk leads. In
 between registers of that trunk shares it, and common path pessimism removal takes it out of them. The
 structure's buffers, the gates and the mux keep the do-not-touch mark through the rest of the flow, and
 the nets they drive are marked too while the electrical repair runs. That repair limits fanout to 20
-(``max_fanout``), which splits the fetch-slot selects in ``dispatch``, and no clock-net repair runs after it,
-since on ``166e6a2`` that repair put a long-wire buffer into the dispatch branch's tree. The stage stops if
-any load of the trunk's nets is neither a structure cell, a gate nor a free branch's buffer: on ``166e6a2`` a
-register and two slot memories hung there, about 200 ps ahead of their branches.
+(``max_fanout``), which splits the fetch-slot selects in ``dispatch``, and no clock-net repair runs after
+it, since on ``166e6a2`` that repair put a long-wire buffer into the dispatch branch's tree. The stage
+stops if any load of the trunk's nets is neither a structure cell, a gate nor a free branch's buffer: on
+``166e6a2`` a register and two slot memories hung there, about 200 ps ahead of their branches.
 Registers on port paths more than 20 ps from their clock's mean then move to a leaf of the same branch within
 60 um whose registers lie within 10 ps of it. runs/slice_tree.rst gives the trials and figures, and
 runs/clock_trees.rst the earlier structure that this one replaced, in which every branch was padded to the

@@ -423,7 +423,7 @@ The limit of 3% of the supply at 1.25 times each mode's peak is 2.4% at the peak
 0.4% for the engine, measured from its M6 pins, and 2.0% for the top, measured from the bumps. The chip's
 own drop, in the package, the bumps and any grid above M9, adds to these and is not part of them.
 
-.. list-table:: Static drop at peak, sign-off of ``39d652e`` (engine) and ``166e6a2`` (slice)
+.. list-table:: Static drop at peak, sign-off of ``39d652e`` (engine) and ``c6201f2`` (slice)
    :header-rows: 1
 
    * - Level
@@ -436,13 +436,14 @@ own drop, in the package, the bumps and any grid above M9, adds to these and is 
      - 0.135% ``VDD``, 0.120% ``VSS``
    * - top, from the bumps
      - 2.0%
-     - 2.431% ``VDD``, 2.161% ``VSS`` (over the share, open)
-     - 2.428% ``VDD``, 2.159% ``VSS`` (over the share, open)
+     - 1.314% ``VDD``, 1.388% ``VSS``
+     - 1.313% ``VDD``, 1.388% ``VSS``
 
 The ``func`` drop is taken over the window of the sustained workload in which all four engines extend,
 where an engine draws 61.62 mW (``39d652e``). The top's drop is worst inside the engines, where each engine
-counts with its own run's power, and rose from 1.238% on the larger layout of ``95a438a``; its cause has
-not been traced.
+counts with its own run's power. On ``166e6a2`` it read 2.431%, because the slice's M7 strap pairs no
+longer stood on the engines' middles after the engine shrank to the outline of RTL freeze; the straps now
+follow the engine pitch (doc/flow.rst, Power grid).
 
 Resets
 ------

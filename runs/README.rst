@@ -168,3 +168,13 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_tree.rst
+   * - slice fourth run, repaired on the routed database
+     - ``c6201f2``
+     - GDS with four engines, sign-off of every mode
+     - met (-62.0 before the flavor swaps)
+     - 0
+     - -30.0 ps (``func`` FF), -68.2 ps (``shift`` FF)
+     - 0
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_tree.rst, slice_route_eco.rst

@@ -88,3 +88,17 @@ rounds. A cell whose pin has less than 20 ps of hold slack at SS keeps its flavo
 
 The remaining miss lies on wires, which a swap does not change. The stage is the one the flow keeps
 (``flow/route_eco.sh``); hold at FF, slew and clock slew get no repair there.
+
+Fourth run
+----------
+
+On the fourth routed slice (runs/slice_tree.rst) extraction read setup at -62.0 ps (TNS -172 ps) and hold
+at SS at +25.7 ps. One swap step moved 125 cells to SLVT, after which setup holds in every mode at every
+corner in sign-off, with hold at SS unchanged. Merged-mode hold at FF stood at -67.1 ps before and after.
+
+The first version of the stage wrote the database from the session that had extracted it. Extraction drops
+the detailed router's patches, and the sign-off of that database found 13,556 Min_Area markers on M2 and
+3,200 more on M3 to M6, 1,855 Corner_Spacing markers on M2 to M5, and one M2 segment missing from the GDS, where KLayout's DEF
+reader joined a 3 nm end segment. The stage now extracts in one session and swaps in another that reads the
+SPEF on a database that was never extracted; the sign-off of its result finds no router marker and passes
+``lvs``.

@@ -135,3 +135,70 @@ inputs at FF, where the fast session's hold buffers were measured against setup 
 script shows three registers left on the trunk net below the mux at 255.8 ps, more than 200 ps ahead of
 the rest. The south free branch (62 registers, 508.3 ps) lags the merge branch (452.6 ps) by 56 ps on the
 routed tree, which the balance step on global-route delays did not foresee.
+
+Fourth run
+----------
+
+The fourth run (flow of ``c6201f2``, 8 threads) rebuilt the slice from its power grid with the M7 straps
+centred on the engines, the free groups split at the engine row's middle, the memories hung below the
+builder's leaves, the structure's nets fixed during electrical repair, no clock-net repair after it, a
+fanout limit of 20 and leaves of at most 16 registers within 30 um. Global route after the balance step and
+three rounds read -12.4 ps (TNS -23 ps), against -114.3 ps before. The detailed router ended with no
+violation in 4,091 s. Extraction of the routed database read setup at -62.0 ps (TNS -172 ps), and the
+repair on the routed database (runs/slice_route_eco.rst) moved 125 cells to SLVT, after which no setup
+path fails in any mode at any corner.
+
+The first sign-off of this layout failed ``routing`` with 13,556 Min_Area markers on M2 and ``lvs`` on one
+M2 segment: the repair stage had written the database after extracting it, which drops the detailed
+router's patches. The stage now extracts and repairs in separate sessions, and the run was finished
+again from the same routed database (the finish and stream were run by hand with the stage's recipe,
+since ``grt.odb`` had been rebuilt and deleted after a stamp's date changed). Its sign-off is the one
+recorded in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``166e6a2``
+     - Fourth run
+   * - Setup, every mode, SS to FF
+     - -147.8 ps (``func`` SS)
+     - met
+   * - Hold, ``func``
+     - -2.3 ps SS, -26.0 ps FF
+     - met at SS, -15.3 ps TT, -30.0 ps FF (73 endpoints)
+   * - Hold, ``shift`` and ``capture``
+     - -57.6 ps SS, -62.2 ps FF
+     - -60.5 ps SS, -64.2 ps TT, -68.2 ps FF (347 endpoints)
+   * - Pins over 320 ps (SS)
+     - 99, worst 686.7 ps
+     - 61, worst 555.4 ps
+   * - Clock-pin slew at TT
+     - 83.5 ps, 17 pins
+     - 118.8 ps, 20 pins
+   * - Port registers outside the window
+     - 6 (52.7 ps)
+     - 6 (47.7 ps against 46.85 ps)
+   * - Static drop, ``shift``
+     - 2.428% VDD, 2.159% VSS
+     - 1.313% VDD, 1.388% VSS
+   * - Branch means apart, SS and FF
+     - 252.5 ps (SS)
+     - 39.4 and 47.7 ps
+   * - Top against engines, SS and FF
+     - 7.2 and 3.6 ps
+     - 32.4 and 23.0 ps
+   * - Top's mean insertion, SS and FF
+     - 462.2 and 291.0 ps
+     - 446.0 and 282.9 ps
+
+The worst clock slew is on one leaf of the staging branch (``clknet_leaf_23_clk_stage``, 10 registers)
+that spans 80 by 25 um, three times the builder's 30 um: the repair rounds after global route move port
+registers to a leaf near their clock's mean up to 80 um away (``align_port_registers 20 80`` in
+``flow/eco.tcl``), after the hold repair. The same moves put chain neighbours in ``u_fab_rx`` on
+different leaves, which gives the ``shift`` hold miss from ``data_q[250]`` to ``data_q[211]/SI`` at TT.
+The fabric input holds (``fab_in_data`` into ``u_fab_rx``) remain, since no step after global route
+repairs hold at FF. The slew misses are on the fetch-slot select net in ``u_dispatch`` and one long-wire
+repeater. The top now meets the engines 32.4 ps late at SS: the engines' clock pins are reached about 40 ps
+earlier than in ``166e6a2`` (175 to 195 ps), while the trunk delay was set on estimates before routing.
+The south free branch is still the latest, at 472.6 ps against 436.8 ps for the north one.

@@ -11,11 +11,13 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 **No release has been made.** The engine is signed off; the slice is not, so release 1.0 has not been cut.
 
 **Status.** The engine is signed off at the outline of RTL freeze: its sign-off run on the flow of `39d652e`
-ends SIGNOFF PASS (28 checks, die goal met). The slice was rebuilt around that engine with a new clock
-structure and routed on the flow of `166e6a2`; its sign-off run ends SIGNOFF FAIL on setup, hold, slew and
-clock slew, with DRC as a `tool:` row (Open, below). The slice figures below come from that run unless the
-row names another. RTL is frozen at `d6aa459`, with one change since, made with the engine's rebuild: the
-eight flops of `u_emit.literal[27]`, which only ever loaded zero, are gone (`39d652e`).
+ends SIGNOFF PASS (28 checks, die goal met). The slice's fourth routed run, on the flow of `c6201f2`, meets
+setup in every mode at every corner, the static drop and the die goal, with routing and the LVS trace clean.
+Its sign-off ends SIGNOFF FAIL with 24 checks passed: hold at the fabric inputs, slew on 61 pins and
+clock-pin slew stay open, DRC stays a `tool:` row (Open, below), and `ir` fails only on the pending row that
+this run made obsolete, now removed. The slice figures below come from that run unless the row names
+another. RTL is frozen at `d6aa459`, with one change since, made with the engine's rebuild: the eight flops
+of `u_emit.literal[27]`, which only ever loaded zero, are gone (`39d652e`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,54 +32,56 @@ eight flops of `u_emit.literal[27]`, which only ever loaded zero, are gone (`39d
 | Engine static IR drop | 0.4% | `func` 0.334% VDD, 0.372% VSS; `shift` 0.135%, 0.120% | signoff `denc_engine`, `39d652e` |
 | Engine power | | `func` 61.62 mW | signoff `denc_engine`, `39d652e` |
 | Engine utilization | 54% at freeze | 56.4% (cells and macros over the core, after the tree and repair) | signoff `denc_engine`, `39d652e` |
-| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | `scripts/level_figures.sh`, `166e6a2` |
-| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, `166e6a2` |
-| Slice timing, SS and FF | no violation | setup -147.8 ps (`func` SS, 47 endpoints); hold -26.0 ps (`func` FF), -62.2 ps (`shift` and `capture` FF) | signoff `denc_slice`, `166e6a2` |
-| Slice slew and load | 320 ps | 99 pins over at SS (worst 686.7 ps); one load 49.47 fF against 46.08 fF | signoff `denc_slice`, `166e6a2` |
-| Clock-pin slew | 60 ps at TT | 83.5 ps on 17 of 2,127 pins | signoff `denc_slice`, `166e6a2` |
-| Port registers against their clock's mean | 46.85 ps | 52.7 ps on 6 of 545 (`axi_phase` within) | signoff `denc_slice`, `166e6a2` |
-| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 462.2 and 291.0 ps; 7.2 and 3.6 ps; branches 252.5 ps apart (SS) | `scripts/clock_tree.sh`, `166e6a2` |
-| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, `166e6a2` |
-| Slice DRC | no class beyond a stock block's | 3,269 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, `166e6a2` |
-| SLVT share | at most 35% | engine 0.1%, slice top logic 1.4%, slice with four engines 0.2% of cells | `scripts/slvt_share.sh`, `166e6a2` |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `166e6a2` |
-| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `166e6a2` |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.515 ns (SS, eng1 to eng2) and 1.682 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `166e6a2` |
+| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, `c6201f2` |
+| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, `c6201f2` |
+| Slice timing, SS and FF | no violation | setup met in every mode; hold -30.0 ps (`func` FF, 73 endpoints), -68.2 ps (`shift` and `capture` FF, 347 endpoints) | signoff `denc_slice`, `c6201f2` |
+| Slice slew and load | 320 ps | 61 pins over at SS (worst 555.4 ps); no load over its limit | signoff `denc_slice`, `c6201f2` |
+| Clock-pin slew | 60 ps at TT | 118.8 ps on 20 of 2,127 pins | signoff `denc_slice`, `c6201f2` |
+| Port registers against their clock's mean | 46.85 ps | 47.7 ps on 6 of 545 (`axi_phase` within) | signoff `denc_slice`, `c6201f2` |
+| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 446.0 and 282.9 ps; 32.4 and 23.0 ps; branches 39.4 and 47.7 ps apart | `scripts/clock_tree.sh`, `c6201f2` |
+| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, `c6201f2` |
+| Slice DRC | no class beyond a stock block's | 3,269 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, `c6201f2` |
+| SLVT share | at most 35% | slice with four engines 0.2% of cells | `scripts/slvt_share.sh`, `c6201f2` |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `c6201f2` |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `c6201f2` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.510 ns (SS, eng1 to eng2) and 1.693 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `c6201f2` |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
-| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 2.431% VDD, 2.161% VSS; `shift` 2.428%, 2.159% | signoff `denc_slice`, `166e6a2` |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (`166e6a2`, survivors 8, 20 and 90) | signoff `mutants` |
+| Idle ratio | at most 15% | 7.56% | `scripts/idle_ratio.sh`, `c6201f2` |
+| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, `c6201f2` |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (`c6201f2`, survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants` |
 
-The slice's sign-off of `166e6a2` ends SIGNOFF FAIL with 24 checks passed, the die goal among them; it fails
-`ir` and leaves `slack`, `clocks`, `electrical` and `drc` open. The idle ratio was not measured on these
-netlists: its simulation of the slice's final netlist had not finished after 25 minutes and was stopped (the
-last figure, 7.81%, is of `95a438a`).
+The slice's sign-off of `c6201f2` ends SIGNOFF FAIL with 24 checks passed, the die goal among them. It
+leaves `slack`, `clocks`, `electrical` and `drc` open and fails `ir` on its pending row alone.
 
 ## Open
 
-- Slice timing (runs/slice_tree.rst): setup -147.8 ps at SS in `func`, on the fetch-slot select in
-  `u_dispatch`, which one BUFx3 drives to 51 loads, and a long mux wire into `load_data`. Hold misses at the
-  fabric inputs into `u_fab_rx` (-26.0 ps at FF in `func`, -62.2 ps in the test modes). At global route the
-  three repair rounds swing between -54 and -170 ps and end at -114 ps, so the repair after global route does
-  not converge, and the routed ECO stage of the closure plan is not written yet.
-- Slice slew (99 pins, worst 686.7 ps, the same select net) and one load over its limit.
-- Clock-pin slew 83.5 ps at TT on 17 pins and port skew on 6 registers, both at `u_fab_rx`. The clock script
-  finds three registers left on the trunk net at 255.8 ps and the south free branch 56 ps behind the merge
-  branch (Design review, C3, C6, C8, C10 and C11 are open).
-- Slice static drop 2.431% (VDD) against 2.0% in `func` and `shift`, worst inside engines 1 and 2, where
-  each engine counts with its own run's 61.62 mW; the larger engine of `95a438a` read 1.238%. Not yet traced;
-  the slice's M7 pitch is still the fixed 10.368 um that put a strap pair astride the middle of the earlier,
-  wider engine, and no longer does at the new engine pitch of 121.728 um.
-- DRC, a `tool:` row: the slice's deck draws the slice's own black-box SRAMs as their LEF pins but not the
-  `fakeram7_128x64` inside the engines. `scripts/drc_markers.py` places every one of the 3,269 M4.W.3
-  markers of `166e6a2` (3,076 of `95a438a`) inside a pin stripe of those memories (runs/slice_drc_markers.rst). The
-  engine's own deck passes, but none of its windows so far has lain over a memory.
-- Flat timing across both levels (`scripts/flat_timing.sh`, `166e6a2`): `func` setup -148 ps at SS, hold
-  -26 ps at FF, `capture` hold -64 ps at FF, the slice's own misses; at the boundary, instruction data from
-  engine 3 into `u_merge` misses setup by 65 ps at SS, and load data into the engines now holds (+24 ps at FF).
-- Slice mutant 8 of this draw (bit 2 of `queue_count - 1` in engine 3's `u_index` stuck at 0) survives
-  and has no better test yet. Mutant 20 (`core_reset_n` stuck in the stage gate's enable) only keeps the staging
-  clock running while staging is idle, and no port shows it; 90 (the merge gate not forced on during reset)
-  matters only from a random power-up state, which `scripts/xcheck.sh` covers.
+- Slice hold (runs/slice_tree.rst, fourth run): the fabric inputs into `u_fab_rx` miss at FF in `func`
+  (-30.0 ps) and in the test modes (-68.2 ps), and one scan shift path in `u_fab_rx` misses at TT
+  (-64.2 ps). No step after global route repairs hold at FF, and the rounds after global route move port
+  registers up to 80 um to other leaves after the hold repair. This is the third routed run with the
+  fabric-input miss.
+- Slice slew on 61 pins (worst 555.4 ps), on the fetch-slot select in `u_dispatch` and one repeater. The
+  repair on the routed database swaps threshold flavors only: with new cells the detailed router swept the
+  whole die again (runs/slice_route_eco.rst).
+- Clock-pin slew 118.8 ps at TT on 20 pins and port skew 47.7 ps on 6 registers, on a staging leaf that
+  those moves stretched to 80 by 25 um. The top meets the engines 32.4 ps late at SS, and the branches
+  spread 47.7 ps at FF (Design review, C3, C6, C8, C10 and C11 are open).
+- DRC, a `tool:` row, tried again with signoff 1.6d: the slice's deck draws the slice's own black-box SRAMs as
+  their LEF pins but not the `fakeram7_128x64` inside the engines. `scripts/drc_markers.py` places every one
+  of the 3,269 M4.W.3 markers of `c6201f2` inside a pin stripe of those memories
+  (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over
+  a memory.
+- Flat timing across both levels (`scripts/flat_timing.sh`, `c6201f2`): `func` setup -4.7 ps at SS from
+  `fab_in_last` into `u_fab_rx`, which the slice alone meets, and the slice's hold misses; every path
+  through the engine ports passes (instruction data into `u_merge` +23 ps, from -65 ps).
+- Slice mutant 8 (bit 2 of `queue_count - 1` in engine 3's `u_index` stuck at 0) survives, and
+  `scripts/index_queue_proof.sh` proves it unobservable: the index queue never holds more than three
+  entries (runs/slice_mutant8.rst). Mutant 20 (`core_reset_n` stuck in the stage gate's enable) only keeps
+  the staging clock running while staging is idle, and no port shows it; 90 (the merge gate not forced on
+  during reset) matters only from a random power-up state, which `scripts/xcheck.sh` covers.
+- The slice's final stage of this run was run by hand with the stage's recipe on its routed database,
+  after `grt.odb` had been rebuilt and deleted when a stamp's date changed; `make` from a clean checkout
+  has not yet rebuilt this layout.
 - The `func` false paths to the scan inputs rest on `scan_en` being low, which the bench asserts in
   functional operation (`+scan_en_fault=EDGE` is the assertion's negative test, outside the run list).
 - Release 1.0 (`make signoff` from a clean checkout and `signoff run --release`) waits for the slice.
