@@ -147,8 +147,9 @@ a second review of the plan and the specification, and C1 to C11 from a review o
        mean register arrival, and the gate samples at its branch entry, 150 ps earlier: setup -28.9 ps at SS.
        At global route the dispatch gate's enable misses by 127 ps the same way.
      - serious
-     - Open: an enable from a register, or the gate's enable logic beside it; the repair after global route
-       works on the path meanwhile.
+     - Open: an enable from a register, or the gate's enable logic beside it. On the fourth routed slice
+       (``c6201f2``) the gate enables meet setup after the flavor swaps on the routed database, with the
+       cause left in place.
      - ``func`` setup at SS of the four gate enables
    * - C4
      - Each engine's lockup latches had a clock chain of their own from the port, so no path into them had a
