@@ -16,7 +16,7 @@ LEFS_denc_engine :=
 LEFS_denc_slice := $(abspath $(ENGINE)/views/denc_engine.lef)
 # clock padding sessions after global route, whose sources count only where a level sets eco_steps
 ECO_denc_engine :=
-ECO_denc_slice := flow/eco.tcl flow/eco.sh flow/eco_procs.tcl
+ECO_denc_slice := flow/eco.tcl flow/eco.sh
 GDS_denc_engine :=
 GDS_denc_slice := $(ENGINE)/final.gds
 

@@ -59,7 +59,7 @@ read_spef $spef
 set swapped 0
 set held {}
 for {set round 0} {$round < 8} {incr round} {
-  # the paths' cells first, since a timing query frees the paths found
+  # the paths' cells and pins first, since a timing query frees the paths found
   set candidates {}
   foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set endpoint [get_full_name [$end pin]]
@@ -70,7 +70,7 @@ for {set round 0} {$round < 8} {incr round} {
         if {[get_full_name $pin] ne $endpoint} break
         continue
       }
-      if {![dict exists $candidates [$inst getName]]} { dict set candidates [$inst getName] [get_full_name $pin] }
+      if {![dict exists $candidates [$inst getName]]} { dict set candidates [$inst getName] $pin }
     }
   }
 
@@ -81,7 +81,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
     if {$twin eq "NULL"} continue
-    set hold_slack [get_property [get_pins $pin] slack_min]
+    set hold_slack [get_property $pin slack_min]
     if {$hold_slack ne "" && $hold_slack < $swap_hold_guard} {
       dict set held $name 1
       continue
