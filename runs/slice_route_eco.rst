@@ -96,6 +96,17 @@ On the fourth routed slice (runs/slice_tree.rst) extraction read setup at -62.0 
 at SS at +25.7 ps. One swap step moved 125 cells to SLVT, after which setup holds in every mode at every
 corner in sign-off, with hold at SS unchanged. Merged-mode hold at FF stood at -67.1 ps before and after.
 
+.. code-block:: text
+
+   reports/route_eco_0_swap_func_slow.txt   wns max -62.00, tns max -172.06, worst slack min 25.68
+   route eco: round 0, 125 cells to SLVT, 0 kept for hold
+   route eco: round 1, 0 cells to SLVT, 0 kept for hold
+   reports/route_eco_1_report_func_slow.txt     wns max 0.00, worst slack min 25.68
+   reports/route_eco_2_report_merged_fast.txt   worst slack min -67.13
+
+The worst setup slack after the swaps, 0.00 ps, is on the top group's lockup latches, which borrow time;
+the next endpoint has +4.7 ps.
+
 The first version of the stage wrote the database from the session that had extracted it. Extraction drops
 the detailed router's patches, and the sign-off of that database found 13,556 Min_Area markers on M2 and
 3,200 more on M3 to M6, 1,855 Corner_Spacing markers on M2 to M5, and one M2 segment missing from the GDS, where KLayout's DEF

@@ -70,7 +70,7 @@ buffers.
 Routed run
 ----------
 
-.. image:: images/slice_floorplan.png
+.. image:: images/slice_166e6a2.png
    :width: 600
 
 The third run (flow of ``166e6a2``, 8 threads) kept the global route of the second with the balance step:
@@ -139,6 +139,9 @@ routed tree, which the balance step on global-route delays did not foresee.
 Fourth run
 ----------
 
+.. image:: images/slice_floorplan.png
+   :width: 600
+
 The fourth run (flow of ``c6201f2``, 8 threads) rebuilt the slice from its power grid with the M7 straps
 centred on the engines, the free groups split at the engine row's middle, the memories hung below the
 builder's leaves, the structure's nets fixed during electrical repair, no clock-net repair after it, a
@@ -153,7 +156,25 @@ M2 segment: the repair stage had written the database after extracting it, which
 router's patches. The stage now extracts and repairs in separate sessions, and the run was finished
 again from the same routed database (the finish and stream were run by hand with the stage's recipe,
 since ``grt.odb`` had been rebuilt and deleted after a stamp's date changed). Its sign-off is the one
-recorded in runs/signoff.csv.
+recorded in runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  slack        46 of 54 items passed
+           fail hold/func/FF: -0.030013 ns (at least 0), fab_in_data[240] to u_fab_rx/data_q[240]$_DFF_P_/D; 73 of 4577 endpoints miss
+           fail hold/shift/FF: -0.068158 ns (at least 0), fab_in_data[240] to u_fab_rx/data_q[240]$_DFF_P_/D; 347 of 6844 endpoints miss
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 61 pins over; worst wire7956/A 0.5554 ns (at most 0.32)
+   OPEN  clocks       14 of 18 items passed
+           fail slew/func/TT: 118.81 ps (at most 60), u_fab_rx/data_q[246]$_DFF_P_/CLK; 20 of 2127 pins over
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.W.3: 3269 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   FAIL  ir           2 of 3 items passed
+           drop/VDD pass 1.314 % (at most 2), 9.2 mV at u_engine0 (56.562, 199.077)
+           fail pending/*: nothing fails under the pending row denc_slice:ir: remove the row
+   SIGNOFF FAIL denc_slice (not signed off): 24 passed; failed: ir; open: drc, slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1
