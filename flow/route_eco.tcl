@@ -20,7 +20,10 @@ file mkdir $eco_dir
 set steps [llength $route_eco_steps]
 set input [expr {min($index, $steps) == 0 ? "$out/route.odb" : "$eco_dir/route_eco_[expr {min($index, $steps) - 1}].odb"}]
 read_db $input
-read_libraries $corner
+# the swap session also loads the corners of swap_hold_guard, so that a cell keeps its flavor when its hold
+# slack at any of them is short; the extract session and the reports load their own corner alone
+set corners [expr {$phase eq "swap" ? [lsort -unique [concat $corner [dict keys $swap_hold_guard]]] : $corner}]
+read_libraries $corners
 set_dont_use_cells
 set ::clock_tree_built 1
 read_constraints $step_mode
@@ -50,10 +53,14 @@ if {$phase eq "extract"} {
   exit
 }
 if {$phase ne "swap" || $kind ne "swap"} { error "phase $phase of a $kind step" }
-read_spef $spef
+# the kit has one extraction model, so every corner reads the same parasitics, each with its own -corner
+foreach loaded $corners {
+  read_spef -corner $loaded $spef
+}
 
 # the cells on each failing path, from the launching register on, move to the SLVT twin of their
-# footprint, in rounds; a cell whose pin has less than swap_hold_guard ps of hold slack keeps its flavor.
+# footprint, in rounds; a cell whose pin has less hold slack at a corner than swap_hold_guard gives for it
+# keeps its flavor.
 # The resizer's own flavor swap is not used: on the routed database read from disk it stopped with a
 # segmentation fault in the global router's callback on its first swap
 set swapped 0
@@ -81,8 +88,13 @@ for {set round 0} {$round < 8} {incr round} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} continue
     set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
     if {$twin eq "NULL"} continue
-    set hold_slack [get_property $pin slack_min]
-    if {$hold_slack ne "" && $hold_slack < $swap_hold_guard} {
+    set short 0
+    dict for {guard_corner guard} $swap_hold_guard {
+      set worst [find_timing_paths -through $pin -path_delay min -corner $guard_corner -group_path_count 1 \
+        -endpoint_path_count 1]
+      if {[llength $worst] && [get_property [lindex $worst 0] slack] < $guard} { set short 1 }
+    }
+    if {$short} {
       dict set held $name 1
       continue
     }
