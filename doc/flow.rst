@@ -407,26 +407,39 @@ whole layout globally (about two and a half minutes) and writes the global-route
 
 - ``balance`` takes the mean arrival of each branch's registers below the root mux on global-route delays
   and gives every branch that is early by more than 15 ps a buffer chain at its entry, ahead of its gate or
-  of the free branches' buffers, for 90% of what it lacks.
+  of the free branches' buffers, for 90% of what it lacks. Padding raises the top's mean, so the engines'
+  clock pins then follow it as they do after the tree (``balance_blocks``): the fourth routed slice, without
+  this, met the engines 32.4 ps late at SS.
 - ``repair MODE CORNER`` repairs in that mode with that corner alone loaded. The resizer is given
   placement estimates for every net, and the global-route SPEF is then read over them, so that the nets it
   changes get estimates and every other net keeps its routed parasitics. The estimates are the platform's M3
   figures scaled by ``estimate_detour`` (1.5): with the figures fitted to extraction, a round found one setup
   miss where global route showed 203, and the next global route read -244 ps where the round began at
   -132 ps (runs/slice_tree.rst). In ``func`` at the slow corner the step first splits each clock net whose
-  registers see more than ``clock_slew_limit`` (52 ps) with a second driver beside its far half, unless the
-  net's driver belongs to the fixed structure, moves port registers to leaves near their clock's mean, and
-  then repairs slew, capacitance and setup. Every repair step repairs hold. The slice runs one balance step
-  and three such rounds, all in ``func`` at the slow corner.
+  registers see more than ``clock_slew_limit`` (52 ps) with a second driver beside the first, which takes
+  the loads of the net's far half, unless the net's driver belongs to the fixed structure. Port registers are
+  not moved to other leaves here: the fourth routed slice, whose rounds moved them up to 80 um, stretched a
+  staging leaf over 80 by 25 um (118.8 ps of clock slew at TT and the fabric-input hold misses), and in this
+  run's trials 16 moves within 30 um in the first round took setup at the third round's global route to
+  -226.7 ps, against -28.8 ps with none (runs/slice_tree.rst, fifth run). The step then repairs slew, capacitance and setup, repairs hold, legalizes, and repairs slew and
+  capacitance once more on the nets of the cells that legalizing moved (up to 56.6 um in a round).
+  A step at another mode or corner repairs hold alone.
+- ``report MODE CORNER`` routes and reports only.
 - The last session routes the whole layout globally again, which gives the detailed router its guides, and
   reports timing at the slow corner on those routes.
 
-The test modes and the fast corner get no repair here. Capture mode's paths are the functional ones, so its
-hold buffers cost ``func`` setup that its session can't see: in a trial one capture-mode round took ``func``
-setup on global-route wires to -1,172 ps. After a round at the fast corner (630 hold buffers, most of them
-at the fabric inputs) or two shift-mode rounds, the next global route did not end in 15 to 26 minutes, in
-the maze stage of FastRoute (runs/slice_route.rst). Those modes and corners keep the hold repair made with
-the tree.
+The slice runs one balance step and three rounds in ``func`` at the slow corner, and reports hold in the
+merged mode at the fast corner. The test modes and the fast corner keep the hold repair made with the tree.
+A hold step in the merged mode at the fast corner, with one more ``func`` round after it for the setup it
+costs, took ``func`` setup on global-route wires from -26.1 to -281.2 ps and merged hold at FF to -84.2 ps
+(runs/slice_tree.rst, fifth run, trial d). Capture mode's paths are the functional ones, so its hold
+buffers cost ``func`` setup that its session can't see: in a trial one capture-mode round took ``func``
+setup on global-route wires to -1,172 ps.
+
+Two ideas for the slew misses on global-route wires were tried in this stage and left out
+(runs/slice_tree.rst, fifth run): a wire-length limit of 60 um for ``repair_design`` added 4,917 buffers in
+the first round, and a repeater halfway to the far loads of each net that ``repair_design`` had left over the
+limit gave 100 violations at the next global route against 104 without it, with setup 26 ps worse.
 
 The resizer's own incremental global routing is not used. On the slice its maze stage ran for tens of
 minutes on the first repeaters without finishing, while a whole global route takes minutes. The engine
@@ -443,7 +456,10 @@ drops the detailed router's patches from the database, so the second session rea
 that was never extracted, repairs it and writes it. The one step, ``swap func slow``, moves every cell on a
 failing setup path, from the launching register on, to the SLVT twin of its footprint, in rounds until no
 failing path has a cell left to swap. A swap keeps every pin and wire in place, so nothing is routed again.
-A cell whose pin has less than 20 ps of hold slack keeps its flavor (``swap_hold_guard``). Two more sessions
+The swap session loads the fast corner beside the slow one and reads the SPEF for each, and a cell whose
+worst hold path through it has less than 20 ps at SS or 8 ps at FF keeps its flavor (``swap_hold_guard``).
+With both corners loaded, a clock generated at a gate gets the slow latency up to its gate at the fast
+corner too, which can only make the guard keep more cells than it needs to. Two more sessions
 extract the result again and report it in ``func`` at SS and in the merged mode at FF
 (``reports/route_eco_*``). The finish then runs on the last step's database.
 

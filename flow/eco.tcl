@@ -71,10 +71,19 @@ if {$kind eq "balance"} {
     }
   }
   puts "clock balance: target [format %.1f $target] ps"
+  # padding the branches to the latest raises the top's mean (by 32.4 ps over the engines' at SS on the
+  # routed slice of c6201f2), so the engines' clock pins follow it as they did after the tree; the new
+  # chains get placement estimates, every other net keeps its global-route parasitics
+  estimate_parasitics -placement
+  read_spef $spef
+  balance_blocks
 }
 
-# clock nets whose far registers see too much slew get a second driver beside them, fed like the first;
-# a net with one or two loads gets a stronger driver instead
+# clock nets whose far registers see too much slew get a second driver beside the first, fed like it, and
+# each drives the loads of one half of the net; a net with one or two loads gets a stronger driver instead.
+# Both stay where the first stood: drivers moved to their halves' centroids drew long wires from the net
+# above (82 ps at FF ahead of one), which put their registers up to 100 ps behind their neighbours and left
+# hold misses at FF that repair did not reach (u_slice_stats/drop_seen, -24.9 ps)
 proc split_clock_nets {limit} {
   set block [ord::get_db_block]
   set nets {}
@@ -119,12 +128,8 @@ proc split_clock_nets {limit} {
     $output setSigType CLOCK
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
     [$twin findITerm Y] connect $output
-    foreach group $groups cell [list $inst $twin] {
-      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / double([llength $group]))}]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-    }
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
     foreach sink [lindex $groups 1] {
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect $output
@@ -138,7 +143,6 @@ proc split_clock_nets {limit} {
 if {$kind eq "repair"} {
   if {$step_mode eq "func" && $corner eq "slow"} {
     split_clock_nets $clock_slew_limit
-    align_port_registers 20 80
   }
 
   # the nets that these edits and the resizer change get placement estimates, every other net keeps its
@@ -150,7 +154,7 @@ if {$kind eq "repair"} {
   read_spef $spef
   if {$step_mode eq "func" && $corner eq "slow"} {
     set_max_fanout $max_fanout [current_design]
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $slew_margin
     repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
   }
   repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
@@ -160,6 +164,13 @@ if {$kind eq "repair"} {
 }
 
 detailed_placement
+if {$kind eq "repair" && $step_mode eq "func" && $corner eq "slow"} {
+  # legalizing moves some of the new buffers tens of um from where the resizer put them (56.6 um at most in
+  # a round on c6201f2), which leaves long wires that only the next round's global route shows; the moved
+  # cells' nets are estimated again and repaired once more
+  repair_design -slew_margin $eco_slew_margin -cap_margin $slew_margin
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 write_db $out/grt.odb

@@ -223,3 +223,75 @@ repairs hold at FF. The slew misses are on the fetch-slot select net in ``u_disp
 repeater. The top now meets the engines 32.4 ps late at SS: the engines' clock pins are reached about 40 ps
 earlier than in ``166e6a2`` (175 to 195 ps), while the trunk delay was set on estimates before routing.
 The south free branch is still the latest, at 472.6 ps against 436.8 ps for the north one.
+
+Fifth run
+---------
+
+The fourth run's sign-off misses trace to three causes, each read from its paths:
+
+- One staging leaf (``clknet_leaf_23_clk_stage``) carried every fabric-input hold miss at FF in ``func``
+  (7 of the 73 endpoints; -30.0 ps), in ``shift`` and ``capture`` (-68.2 ps), the ``shift`` miss at TT, the
+  clock slew and the port skew. Its buffer and wire put 95 ps between the trunk and the registers, against
+  about 30 ps on its neighbours, after the rounds after global route had moved port registers onto it from
+  up to 80 um away.
+- The other 65 ``func`` misses at FF were at the staging memories' write data (-19.4 ps), which no step after
+  the tree repairs at FF. The sign-off's SDC reproduces these figures in a flow session on the sign-off
+  parasitics; the flow's own SDC picks another reference register for the port delays and does not.
+- The slew misses are on nets that global route and the detailed router take two to three times the length
+  of the resizer's Steiner estimate, so ``repair_design`` leaves them: ``u_dispatch/net6363`` has 44.7 fF of
+  global-route wire for a tree of about 90 um between ``u_dispatch`` and x = 146 um, and ``net8170`` runs
+  from the band across the engine row to the top strip.
+
+Trials at global route, each a whole run of ``flow/eco.sh`` from the same ``grt.odb`` (8 threads, func SS
+setup as each round's global route reads it before the round repairs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Round 1
+     - Round 2
+     - Round 3
+     - Merged FF hold before and after the hold step
+   * - a
+     - port registers moved only within 15 um (none found a leaf), fast-corner hold step, post-legalization
+       repair
+     - -170.7 ps
+     - -81.7 ps
+     - -28.8 ps (TNS -35 ps)
+     - -35.9 to -23.2 ps (188 buffers); the last report -63.5 ps setup
+   * - b
+     - as a, with moves within 30 um (16 moved)
+     - -170.7 ps
+     - -81.7 ps
+     - -226.7 ps (TNS -956 ps)
+     - -33.0 to -19.8 ps (26 buffers)
+   * - c
+     - as b, with the split clock drivers kept in place
+     - -170.7 ps
+     - -109.7 ps
+     - -138.4 ps (TNS -2,370 ps)
+     - not reached
+   * - d
+     - no moves, split drivers in place, fast-corner hold step and one more ``func`` round after it
+     - -170.7 ps
+     - -65.6 ps
+     - -26.1 ps (TNS -26 ps)
+     - -51.6 to -30.5 ps (14 buffers); the next round began at -281.2 ps (TNS -27.7 ns), and after it the
+       merged report at FF read hold -84.2 ps and setup -33.2 ps
+
+Two more trials on the same database, four threads, stopped after their first rounds: a 60 um wire-length
+limit for ``repair_design`` inserted 4,917 buffers in 2,980 nets and then 1,203 more after legalization;
+a buffer halfway to the far loads of each of the 31 nets that ``repair_design`` had left over the slew limit
+gave 100 slew violations at the next global route, against 104 without, and setup 26 ps worse (-107.8 ps).
+
+In run a the hold step stopped at -23.2 ps (RSZ-0064): the worst endpoint, ``u_slice_stats/drop_seen``,
+is clocked through a split driver that the round had moved to its half's centroid, 82 ps behind its net at
+FF, and the net above it carried 71.8 fF. The split drivers now stay beside the first.
+
+The run of this record (flow of the commit that adds it) is trial d without its last two steps: no
+port-register moves after the tree, split drivers in place, the engines' clock pins padded after the balance
+step when the top leads them by 15 ps or more (10.4 ps here, so none), slew repaired again after legalizing,
+and hold at FF reported in the merged mode but repaired only with the tree. Its first four sessions are
+those of trial d.

@@ -3,14 +3,20 @@ set layer_adjustments {M2-M7 0.25}
 set route_iterations 64
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 # after global route the branches below the root mux are balanced again on routed delays, then setup, slew
-# and hold are repaired in func at the slow corner, in rounds, each measured by a new global route; the test
-# modes and the fast corner get no repair here, since the global route after a round of them did not end
+# and hold are repaired in func at the slow corner, in rounds, each measured by a new global route, and hold
+# in the merged mode at the fast corner is reported. A hold step there and one more func round after it
+# (the fifth run's trial d, runs/slice_tree.rst) took func setup at SS from -26.1 to -281.2 ps and merged
+# hold at FF to -84.2 ps, so the fast corner keeps the hold repair made with the tree
 set eco_steps {
   {balance func slow}
   {repair func slow}
   {repair func slow}
   {repair func slow}
+  {report merged fast}
 }
+
+# slew margin (%) of the electrical repair after global route
+set eco_slew_margin 10
 
 # clock pins' slew at the slow corner on global-route wires that the typical corner's 60 ps allows
 set clock_slew_limit 52
