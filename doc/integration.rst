@@ -205,59 +205,59 @@ middle as the insertion.
      - Measured by
    * - ``clk``
      - the top's registers and memories
-     - 462.2
-     - 308.8
-     - 291.0
-     - 207.0
+     - 438.6
+     - 98.0
+     - 277.4
+     - 89.8
      - ``scripts/clock_tree.sh``
    * - ``clk``
      - the engines' registers (pin arrival and the engine view's insertion)
-     - 455.0
-     - 79.1
-     - 287.4
-     - 55.2
+     - 410.3
+     - 72.0
+     - 257.8
+     - 47.3
      - ``scripts/clock_tree.sh``
    * - ``clk_axi``
      - ``axil_regs`` and the AXI reset synchronizer
-     - 460.6
-     - 5.6
-     - 287.4
-     - 5.0
+     - 432.9
+     - 5.3
+     - 277.0
+     - 4.5
      - ``scripts/clock_tree.sh`` (the AXI gate's branch)
    * - ``scan_clk_top``
      - the top's registers
-     - 917
-     - 380
-     - 586
-     - 242
+     - 985
+     - 195
+     - 627
+     - 136
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng0``
      - engine 0
-     - 892
-     - 457
-     - 515
-     - 251
+     - 878
+     - 453
+     - 507
+     - 249
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng1``
      - engine 1
-     - 878
-     - 455
-     - 506
-     - 251
+     - 845
+     - 456
+     - 487
+     - 255
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng2``
      - engine 2
-     - 846
-     - 451
-     - 490
-     - 249
+     - 804
+     - 446
+     - 464
+     - 247
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng3``
      - engine 3
-     - 1023
-     - 133
-     - 590
-     - 76
+     - 977
+     - 128
+     - 562
+     - 74
      - ``scripts/stagger.sh``
 
 The specification's targets for ``clk`` are a mean insertion of the top's registers of at most 550 ps at SS
@@ -266,11 +266,10 @@ The scan groups' edges must stay at least 1.5 ns apart at the registers at both 
 balances its own registers at the far end of each port path to the slice's insertion, since every port
 budget counts from it.
 
-Every row comes from the routed slice of ``166e6a2`` with the engine of ``39d652e``; the scan clock rows are
-in ps after each clock's own rising edge at its port.
-Three of the top's registers hang on the trunk below the root mux at 255.8 ps (SS) and 172.3 ps (FF), which
-sets the earliest arrival in the top's skew; without them the top's registers span 439.2 to 561.7 ps at SS.
-That placement is open (README, Open).
+Every row comes from the fifth routed slice (flow of ``2dca337``) with the engine of ``39d652e``; the scan
+clock rows are in ps after each clock's own rising edge at its port, and skew is the latest less the
+earliest branch or group arrival. On this layout the top's mean leads the engines' by 28.3 ps at SS (target
+25 ps) and the branch means spread 43.9 ps at FF (target 40 ps); both are open (README, Open).
 
 Port budgets
 ------------

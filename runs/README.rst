@@ -178,3 +178,13 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_tree.rst, slice_route_eco.rst
+   * - slice fifth run, no port-register moves after the tree, repaired on the routed database
+     - ``2dca337``
+     - GDS with four engines, sign-off of every mode
+     - -3.4 (-39.6 before the flavor swaps; -163.8 on the last global route)
+     - -3.4
+     - -25.7 ps (``func`` FF), -37.8 ps (``shift`` FF)
+     - 0
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_tree.rst

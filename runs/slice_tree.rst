@@ -139,7 +139,7 @@ routed tree, which the balance step on global-route delays did not foresee.
 Fourth run
 ----------
 
-.. image:: images/slice_floorplan.png
+.. image:: images/slice_c6201f2.png
    :width: 600
 
 The fourth run (flow of ``c6201f2``, 8 threads) rebuilt the slice from its power grid with the M7 straps
@@ -295,3 +295,43 @@ port-register moves after the tree, split drivers in place, the engines' clock p
 step when the top leads them by 15 ps or more (10.4 ps here, so none), slew repaired again after legalizing,
 and hold at FF reported in the merged mode but repaired only with the tree. Its first four sessions are
 those of trial d.
+
+Global route after the three rounds read -163.8 ps at SS (TNS -1,114 ps), against -26.1 ps where the third
+round began: one path from staging slot 3's memory through two long wires (``rd_out[81]`` drives 49.5 fF,
+379.6 ps in the next AO222; ``u_dispatch/wire12495`` drives 42.7 fF, 256.5 ps in the next AO21) into
+``u_dispatch/load_data[81]``, then 29 endpoints of ``u_out_fifo/fab_out_data`` at about -20 ps. Pins over
+the slew limit: 42 (worst ``u_dispatch/_1391_/B``, 532.9 ps). Merged-mode hold at FF: -51.0 ps
+(``u_clk_rst/axi_phase``). Each round's repair leaves new long nets whose global-route wires are two to
+three times the estimate, so the rounds do not converge: setup at the start of rounds one to three and
+after them read -170.7, -65.6, -26.1 and -163.8 ps. Detailed routing was started on this state, which is not
+near timing closure, since no further global-route iteration fitted in the session.
+
+The detailed router ended with no violation in 3,932 s on 8 threads. The routed wires were kinder than the
+global routes: extraction read setup at -39.6 ps (TNS -1,026 ps) and no pin over the slew limit at SS, and
+the repair on the routed database moved 258 cells to SLVT, none kept by the hold guard at SS or FF, after
+which the flow's own report read -3.4 ps at SS in ``func`` and merged-mode hold at FF of -40.2 ps, at the
+staging memories' write data and three top lockup latches.
+
+.. code-block:: text
+
+   reports/route_eco_0_swap_func_slow.txt   wns max -39.57, tns max -1026.00
+   route eco: round 0, 258 cells to SLVT, 0 kept for hold
+   reports/route_eco_1_report_func_slow.txt wns max -3.36, tns max -3.36
+   reports/route_eco_2_report_merged_fast.txt   worst slack min -40.23
+
+Sign-off of the fifth run (recorded in runs/signoff.csv):
+
+.. code-block:: text
+
+   OPEN  slack        44 of 54 items passed
+           fail setup/func/SS: -0.003357 ns (at least 0), u_stage_ctrl/u_slot3/u_ram/rd_out[81] to u_dispatch/load_data[81]$_DFF_P_/D; 1 of 4581 endpoints miss
+           fail hold/func/FF: -0.025677 ns (at least 0), u_dispatch/load_data[203]$_DFF_P_/QN to u_scan_lockup_9_0/D; 82 of 4577 endpoints miss
+           fail hold/shift/FF: -0.037757 ns (at least 0), clk_axi_en to u_clk_rst/axi_phase$_DFF_P_/D; 291 of 6844 endpoints miss
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 35 pins over; worst wire7956/A 0.5386 ns (at most 0.32)
+   OPEN  clocks       15 of 18 items passed
+           fail slew/func/TT: 129.05 ps (at most 60), u_stage_ctrl/queue[5]$_DFFE_PP_/CLK; 33 of 2127 pins over
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed

@@ -11,13 +11,14 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 **No release has been made.** The engine is signed off; the slice is not, so release 1.0 has not been cut.
 
 **Status.** The engine is signed off at the outline of RTL freeze: its sign-off run on the flow of `39d652e`
-ends SIGNOFF PASS (28 checks, die goal met). The slice's fourth routed run, on the flow of `c6201f2`, meets
-setup in every mode at every corner, the static drop and the die goal, with routing and the LVS trace clean.
-Its sign-off ends SIGNOFF FAIL with 24 checks passed: hold at the fabric inputs, slew on 61 pins and
-clock-pin slew stay open, DRC stays a `tool:` row (Open, below), and `ir` fails only on the pending row that
-this run made obsolete, now removed. The slice figures below come from that run unless the row names
-another. RTL is frozen at `d6aa459`, with one change since, made with the engine's rebuild: the eight flops
-of `u_emit.literal[27]`, which only ever loaded zero, are gone (`39d652e`).
+ends SIGNOFF PASS (28 checks, die goal met). The slice's fifth routed run, on the flow of `2dca337`, keeps
+the port registers on their leaves after the tree, which removes the fabric-input hold misses and brings
+every port register within its clock's window. Its sign-off ends SIGNOFF FAIL: setup misses by 3.4 ps on
+one endpoint, hold at FF (-25.7 ps `func`, -37.8 ps test modes), slew on 35 pins and clock-pin slew on
+33 pins stay open, and DRC stays a `tool:` row (Open, below). Routing, the LVS trace, the static drop and the
+die goal pass. The slice figures below come from that run unless the row names another. RTL is frozen at
+`d6aa459`, with one change since, made with the engine's rebuild: the eight flops of `u_emit.literal[27]`,
+which only ever loaded zero, are gone (`39d652e`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,19 +33,19 @@ of `u_emit.literal[27]`, which only ever loaded zero, are gone (`39d652e`).
 | Engine static IR drop | 0.4% | `func` 0.334% VDD, 0.372% VSS; `shift` 0.135%, 0.120% | signoff `denc_engine`, `39d652e` |
 | Engine power | | `func` 61.62 mW | signoff `denc_engine`, `39d652e` |
 | Engine utilization | 54% at freeze | 56.4% (cells and macros over the core, after the tree and repair) | signoff `denc_engine`, `39d652e` |
-| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, `c6201f2` |
-| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, `c6201f2` |
-| Slice timing, SS and FF | no violation | setup met in every mode; hold -30.0 ps (`func` FF, 73 endpoints), -68.2 ps (`shift` and `capture` FF, 347 endpoints) | signoff `denc_slice`, `c6201f2` |
-| Slice slew and load | 320 ps | 61 pins over at SS (worst 555.4 ps); no load over its limit | signoff `denc_slice`, `c6201f2` |
-| Clock-pin slew | 60 ps at TT | 118.8 ps on 20 of 2,127 pins | signoff `denc_slice`, `c6201f2` |
-| Port registers against their clock's mean | 46.85 ps | 47.7 ps on 6 of 545 (`axi_phase` within) | signoff `denc_slice`, `c6201f2` |
-| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 446.0 and 282.9 ps; 32.4 and 23.0 ps; branches 39.4 and 47.7 ps apart | `scripts/clock_tree.sh`, `c6201f2` |
-| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, `c6201f2` |
+| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, `2dca337` |
+| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, `2dca337` |
+| Slice timing, SS and FF | no violation | setup -3.4 ps on one endpoint (`func` SS), met on every other; hold -25.7 ps (`func` FF, 82 endpoints), -37.8 ps (`shift` and `capture` FF, 291 endpoints) | signoff `denc_slice`, `2dca337` |
+| Slice slew and load | 320 ps | 35 pins over at SS (worst 538.6 ps); no load over its limit | signoff `denc_slice`, `2dca337` |
+| Clock-pin slew | 60 ps at TT | 129.1 ps on 33 of 2,127 pins | signoff `denc_slice`, `2dca337` |
+| Port registers against their clock's mean | 46.85 ps | every port register within (`axi_phase` included) | signoff `denc_slice`, `2dca337` |
+| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 438.6 and 277.4 ps; 28.3 and 19.6 ps; branches 34.8 and 43.9 ps apart | `scripts/clock_tree.sh`, `2dca337` |
+| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, `2dca337` |
 | Slice DRC | no class beyond a stock block's | 3,269 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, `c6201f2` |
-| SLVT share | at most 35% | slice with four engines 0.2% of cells | `scripts/slvt_share.sh`, `c6201f2` |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `c6201f2` |
-| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `c6201f2` |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.510 ns (SS, eng1 to eng2) and 1.693 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `c6201f2` |
+| SLVT share | at most 35% | slice with four engines 0.3% of cells | `scripts/slvt_share.sh`, `2dca337` |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `2dca337` |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `2dca337` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.508 ns (SS, eng1 to eng2) and 1.687 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `2dca337` |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
 | Idle ratio | at most 15% | 7.56% | `scripts/idle_ratio.sh`, `c6201f2` |
 | Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, `c6201f2` |
@@ -55,33 +56,40 @@ leaves `slack`, `clocks`, `electrical` and `drc` open and fails `ir` on its pend
 
 ## Open
 
-- Slice hold (runs/slice_tree.rst, fourth run): the fabric inputs into `u_fab_rx` miss at FF in `func`
-  (-30.0 ps) and in the test modes (-68.2 ps), and one scan shift path in `u_fab_rx` misses at TT
-  (-64.2 ps). No step after global route repairs hold at FF, and the rounds after global route move port
-  registers up to 80 um to other leaves after the hold repair. This is the third routed run with the
-  fabric-input miss.
-- Slice slew on 61 pins (worst 555.4 ps), on the fetch-slot select in `u_dispatch` and one repeater. The
-  repair on the routed database swaps threshold flavors only: with new cells the detailed router swept the
-  whole die again (runs/slice_route_eco.rst).
-- Clock-pin slew 118.8 ps at TT on 20 pins and port skew 47.7 ps on 6 registers, on a staging leaf that
-  those moves stretched to 80 by 25 um. The top meets the engines 32.4 ps late at SS, and the branches
-  spread 47.7 ps at FF (Design review, C3, C6, C8, C10 and C11 are open).
+- Slice setup (runs/slice_tree.rst, fifth run): one endpoint misses by 3.4 ps at SS, from staging slot 3's
+  memory read data into `u_dispatch/load_data[81]` through two long wires, after 258 flavor swaps on the
+  routed database took the slice from -39.6 ps. The repair rounds after global route do not converge:
+  setup read -170.7, -65.6, -26.1 and -163.8 ps at the start of each round and after the last, since each
+  round's repair leaves new long nets that global route takes two to three times longer than estimated.
+- Slice hold at FF: -25.7 ps in `func` (82 endpoints, worst `u_dispatch/load_data[203]` into the lockup latch
+  `u_scan_lockup_9_0`) and -37.8 ps in the test modes (291 endpoints, worst `clk_axi_en` into `axi_phase`). The fabric-input
+  misses of the fourth run are gone with the port-register moves after the tree. A merged-mode hold step at
+  FF after global route, with a `func` round after it, took setup there to -281.2 ps and hold to -84.2 ps,
+  so FF hold rests on the repair made with the tree.
+- Slice slew on 35 pins (worst 538.6 ps at `wire7956/A`), from 61: nets that run two to three times their
+  estimated length through the dense dispatch region and across the engine row, which `repair_design`
+  leaves. A second repair after legalizing is in the flow; halfway repeaters and a 60 um wire limit were
+  tried at global route and left out (runs/slice_tree.rst, fifth run). Three attempts have now missed this
+  class.
+- Clock-pin slew 129.1 ps at TT on 33 pins (from 118.8 ps on 20): the split clock drivers that the rounds
+  after global route now keep beside the first drive registers up to 100 um away (worst
+  `u_stage_ctrl/queue[5]`). Port skew passes. The top meets the engines 28.3 ps late at SS (target 25 ps),
+  since the balance after global route counts the engines at their longest tree path where the clock script
+  counts the mean, and the branches spread 43.9 ps at FF (target 40 ps); Design review C3, C6, C8, C10 and
+  C11 are open.
 - DRC, a `tool:` row, tried again with signoff 1.6d: the slice's deck draws the slice's own black-box SRAMs as
   their LEF pins but not the `fakeram7_128x64` inside the engines. `scripts/drc_markers.py` places every one
   of the 3,269 M4.W.3 markers of `c6201f2` inside a pin stripe of those memories
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over
   a memory.
-- Flat timing across both levels (`scripts/flat_timing.sh`, `c6201f2`): `func` setup -4.7 ps at SS from
-  `fab_in_last` into `u_fab_rx`, which the slice alone meets, and the slice's hold misses; every path
-  through the engine ports passes (instruction data into `u_merge` +23 ps, from -65 ps).
+- Flat timing across both levels (`scripts/flat_timing.sh`, `2dca337`): `func` setup -6 ps at SS, hold -26 ps
+  (`func`), -29 ps (`shift`) and -38 ps (`capture`) at FF, the slice's own misses; every path through the
+  engine ports passes (load data into engine 3 at 0 ps, instruction data into `u_merge` +35 ps).
 - Slice mutant 8 (bit 2 of `queue_count - 1` in engine 3's `u_index` stuck at 0) survives, and
   `scripts/index_queue_proof.sh` proves it unobservable: the index queue never holds more than three
   entries (runs/slice_mutant8.rst). Mutant 20 (`core_reset_n` stuck in the stage gate's enable) only keeps
   the staging clock running while staging is idle, and no port shows it; 90 (the merge gate not forced on
   during reset) matters only from a random power-up state, which `scripts/xcheck.sh` covers.
-- The slice's final stage of this run was run by hand with the stage's recipe on its routed database,
-  after `grt.odb` had been rebuilt and deleted when a stamp's date changed; `make` from a clean checkout
-  has not yet rebuilt this layout.
 - The `func` false paths to the scan inputs rest on `scan_en` being low, which the bench asserts in
   functional operation (`+scan_en_fault=EDGE` is the assertion's negative test, outside the run list).
 - Release 1.0 (`make signoff` from a clean checkout and `signoff run --release`) waits for the slice.
