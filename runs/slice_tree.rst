@@ -335,3 +335,47 @@ Sign-off of the fifth run (recorded in runs/signoff.csv):
    PASS  lvs          7 of 7 items passed
    PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.W.3: 3269 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   SIGNOFF OPEN denc_slice (not signed off): 25 passed; open: drc, slack, clocks, electrical
+
+``scripts/drc_markers.py`` places all 3,269 markers on the engines' fakeram7_128x64 pin stripes (1,610 VDD,
+1,659 VSS). Own checks on this layout: ``scripts/clock_tree.sh`` fails (top against engines 28.3 ps at SS,
+branch spread 43.9 ps at FF), ``scripts/flat_timing.sh`` fails (``func`` setup -6 ps, hold to -38 ps at FF),
+``scripts/scan_flush.sh``, ``scripts/stagger.sh`` (smallest gap 1.508 ns), ``scripts/idle_ratio.sh``
+(7.99%), ``scripts/slvt_share.sh`` (0.3% of cells), ``scripts/level_figures.sh`` and the bump file check pass.
+The shift-mode drop and the IR maps were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run (``c6201f2``)
+     - Fifth run (``2dca337``)
+   * - Setup, every mode, SS to FF
+     - met
+     - -3.4 ps, one endpoint (``func`` SS)
+   * - Hold, ``func`` FF
+     - -30.0 ps (73 endpoints)
+     - -25.7 ps (82 endpoints)
+   * - Hold, ``shift`` and ``capture`` FF
+     - -68.2 ps (347 endpoints)
+     - -37.8 ps (291 endpoints)
+   * - Pins over 320 ps (SS)
+     - 61, worst 555.4 ps
+     - 35, worst 538.6 ps
+   * - Clock-pin slew at TT
+     - 118.8 ps, 20 pins
+     - 129.1 ps, 33 pins
+   * - Port registers outside the window
+     - 6 (47.7 ps)
+     - none
+   * - Top against engines, SS and FF
+     - 32.4 and 23.0 ps
+     - 28.3 and 19.6 ps
+   * - Branch means apart, SS and FF
+     - 39.4 and 47.7 ps
+     - 34.8 and 43.9 ps
+   * - Static drop, ``func``
+     - 1.314% VDD, 1.388% VSS
+     - 1.314% VDD, 1.388% VSS

@@ -13,7 +13,7 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 **Status.** The engine is signed off at the outline of RTL freeze: its sign-off run on the flow of `39d652e`
 ends SIGNOFF PASS (28 checks, die goal met). The slice's fifth routed run, on the flow of `2dca337`, keeps
 the port registers on their leaves after the tree, which removes the fabric-input hold misses and brings
-every port register within its clock's window. Its sign-off ends SIGNOFF FAIL: setup misses by 3.4 ps on
+every port register within its clock's window. Its sign-off ends SIGNOFF OPEN (not signed off): setup misses by 3.4 ps on
 one endpoint, hold at FF (-25.7 ps `func`, -37.8 ps test modes), slew on 35 pins and clock-pin slew on
 33 pins stay open, and DRC stays a `tool:` row (Open, below). Routing, the LVS trace, the static drop and the
 die goal pass. The slice figures below come from that run unless the row names another. RTL is frozen at
@@ -41,18 +41,20 @@ which only ever loaded zero, are gone (`39d652e`).
 | Port registers against their clock's mean | 46.85 ps | every port register within (`axi_phase` included) | signoff `denc_slice`, `2dca337` |
 | Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 438.6 and 277.4 ps; 28.3 and 19.6 ps; branches 34.8 and 43.9 ps apart | `scripts/clock_tree.sh`, `2dca337` |
 | Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, `2dca337` |
-| Slice DRC | no class beyond a stock block's | 3,269 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, `c6201f2` |
+| Slice DRC | no class beyond a stock block's | 3,269 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, `2dca337` |
 | SLVT share | at most 35% | slice with four engines 0.3% of cells | `scripts/slvt_share.sh`, `2dca337` |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `2dca337` |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `2dca337` |
 | Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.508 ns (SS, eng1 to eng2) and 1.687 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `2dca337` |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
-| Idle ratio | at most 15% | 7.56% | `scripts/idle_ratio.sh`, `c6201f2` |
-| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, `c6201f2` |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (`c6201f2`, survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants` |
+| Idle ratio | at most 15% | 7.99% | `scripts/idle_ratio.sh`, `2dca337` |
+| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS (`2dca337`); `shift` 1.313%, 1.388% (`c6201f2`, not run again) | signoff `denc_slice` |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (`2dca337`, survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants` |
 
-The slice's sign-off of `c6201f2` ends SIGNOFF FAIL with 24 checks passed, the die goal among them. It
-leaves `slack`, `clocks`, `electrical` and `drc` open and fails `ir` on its pending row alone.
+The slice's sign-off of `2dca337` ends SIGNOFF OPEN with 25 checks passed, the die goal among them: every
+check that fails stands under a pending row, and `slack`, `clocks`, `electrical` and `drc` stay open. The
+IR maps (runs/images/ir) and the shift-mode drop are those of `c6201f2` and were not drawn again for this
+run.
 
 ## Open
 
@@ -79,7 +81,7 @@ leaves `slack`, `clocks`, `electrical` and `drc` open and fails `ir` on its pend
   C11 are open.
 - DRC, a `tool:` row, tried again with signoff 1.6d: the slice's deck draws the slice's own black-box SRAMs as
   their LEF pins but not the `fakeram7_128x64` inside the engines. `scripts/drc_markers.py` places every one
-  of the 3,269 M4.W.3 markers of `c6201f2` inside a pin stripe of those memories
+  of the 3,269 M4.W.3 markers of `2dca337` (1,610 on VDD, 1,659 on VSS) inside a pin stripe of those memories
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over
   a memory.
 - Flat timing across both levels (`scripts/flat_timing.sh`, `2dca337`): `func` setup -6 ps at SS, hold -26 ps
