@@ -408,8 +408,11 @@ whole layout globally (about two and a half minutes) and writes the global-route
 - ``balance`` takes the mean arrival of each branch's registers below the root mux on global-route delays
   and gives every branch that is early by more than 15 ps a buffer chain at its entry, ahead of its gate or
   of the free branches' buffers, for 90% of what it lacks. Padding raises the top's mean, so the engines'
-  clock pins then follow it as they do after the tree (``balance_blocks``): the fourth routed slice, without
-  this, met the engines 32.4 ps late at SS.
+  clock pins then follow it when the top leads them by 15 ps or more (``balance_blocks``): the fourth routed
+  slice, without this, met the engines 32.4 ps late at SS. ``balance_blocks`` counts an engine's registers
+  at its view's longest clock tree path, where the tree stage and ``scripts/clock_tree.sh`` count the mean of
+  the shortest and longest, 28.3 ps less at SS; on the fifth run it read 10.4 ps and padded nothing, and the
+  routed slice met the engines 28.3 ps late (open).
 - ``repair MODE CORNER`` repairs in that mode with that corner alone loaded. The resizer is given
   placement estimates for every net, and the global-route SPEF is then read over them, so that the nets it
   changes get estimates and every other net keeps its routed parasitics. The estimates are the platform's M3
