@@ -65,7 +65,7 @@ run.
   round's repair leaves new long nets that global route takes two to three times longer than estimated.
 - Slice hold at FF: -25.7 ps in `func` (82 endpoints, worst `u_dispatch/load_data[203]` into the lockup latch
   `u_scan_lockup_9_0`) and -37.8 ps in the test modes (291 endpoints, worst `clk_axi_en` into `axi_phase`). The fabric-input
-  misses of the fourth run are gone with the port-register moves after the tree. A merged-mode hold step at
+  misses of the fourth run are gone, now that port registers are no longer moved after the tree. A merged-mode hold step at
   FF after global route, with a `func` round after it, took setup there to -281.2 ps and hold to -84.2 ps,
   so FF hold rests on the repair made with the tree.
 - Slice slew on 35 pins (worst 538.6 ps at `wire7956/A`), from 61: nets that run two to three times their
