@@ -227,6 +227,9 @@ The south free branch is still the latest, at 472.6 ps against 436.8 ps for the 
 Fifth run
 ---------
 
+.. image:: images/slice_2dca337.png
+   :width: 600
+
 The fourth run's sign-off misses trace to three causes, each read from its paths:
 
 - One staging leaf (``clknet_leaf_23_clk_stage``) carried every fabric-input hold miss at FF in ``func``
@@ -290,7 +293,7 @@ In run a the hold step stopped at -23.2 ps (RSZ-0064): the worst endpoint, ``u_s
 is clocked through a split driver that the round had moved to its half's centroid, 82 ps behind its net at
 FF, and the net above it carried 71.8 fF. The split drivers now stay beside the first.
 
-The run of this record (flow of the commit that adds it) is trial d without its last two steps: no
+The run of this record (flow of ``2dca337``, 8 threads) is trial d without its last two steps: no
 port-register moves after the tree, split drivers in place, the engines' clock pins padded after the balance
 step when the top leads them by 15 ps or more (10.4 ps here, so none), slew repaired again after legalizing,
 and hold at FF reported in the merged mode but repaired only with the tree. Its first four sessions are
