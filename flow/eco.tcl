@@ -154,7 +154,7 @@ if {$kind eq "repair"} {
   read_spef $spef
   if {$step_mode eq "func" && $corner eq "slow"} {
     set_max_fanout $max_fanout [current_design]
-    repair_design -slew_margin $eco_slew_margin -cap_margin $slew_margin
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -repair_tns 100 -max_passes $repair_passes {*}$setup_repair_args
   }
   repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
@@ -168,7 +168,7 @@ if {$kind eq "repair" && $step_mode eq "func" && $corner eq "slow"} {
   # legalizing moves some of the new buffers tens of um from where the resizer put them (56.6 um at most in
   # a round on c6201f2), which leaves long wires that only the next round's global route shows; the moved
   # cells' nets are estimated again and repaired once more
-  repair_design -slew_margin $eco_slew_margin -cap_margin $slew_margin
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   detailed_placement
 }
 check_placement -verbose

@@ -15,9 +15,6 @@ set eco_steps {
   {report merged fast}
 }
 
-# slew margin (%) of the electrical repair after global route
-set eco_slew_margin 10
-
 # clock pins' slew at the slow corner on global-route wires that the typical corner's 60 ps allows
 set clock_slew_limit 52
 
