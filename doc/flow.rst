@@ -410,9 +410,10 @@ whole layout globally (about two and a half minutes) and writes the global-route
   of the free branches' buffers, for 90% of what it lacks. Padding raises the top's mean, so the engines'
   clock pins then follow it when the top leads them by 15 ps or more (``balance_blocks``): the fourth routed
   slice, without this, met the engines 32.4 ps late at SS. ``balance_blocks`` counts an engine's registers
-  at its view's longest clock tree path, where the tree stage and ``scripts/clock_tree.sh`` count the mean of
-  the shortest and longest, 28.3 ps less at SS; on the fifth run it read 10.4 ps and padded nothing, and the
-  routed slice met the engines 28.3 ps late (open).
+  at the mean of its view's shortest and longest clock tree path, as the tree stage and
+  ``scripts/clock_tree.sh`` do. On the fifth run it still counted the longest path alone, read 10.4 ps, padded
+  nothing, and the routed slice met the engines 28.3 ps late; on the sixth it read 38.7 ps and gave each
+  engine's clock pin about 31 ps.
 - ``repair MODE CORNER`` repairs in that mode with that corner alone loaded. The resizer is given
   placement estimates for every net, and the global-route SPEF is then read over them, so that the nets it
   changes get estimates and every other net keeps its routed parasitics. The estimates are the platform's M3
@@ -452,23 +453,50 @@ Repair on the routed database
 -----------------------------
 
 At the slice the routed database is repaired once more before the finish (``flow/route_eco.sh``). Each step
-of ``route_eco_steps`` (``flow/settings/denc_slice/route_eco.tcl``) runs with one corner loaded, in two
-sessions. The first extracts the routed wires with OpenRCX and the kit's rules, which read the worst setup
-path of ``166e6a2`` at -147.82 ps where the sign-off gave -147.8 ps, and writes them as a SPEF. Extraction
-drops the detailed router's patches from the database, so the second session reads that SPEF on a database
-that was never extracted, repairs it and writes it. The one step, ``swap func slow``, moves every cell on a
-failing setup path, from the launching register on, to the SLVT twin of its footprint, in rounds until no
-failing path has a cell left to swap. A swap keeps every pin and wire in place, so nothing is routed again.
-The swap session loads the fast corner beside the slow one and reads the SPEF for each, and a cell whose
-worst hold path through it has less than 20 ps at SS or 8 ps at FF keeps its flavor (``swap_hold_guard``).
-With both corners loaded, a clock generated at a gate gets the slow latency up to its gate at the fast
-corner too, which can only make the guard keep more cells than it needs to. Two more sessions
-extract the result again and report it in ``func`` at SS and in the merged mode at FF
-(``reports/route_eco_*``). The finish then runs on the last step's database.
+of ``route_eco_steps`` (``flow/settings/denc_slice/route_eco.tcl``) runs in two sessions. The first extracts
+the routed wires with OpenRCX and the kit's rules, which read the worst setup path of ``166e6a2`` at
+-147.82 ps where the sign-off gave -147.8 ps, and writes them as a SPEF. Extraction drops the detailed
+router's patches from the database, so the second session reads that SPEF on a database that was never
+extracted, repairs it and writes it. Two more sessions extract the last step's result again and report it
+in ``func`` at SS and in the merged mode at FF (``reports/route_eco_*``). The finish then runs on the last
+step's database.
 
-Repair that adds or moves cells is not done here. With its wires destroyed and guides of their own on the
-changed nets, the detailed router still swept the whole die, and in its first pass it reported 661,611
-violations at 60% (runs/slice_route_eco.rst).
+The two ``fix`` steps (``flow/route_fix.tcl``) add and resize cells, ``fix merged slow`` first and ``fix
+merged fast`` after it. Each loads its corner alone and the merged constraints: with several corners in one
+session, a clock generated at a gate gets the slow latency up to its gate at the fast corner too, and a
+first version of the step that loaded all three corners read hold misses of -400 ps that sign-off, one corner
+at a time, does not have, and its hold repair stopped after 54 buffers. A step gives every net a placement
+estimate with the wire figures fitted to extraction and reads the SPEF over it, so that only the nets it
+changes are estimated. After ``global_route -start_incremental`` it records every cell (master, place,
+orientation) and every net's pins, then, as ``fix_actions`` names for its corner:
+
+- at SS, gives the far loads of each clock net whose clock pins have more than ``fix_clock_slew_limit``
+  (57 ps) of slew a buffer of their own, placed at the centroid of the pins over the limit and fed by the
+  net: the loads nearer that centroid than the net's driver move to it. The nets over 55 ps at TT on the
+  sixth routed slice read 3 to 7% more at SS, where the wire sets the slew;
+- at SS, repairs slew, load and fanout (``repair_design`` with the level's 10% margin);
+- at both corners, repairs hold in every mode (``repair_timing -hold``, margin ``fix_hold_margin``, 10 ps),
+  which keeps setup at the corner loaded;
+
+and then:
+
+- legalizes with every unchanged cell locked, so that only new, resized and moved cells move;
+- destroys the wires of every net whose pins changed or whose cells are new, resized or moved, routes them
+  globally (``global_route -end_incremental``) and in detail, with every other net keeping its wires. When
+  the detailed router stops on a pin without an access point (DRT-1231), the session reads the pin from the
+  router's log, destroys that net's wires too and runs the router again, at most twice; then antennas are
+  checked and repaired as in the routing stage.
+
+``swap func slow`` then moves every cell on a failing setup path, from the launching register on, to the
+SLVT twin of its footprint, in rounds until no failing path has a cell left to swap. A swap keeps every pin
+and wire in place, so nothing is routed again. The swap session loads the fast corner beside the slow one
+and reads the SPEF for each, and a cell whose worst hold path through it has less than 20 ps at SS or 8 ps at
+FF keeps its flavor (``swap_hold_guard``). With both corners loaded, the fast corner's hold paths through a
+generated clock read worse than they are, which can only make the guard keep more cells than it needs to.
+
+An earlier attempt at repair with new cells, with guides written by hand for the changed nets, made the
+detailed router sweep the whole die with 661,611 violations at 60% of its first pass (runs/slice_route_eco.rst);
+the fix step lets the incremental global router write the guides.
 
 Finish
 ------

@@ -50,15 +50,20 @@ proc report_register_latency {file} {
   close $report
 }
 
-# clock tree latency inside a hardened block, from its slow view
+# clock tree latency inside a hardened block, from its slow view: the mean of its shortest and longest
+# tree path, as the slice's tree and scripts/clock_tree.sh count it; the longest alone left the fifth routed
+# slice 28.3 ps late against the engines at SS, since the balance after global route then padded nothing
 proc block_insertion {block} {
   set stream [open $::env(FLOW_DIR)/$block/views/${block}_slow.lib]
   set text [read $stream]
   close $stream
-  if {![regexp {pin\("clk"\).*?timing_type : max_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "no clock tree latency for clk in the $block view"
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {pin\("clk"\).*?timing_type : %s;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> value]} { error "no $type for clk in the $block view" }
+    lappend values $value
   }
-  return $value
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 # mean slow-corner clock arrival at this level's own registers of clk, in ps

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the sessions of flow/route_eco.tcl on the routed database, two for each repair step and one for each
+# the sessions of flow/route_eco.tcl on the routed database, two for each repair step (fix or swap) and one for each
 # report, until it exits with 3 past its last report, then the finish (flow/finish.tcl) on the repaired
 # database; the first argument is the openroad command
 set -u
@@ -11,7 +11,7 @@ while true; do
   status=$?
   [ $status -eq 3 ] && break
   if [ $status -eq 0 ]; then
-    STEP=$step PHASE=swap $1 flow/route_eco.tcl || exit 1
+    STEP=$step PHASE=edit $1 flow/route_eco.tcl || exit 1
   elif [ $status -ne 4 ]; then
     exit $status
   fi

@@ -4,8 +4,9 @@ source flow/settings/$level/route_eco.tcl
 
 # setup repair on the routed database by threshold flavor alone, one step of route_eco_steps at a time,
 # then two sessions that measure the result; a swap keeps every pin and wire in place, so nothing is
-# routed again. Extraction drops the detailed router's patches from the database, so each step runs as two
-# sessions: PHASE extract writes the parasitics (and reports, for a report step), PHASE swap reads them
+# routed again, and a fix step (flow/route_fix.tcl) adds and resizes cells and routes the changed nets
+# again. Extraction drops the detailed router's patches from the database, so each step runs as two
+# sessions: PHASE extract writes the parasitics (and reports, for a report step), PHASE edit reads them
 # on a database that was never extracted and writes it; the extract phase exits with 4 for a report step
 # and with 3 past the last session
 set index $::env(STEP)
@@ -13,7 +14,7 @@ set phase $::env(PHASE)
 set sessions [concat $route_eco_steps {{report func slow} {report merged fast}}]
 if {$index >= [llength $sessions]} { exit 3 }
 lassign [lindex $sessions $index] kind step_mode corner
-if {$kind ni {swap report}} { error "unknown step $kind in route_eco_steps" }
+if {$kind ni {fix swap report}} { error "unknown step $kind in route_eco_steps" }
 
 set eco_dir $out/eco
 file mkdir $eco_dir
@@ -21,8 +22,10 @@ set steps [llength $route_eco_steps]
 set input [expr {min($index, $steps) == 0 ? "$out/route.odb" : "$eco_dir/route_eco_[expr {min($index, $steps) - 1}].odb"}]
 read_db $input
 # the swap session also loads the corners of swap_hold_guard, so that a cell keeps its flavor when its hold
-# slack at any of them is short; the extract session and the reports load their own corner alone
-set corners [expr {$phase eq "swap" ? [lsort -unique [concat $corner [dict keys $swap_hold_guard]]] : $corner}]
+# slack at any of them is short; every other session loads its own corner alone, since with several
+# corners loaded a clock generated at a gate gets the slow latency up to its gate at the fast corner too
+# ('signoff help closing'), which showed a fix session hold misses of -400 ps that sign-off does not have
+set corners [expr {$phase eq "edit" && $kind eq "swap" ? [lsort -unique [concat $corner [dict keys $swap_hold_guard]]] : $corner}]
 read_libraries $corners
 set_dont_use_cells
 set ::clock_tree_built 1
@@ -52,7 +55,12 @@ if {$phase eq "extract"} {
   }
   exit
 }
-if {$phase ne "swap" || $kind ne "swap"} { error "phase $phase of a $kind step" }
+if {$phase ne "edit" || $kind eq "report"} { error "phase $phase of a $kind step" }
+if {$kind eq "fix"} {
+  source flow/route_fix.tcl
+  write_db $eco_dir/route_eco_$index.odb
+  exit
+}
 # the kit has one extraction model, so every corner reads the same parasitics, each with its own -corner
 foreach loaded $corners {
   read_spef -corner $loaded $spef

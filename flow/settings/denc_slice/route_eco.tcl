@@ -1,11 +1,29 @@
-# setup repair on the routed database by threshold flavor, in func at the slow corner
+# repair on the routed database: two fix steps with new and resized cells (flow/route_fix.tcl), each with
+# its corner alone loaded, then setup by threshold flavor in func at the slow corner
 set route_eco_steps {
+  {fix merged slow}
+  {fix merged fast}
   {swap func slow}
 }
+
+# what a fix step repairs at its corner: clock-pin slew, slew, load and fanout (design) and hold at SS; hold
+# at FF
+set fix_actions {
+  slow {clock design hold}
+  fast {hold}
+}
+# hold margin (ps) of the fix steps' repair, as after the tree, so that the swap step's guard below still
+# finds room
+set fix_hold_margin 10
+# clock pins' slew (ps) at SS above which the fix step gives the far loads a buffer of their own: the clock
+# pins over 55 ps at TT on the sixth routed slice read 3 to 7% more at SS, where the wire sets the slew, so
+# 57 ps at SS keeps them under the specification's 60 ps at TT
+set fix_clock_slew_limit 57
+array set fix_clock_buffers {small BUFx4_ASAP7_75t_L large BUFx8_ASAP7_75t_L}
 
 # hold slack (ps) at each corner below which a cell keeps its flavor, in func; on the routed slice of
 # 166e6a2 swaps without a guard took hold at the slow corner from -2.3 to -10.2 ps. The fast corner is
 # loaded beside the slow one in the swap session, where a clock generated at a gate gets the slow latency
 # up to its gate at the fast corner too, which can only make the guard keep more cells than it needs to;
-# its 8 ps are what the hold repair's 10 ps margin leaves after the small delay that a swap takes off
+# its 8 ps are what the hold repairs' 10 ps margin leaves after the small delay that a swap takes off
 set swap_hold_guard {slow 20 fast 8}

@@ -1,0 +1,242 @@
+# repair with new and resized cells on the routed database, sourced by flow/route_eco.tcl for a fix step:
+# the repairs that fix_actions names for the step's corner (clock-pin slew, slew and load, hold), then the
+# nets that the edits changed are routed again, globally by the incremental router and in detail, while
+# every other net keeps its wires. The session has read the database, which was never extracted, the
+# libraries of the step's corner alone and the step's constraints, and it reads the extracted parasitics
+# itself.
+
+set block [ord::get_db_block]
+
+# slack and electrical checks of the session, appended to the step's report
+proc fix_report {title} {
+  set file [open $::fix_report_file a]
+  puts $file "== $title"
+  close $file
+  report_tns >> $::fix_report_file
+  report_wns >> $::fix_report_file
+  report_worst_slack -max >> $::fix_report_file
+  report_worst_slack -min >> $::fix_report_file
+  report_check_types -max_slew -max_capacitance -violators >> $::fix_report_file
+}
+set fix_report_file $out/reports/route_eco_${index}_fix_edits.txt
+file delete $fix_report_file
+
+# every net gets a placement estimate, with the figures fitted to extraction (runs/rc_calibration.rst), and
+# the routed nets then read their extracted parasitics over it; a net that the edits make or change is
+# estimated again
+source $platform/setRC.tcl
+set_wire_rc -signal {*}$estimate_rc(signal)
+set_wire_rc -clock {*}$estimate_rc(clock)
+estimate_parasitics -placement
+foreach loaded $corners {
+  read_spef -corner $loaded $spef
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+
+# the cells, their masters and places, and every net's pins, before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+fix_report "before the edits"
+set actions [dict get $fix_actions $corner]
+puts "route fix: $step_mode at $corner: $actions"
+
+# clock pins over the limit at the step's corner: the loads of the net nearer the centroid of those pins than
+# the net's driver move to a new buffer at that centroid, fed by the net. The buffer stands beside the far
+# loads, so its own input is the one long wire left on the net
+proc pin_slew {pin corner} {
+  set keys(-corner) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set value [$vertex slew_scenes_string $rf $scenes max 0 4]
+      if {[string is double -strict $value] && $value > $worst} { set worst $value }
+    }
+  }
+  return [expr {[sta::time_ui_sta $worst] * 1e12}]
+}
+proc clock_sink_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] { dict set pins [get_full_name $pin] $pin }
+  foreach pattern {*/CLK */clk} {
+    foreach pin [get_pins -quiet -hierarchical $pattern] { dict set pins [get_full_name $pin] $pin }
+  }
+  return [dict values $pins]
+}
+proc fix_clock_slew {limit corner} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [clock_sink_pins] {
+    set slew [pin_slew $pin $corner]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "clock net $name has no driver" }
+    set dxy [lrange [$driver getAvgXY] 1 2]
+    set over [dict get $nets $name]
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $over {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set cx [expr {$cx + $x / double([llength $over])}]
+      set cy [expr {$cy + $y / double([llength $over])}]
+    }
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || $iterm eq $driver} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set near [expr {abs($x - $cx) + abs($y - $cy)}]
+      set far [expr {abs($x - [lindex $dxy 0]) + abs($y - [lindex $dxy 1])}]
+      if {$near < $far || $iterm in $over} { lappend moved $iterm }
+    }
+    set master [expr {[llength $moved] > 8 ? $::fix_clock_buffers(large) : $::fix_clock_buffers(small)}]
+    set stem clkfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $stem]
+    set output [odb::dbNet_create $block ${stem}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+    $buffer setPlacementStatus PLACED
+    puts "route fix: clock net $name, [llength $over] pins over $limit ps at $corner, [llength $moved] loads to $stem ($master)"
+  }
+  return $count
+}
+
+set clock_fixes 0
+if {"clock" in $actions} {
+  set clock_fixes [fix_clock_slew $fix_clock_slew_limit $corner]
+  estimate_parasitics -placement
+  foreach loaded $corners {
+    read_spef -corner $loaded $spef
+  }
+}
+if {"design" in $actions} {
+  set_max_fanout $max_fanout [current_design]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+if {"hold" in $actions} {
+  repair_timing -hold -hold_margin $fix_hold_margin -max_passes $repair_passes
+}
+
+# only new, resized and moved cells move in legalizing
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend kept $inst
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# the nets whose pins changed, or whose cells are new, resized or moved, lose their wires and are routed
+# again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+set added {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    dict incr added [[$inst getMaster] getName]
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "route fix: $clock_fixes clock buffers; cells added by master: $added; $resized resized;\
+  [dict size $changed] nets to route again"
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $out/reports/route_eco_${index}_congestion.rpt
+
+fix_report "after the edits, on placement estimates for the changed nets"
+
+# the detailed router works on the nets without wires. It can stop with DRT-1231 on a pin that it finds no
+# access to, on a net that the edits did not change ('signoff help closing'); that net then loses its wires
+# too, and the router runs again. The router's messages go to a log of their own as well, to be read here
+proc pin_net {block name} {
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { return "NULL" }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { return "NULL" }
+  return [$iterm getNet]
+}
+for {set attempt 0} {1} {incr attempt} {
+  set log $out/reports/route_eco_${index}_droute_$attempt.log
+  utl::teeFileBegin $log
+  set failed [catch {
+    detailed_route -output_drc $out/reports/route_eco_${index}_drc.rpt -droute_end_iter $route_iterations \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 2 || ![llength $pins]} { error "detailed route of the fix: $message" }
+  foreach {- name} $pins {
+    set net [pin_net $block $name]
+    if {$net eq "NULL"} { error "detailed route of the fix stopped on $name, which is on no net" }
+    puts "route fix: no access point on $name, wires of [$net getName] destroyed"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+
+if {[check_antennas -report_file $out/reports/route_eco_${index}_antennas.txt]} {
+  repair_antennas
+  detailed_route -output_drc $out/reports/route_eco_${index}_drc.rpt -droute_end_iter $route_iterations \
+    -verbose 1
+  check_antennas -report_file $out/reports/route_eco_${index}_antennas.txt
+}
