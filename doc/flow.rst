@@ -482,10 +482,13 @@ and then:
 
 - legalizes with every unchanged cell locked, so that only new, resized and moved cells move;
 - destroys the wires of every net whose pins changed or whose cells are new, resized or moved, routes them
-  globally (``global_route -end_incremental``) and in detail, with every other net keeping its wires. When
-  the detailed router stops on a pin without an access point (DRT-1231), the session reads the pin from the
-  router's log, destroys that net's wires too and runs the router again, at most twice; then antennas are
-  checked and repaired as in the routing stage.
+  globally (``global_route -end_incremental``) and in detail, with every other net keeping its wires, then
+  checks and repairs antennas as in the routing stage. When the detailed router stops on a pin without an
+  access point (DRT-1231, on a net that the edits did not change), the session reads the pin from the
+  router's log, lists it and exits, and ``flow/route_eco.sh`` runs the step's edit session again (at most
+  three times), which then routes that pin's net again too. A second ``detailed_route`` in the same session
+  kept the stopped pass's partial wires: on the sixth routed slice 437 violations (342 of them shorts)
+  stood through all 64 iterations.
 
 ``swap func slow`` then moves every cell on a failing setup path, from the launching register on, to the
 SLVT twin of its footprint, in rounds until no failing path has a cell left to swap. A swap keeps every pin

@@ -11,7 +11,15 @@ while true; do
   status=$?
   [ $status -eq 3 ] && break
   if [ $status -eq 0 ]; then
-    STEP=$step PHASE=edit $1 flow/route_eco.tcl || exit 1
+    # a fix session exits with 5 when the detailed router found a pin without access point; it runs again
+    # and routes that pin's net again too, at most three times
+    for attempt in 1 2 3 4; do
+      STEP=$step PHASE=edit $1 flow/route_eco.tcl
+      status=$?
+      [ $status -ne 5 ] && break
+      [ $attempt -eq 4 ] && exit 1
+    done
+    [ $status -ne 0 ] && exit 1
   elif [ $status -ne 4 ]; then
     exit $status
   fi

@@ -192,6 +192,27 @@ foreach inst [$block getInsts] {
 }
 puts "route fix: $clock_fixes clock buffers; cells added by master: $added; $resized resized;\
   [dict size $changed] nets to route again"
+# pins on which an earlier session of this step found no access point (DRT-1231): their nets lose their
+# wires too
+proc pin_net {block name} {
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { return "NULL" }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { return "NULL" }
+  return [$iterm getNet]
+}
+set unroute_file $eco_dir/route_eco_${index}_no_access.txt
+if {[file exists $unroute_file]} {
+  set stream [open $unroute_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [pin_net $block $name]
+    if {$net eq "NULL"} { error "$name from $unroute_file is on no net" }
+    puts "route fix: no access point on $name in an earlier session, [$net getName] routed again"
+    dict set changed [$net getName] 1
+  }
+  close $stream
+}
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -202,36 +223,28 @@ global_route -end_incremental -congestion_report_file $out/reports/route_eco_${i
 fix_report "after the edits, on placement estimates for the changed nets"
 
 # the detailed router works on the nets without wires. It can stop with DRT-1231 on a pin that it finds no
-# access to, on a net that the edits did not change ('signoff help closing'); that net then loses its wires
-# too, and the router runs again. The router's messages go to a log of their own as well, to be read here
-proc pin_net {block name} {
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { return "NULL" }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} { return "NULL" }
-  return [$iterm getNet]
-}
-for {set attempt 0} {1} {incr attempt} {
-  set log $out/reports/route_eco_${index}_droute_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {
-    detailed_route -output_drc $out/reports/route_eco_${index}_drc.rpt -droute_end_iter $route_iterations \
-      -drc_report_iter_step 5 -verbose 1
-  } message]
-  utl::teeFileEnd
-  if {!$failed} break
+# access to, on a net that the edits did not change ('signoff help closing'). A second detailed_route in the
+# same session kept the stopped pass's partial wires, with 437 violations that 64 iterations did not clear,
+# so the session writes the pin to a file and exits with 5, and flow/route_eco.sh runs the step's edit
+# session again, which then routes that pin's net again too
+set log $out/reports/route_eco_${index}_droute.log
+utl::teeFileBegin $log
+set failed [catch {
+  detailed_route -output_drc $out/reports/route_eco_${index}_drc.rpt -droute_end_iter $route_iterations \
+    -drc_report_iter_step 5 -verbose 1
+} message]
+utl::teeFileEnd
+if {$failed} {
   set stream [open $log]
   set text [read $stream]
   close $stream
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 2 || ![llength $pins]} { error "detailed route of the fix: $message" }
-  foreach {- name} $pins {
-    set net [pin_net $block $name]
-    if {$net eq "NULL"} { error "detailed route of the fix stopped on $name, which is on no net" }
-    puts "route fix: no access point on $name, wires of [$net getName] destroyed"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
+  if {![llength $pins]} { error "detailed route of the fix: $message" }
+  set stream [open $unroute_file a]
+  foreach {- name} $pins { puts $stream $name }
+  close $stream
+  puts "route fix: detailed route stopped on a pin without access point, listed in $unroute_file"
+  exit 5
 }
 
 if {[check_antennas -report_file $out/reports/route_eco_${index}_antennas.txt]} {
