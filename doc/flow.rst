@@ -461,8 +461,10 @@ extracted, repairs it and writes it. Two more sessions extract the last step's r
 in ``func`` at SS and in the merged mode at FF (``reports/route_eco_*``). The finish then runs on the last
 step's database.
 
-The two ``fix`` steps (``flow/route_fix.tcl``) add and resize cells, ``fix merged slow`` first and ``fix
-merged fast`` after it. Each loads its corner alone and the merged constraints: with several corners in one
+A ``fix`` step (``flow/route_fix.tcl``) adds and resizes cells; the flow runs one, ``fix merged slow``. A
+second at FF, ``fix merged fast``, added 998 hold buffers on the sixth routed slice, mostly on the fabric
+inputs, and the incremental global route of its 1,991 changed nets ended in congestion (GRT-0116); it is
+left out until its delay cells are fewer and spread. Each loads its corner alone and the merged constraints: with several corners in one
 session, a clock generated at a gate gets the slow latency up to its gate at the fast corner too, and a
 first version of the step that loaded all three corners read hold misses of -400 ps that sign-off, one corner
 at a time, does not have, and its hold repair stopped after 54 buffers. A step gives every net a placement
@@ -482,7 +484,8 @@ and then:
 
 - legalizes with every unchanged cell locked, so that only new, resized and moved cells move;
 - destroys the wires of every net whose pins changed or whose cells are new, resized or moved, routes them
-  globally (``global_route -end_incremental``) and in detail, with every other net keeping its wires, then
+  globally (``global_route -end_incremental``, congestion allowed, so that the detailed router can resolve a
+  local overflow) and in detail, with every other net keeping its wires, then
   checks and repairs antennas as in the routing stage. When the detailed router stops on a pin without an
   access point (DRT-1231, on a net that the edits did not change), the session reads the pin from the
   router's log, lists it and exits, and ``flow/route_eco.sh`` runs the step's edit session again (at most

@@ -218,7 +218,7 @@ foreach name [dict keys $changed] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_connect
-global_route -end_incremental -congestion_report_file $out/reports/route_eco_${index}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/route_eco_${index}_congestion.rpt
 
 fix_report "after the edits, on placement estimates for the changed nets"
 

@@ -1,13 +1,15 @@
-# repair on the routed database: two fix steps with new and resized cells (flow/route_fix.tcl), each with
-# its corner alone loaded, then setup by threshold flavor in func at the slow corner
+# repair on the routed database: a fix step with new and resized cells (flow/route_fix.tcl) at SS, then setup
+# by threshold flavor in func at the slow corner. A second fix step, {fix merged fast}, ran on the sixth
+# routed slice: its hold repair added 998 buffers, mostly on the fabric inputs, and the incremental global
+# route of its 1,991 changed nets ended in congestion (GRT-0116), so it is left out until its delay cells
+# are fewer and spread (runs/slice_route_eco.rst, sixth run)
 set route_eco_steps {
   {fix merged slow}
-  {fix merged fast}
   {swap func slow}
 }
 
 # what a fix step repairs at its corner: clock-pin slew, slew, load and fanout (design) and hold at SS; hold
-# at FF
+# at FF, in a step at that corner
 set fix_actions {
   slow {clock design hold}
   fast {hold}
