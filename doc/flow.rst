@@ -464,7 +464,8 @@ step's database.
 A ``fix`` step (``flow/route_fix.tcl``) adds and resizes cells; the flow runs one, ``fix merged slow``. A
 second at FF, ``fix merged fast``, added 998 hold buffers on the sixth routed slice, mostly on the fabric
 inputs, and the incremental global route of its 1,991 changed nets ended in congestion (GRT-0116); it is
-left out until its delay cells are fewer and spread. Each loads its corner alone and the merged constraints: with several corners in one
+left out until its delay cells are fewer and spread; with congestion allowed, its first detailed pass left
+20,192 violations. A fix step loads its corner alone and the merged constraints: with several corners in one
 session, a clock generated at a gate gets the slow latency up to its gate at the fast corner too, and a
 first version of the step that loaded all three corners read hold misses of -400 ps that sign-off, one corner
 at a time, does not have, and its hold repair stopped after 54 buffers. A step gives every net a placement
@@ -477,7 +478,7 @@ orientation) and every net's pins, then, as ``fix_actions`` names for its corner
   net: the loads nearer that centroid than the net's driver move to it. The nets over 55 ps at TT on the
   sixth routed slice read 3 to 7% more at SS, where the wire sets the slew;
 - at SS, repairs slew, load and fanout (``repair_design`` with the level's 10% margin);
-- at both corners, repairs hold in every mode (``repair_timing -hold``, margin ``fix_hold_margin``, 10 ps),
+- at its corner, repairs hold in every mode (``repair_timing -hold``, margin ``fix_hold_margin``, 10 ps),
   which keeps setup at the corner loaded;
 
 and then:

@@ -188,3 +188,13 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_tree.rst
+   * - slice sixth run, rebuilt; balance by the engines' mean tree path; fix step with new cells and flavor swaps on the routed database
+     - ``2c5e383``
+     - GDS with four engines, sign-off of every mode
+     - met (-31.4 in the merged mode before the fix step; -22.5 on the last global route)
+     - 0
+     - -18.9 ps (``func`` FF), -30.3 ps (``shift`` FF)
+     - 0
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_tree.rst, slice_route_eco.rst

@@ -77,3 +77,11 @@ the script places every one on a memory pin again (1,610 on ``VDD`` stripes, 1,6
    on M4 pin shapes of fakeram7_128x64 in denc_engine instances of denc_slice: 3269 (3269 inside a pin shape, clear of its outline)
    off them: 0
    PASS every marker of M4.W.3 lies on a fakeram7_128x64 pin shape
+
+Sixth run
+---------
+
+The sign-off of ``2c5e383`` (signoff 1.6d, 279 of the die's 1,392 windows) gives 3,126 markers of M4.W.3;
+``scripts/drc_markers.py`` on ``build/signoff/denc_slice/drc/violations.txt`` with the final DEFs of both
+levels places every one on a ``fakeram7_128x64`` pin shape (1,544 on VDD, 1,582 on VSS), none off them.
+

@@ -113,3 +113,121 @@ the detailed router's patches, and the sign-off of that database found 13,556 Mi
 reader joined a 3 nm end segment. The stage now extracts in one session and swaps in another that reads the
 SPEF on a database that was never extracted; the sign-off of its result finds no router marker and passes
 ``lvs``.
+
+Sixth run
+---------
+
+The sixth routed slice (runs/slice_tree.rst) is repaired on its routed database with new cells as well as
+by flavor (``flow/route_fix.tcl``, doc/flow.rst, Repair on the routed database). Extraction of the routed
+database read, in the merged mode at SS, setup -31.4 ps (TNS -1,237 ps), hold -22.4 ps and 36 pins over the
+slew limit.
+
+Trials of the fix step, in the order run:
+
+- All three corners in one session: the hold repair read -400.4 ps at ``u_axil_regs/axi_rdata[3]`` (SI)
+  and stopped with RSZ-0064 after 54 buffers. With several corners loaded, a clock generated at a gate gets
+  the slow latency up to its gate at the fast corner too ('signoff help closing'); sign-off, one corner at a
+  time, has no such miss. Each fix step now loads its own corner alone.
+- The first version read the clock pins' slew in the wrong unit and flagged every clock net (211); read in
+  ps, 21 nets carry the 32 pins over 60 ps at TT, and the same nets read 3 to 7% more at SS (the wire sets
+  their slew), so the step judges them at SS against 57 ps.
+- The detailed router stopped with DRT-1231 on ``u_fab_rx/beat_count[5]`` (SE), a net the edits did not
+  touch. Run again in the same session after destroying that net's wires, it kept the stopped pass's
+  partial wires: 437 violations (342 shorts) stood through all 64 iterations. The session now lists the pin
+  and exits, and a new session repeats the edits and routes that net again as well; that route ended with
+  no violation.
+- A second fix step at FF (merged mode, hold) started at -33.3 ps over 597 endpoints (worst
+  ``u_clk_rst/axi_phase``, D) and stopped at -14.3 ps (RSZ-0064, ``u_stage_ctrl/queue[13]``, SI, a register
+  whose clock the SS step had buffered); it added 998 BUFx2, mostly on the fabric inputs, and the incremental
+  global route of its 1,991 changed nets ended in congestion (GRT-0116). The flow leaves it out.
+
+The fix step at SS, as the flow runs it:
+
+.. code-block:: text
+
+   route fix: 23 clock buffers; cells added by master: BUFx4_ASAP7_75t_L 23 BUFx16f_ASAP7_75t_R 4
+     BUFx6f_ASAP7_75t_L 14 BUFx12f_ASAP7_75t_R 14 BUFx2_ASAP7_75t_R 4; 6 resized; 127 nets to route again
+   [ERROR DRT-1231] Pin u_fab_rx/beat_count\[5\]$_SDFFE_PN0P_/SE does not have access point
+   route fix: no access point on u_fab_rx/beat_count\[5\]$_SDFFE_PN0P_/SE in an earlier session, net8700 routed again
+   [INFO DRT-0199]   Number of violations = 1487.   (first pass)
+   [INFO DRT-0199]   Number of violations = 0.      (fourth pass)
+
+``repair_design`` left the worst slew misses where they were. They are on the long-wire repeaters' nets:
+``net12588`` runs from ``wire12624`` (BUFx16f at x = 236 um) to ``wire7956`` at x = 120 um, and its
+extraction gives 7.44 kOhm and 44.0 fF, against about 3.6 kOhm and 25 fF that the estimate gives for its
+124 um, so its routed RC is about 3.7 times what the resizer buffers for; it reads 555.3 ps at SS after the
+step. ``u_stage_ctrl/net8477`` and its neighbours from the staging memories' corner (6.36 kOhm, 57.0 fF) are
+the same case.
+
+After the fix step, extraction read setup -39.5 ps in ``func`` at SS (TNS -2,288 ps), hold -0.9 ps at SS
+and 23 pins over the slew limit; the swap step then moved 382 cells to SLVT:
+
+.. code-block:: text
+
+   reports/route_eco_1_swap_func_slow.txt     wns max -39.53, tns max -2288.07, worst slack min -0.92
+   route eco: round 0, 382 cells to SLVT, 0 kept for hold
+   route eco: round 1, 0 cells to SLVT, 0 kept for hold
+   reports/route_eco_2_report_func_slow.txt   wns max -1.70, tns max -4.96, worst slack min -0.92
+   reports/route_eco_3_report_merged_fast.txt worst slack min -33.26
+
+.. image:: images/slice_2c5e383.png
+   :width: 600
+
+Sign-off of the result (``signoff run signoff/denc_slice.toml --record``, 11 jobs, signoff 1.6d):
+SIGNOFF FAIL with 25 checks passed; ``slack``, ``electrical`` and ``drc`` open under their rows, and
+``clocks`` failed only on its pending row, which no longer covered a miss (``--only clocks`` with the row
+removed: 18 of 18 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run (``2dca337``)
+     - Sixth run (``2c5e383``)
+   * - Setup, every mode, SS to FF
+     - -3.4 ps, one endpoint (``func`` SS)
+     - met
+   * - Hold, ``func`` SS, TT, FF
+     - -0.002, -15.3, -25.7 ps (82 endpoints at FF)
+     - -0.9, -7.2, -18.9 ps (117 endpoints at FF)
+   * - Hold, ``shift`` and ``capture`` SS, TT, FF
+     - -25.9, -29.3, -37.8 ps (291 endpoints at FF)
+     - -25.5, -27.2, -30.3 ps (340 endpoints at FF)
+   * - Pins over 320 ps (SS)
+     - 35, worst 538.6 ps
+     - 23, worst 558.6 ps
+   * - Clock-pin slew at TT
+     - 129.1 ps, 33 pins
+     - every pin within 60 ps
+   * - Port registers outside the window
+     - none
+     - none
+   * - Top against engines, SS and FF (``scripts/clock_tree.sh``)
+     - 28.3 and 19.6 ps (top late)
+     - 28.9 and 7.5 ps (engines late)
+   * - Branch means apart, SS and FF
+     - 34.8 and 43.9 ps
+     - 51.4 and 52.5 ps
+   * - Shift stagger, smallest gap (SS, FF)
+     - 1.508 and 1.687 ns
+     - 1.497 and 1.681 ns
+   * - Flat timing, ``func`` setup at SS
+     - -6 ps
+     - -58 ps (engine instruction data into ``u_merge``, -46 ps)
+   * - DRC M4.W.3 (all on engine memory pin stripes)
+     - 3,269
+     - 3,126 (279 of 1,392 windows)
+   * - Static drop, ``func``
+     - 1.314% VDD, 1.388% VSS
+     - 1.315% VDD, 1.388% VSS
+   * - Idle ratio
+     - 7.99%
+     - 8.09%
+
+The fix step closed the clock-pin slew and, with the swaps, setup; it buffered the far loads of 23 clock
+nets, which puts those registers later and spreads the branch means (the ``clkcore_free0`` branch now
+485.8 ps at SS against 434.4 to 461.2 ps for the others) and moves the hold misses at SS and TT in the test
+modes onto one of them (``u_stage_ctrl/queue[13]``). The balance after global route, now by the engines'
+mean tree path, overshot: its chains at the engines' clock pins were judged on placement estimates, and the
+pins arrive about 65 ps later than in the fifth run, which costs the flat timing's boundary into ``u_merge``
+and 11 ps of the stagger gap.

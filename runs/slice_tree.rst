@@ -382,3 +382,58 @@ The shift-mode drop and the IR maps were not run again.
    * - Static drop, ``func``
      - 1.314% VDD, 1.388% VSS
      - 1.314% VDD, 1.388% VSS
+
+Sixth run
+---------
+
+The build folder was lost with the machine, so the sixth run (8 threads) rebuilt both levels from the
+committed files. The engine's rebuild reproduced its sign-off of ``39d652e`` exactly (SIGNOFF PASS, setup
++7.8 ps, hold +12.6 ps, 221,840 um of wire). The slice's flow up to global route is the fifth run's with one
+change: the balance after global route counts the engines' registers at the mean of their view's shortest
+and longest tree path (``block_insertion``), as the tree stage and ``scripts/clock_tree.sh`` do.
+
+.. code-block:: text
+
+   grt_eco.log   clock balance: own registers 498.5 ps, block registers 459.8 ps
+                 (the engines' clock pins get chains of about 31 ps)
+                 clock balance: own registers 573.4 ps, block registers 565.9 ps  (placement estimates)
+
+Global route, func at SS as each round's global route reads it before the round repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - WNS
+     - TNS
+     - Hold (SS)
+     - Pins over the slew limit
+   * - balance
+     - -144.4 ps
+     - -8,442 ps
+     - +30.5 ps
+     - 172
+   * - round 1
+     - -168.3 ps
+     - -4,653 ps
+     - +21.5 ps
+     - 162
+   * - round 2
+     - -56.5 ps
+     - -3,797 ps
+     - +30.4 ps
+     - 133
+   * - round 3
+     - -5.0 ps
+     - -10 ps
+     - +3.3 ps
+     - 45
+   * - last global route
+     - -22.5 ps
+     - -988 ps
+     - +13.0 ps
+     - 27
+
+The merged-mode report at FF after the rounds read hold -54.0 ps. The rounds took 17 minutes and the
+detailed route 33 (from 35 and 65 minutes in the fifth run); the route ended with no violation. The
+repair on the routed database follows in runs/slice_route_eco.rst (sixth run).

@@ -11,14 +11,16 @@ registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip ho
 **No release has been made.** The engine is signed off; the slice is not, so release 1.0 has not been cut.
 
 **Status.** The engine is signed off at the outline of RTL freeze: its sign-off run on the flow of `39d652e`
-ends SIGNOFF PASS (28 checks, die goal met). The slice's fifth routed run, on the flow of `2dca337`, keeps
-the port registers on their leaves after the tree, which removes the fabric-input hold misses and brings
-every port register within its clock's window. Its sign-off ends SIGNOFF OPEN (not signed off): setup misses by 3.4 ps on
-one endpoint, hold at FF (-25.7 ps `func`, -37.8 ps test modes), slew on 35 pins and clock-pin slew on
-33 pins stay open, and DRC stays a `tool:` row (Open, below). Routing, the LVS trace, the static drop and the
-die goal pass. The slice figures below come from that run unless the row names another. RTL is frozen at
-`d6aa459`, with one change since, made with the engine's rebuild: the eight flops of `u_emit.literal[27]`,
-which only ever loaded zero, are gone (`39d652e`).
+ends SIGNOFF PASS (28 checks, die goal met), and its rebuild on the flow of `2c5e383` signed off again with
+the same figures. The slice's sixth routed run, on the flow of `2c5e383`, repairs the routed database with
+new cells at SS before the flavor swaps: 23 buffers for the far loads of the clock nets, slew and load
+repair, and hold. Its sign-off meets setup in every mode at every corner and meets every item of `clocks` (clock-pin
+slew and port registers); it ends SIGNOFF FAIL (not signed off): hold at FF (-18.9 ps `func`, -30.3 ps test
+modes) and at SS and TT in the test modes, slew on 23 pins stay open, DRC stays a `tool:` row, and the
+`clocks` row of the pending list, written before the run, had nothing left to cover (Open, below). Routing,
+the LVS trace, the static drop and the die goal pass. The slice figures below come from that run unless the
+row names another. RTL is frozen at `d6aa459`, with one change since, made with the engine's rebuild: the
+eight flops of `u_emit.literal[27]`, which only ever loaded zero, are gone (`39d652e`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,60 +35,56 @@ which only ever loaded zero, are gone (`39d652e`).
 | Engine static IR drop | 0.4% | `func` 0.334% VDD, 0.372% VSS; `shift` 0.135%, 0.120% | signoff `denc_engine`, `39d652e` |
 | Engine power | | `func` 61.62 mW | signoff `denc_engine`, `39d652e` |
 | Engine utilization | 54% at freeze | 56.4% (cells and macros over the core, after the tree and repair) | signoff `denc_engine`, `39d652e` |
-| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, `2dca337` |
-| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, `2dca337` |
-| Slice timing, SS and FF | no violation | setup -3.4 ps on one endpoint (`func` SS), met on every other; hold -25.7 ps (`func` FF, 82 endpoints), -37.8 ps (`shift` and `capture` FF, 291 endpoints) | signoff `denc_slice`, `2dca337` |
-| Slice slew and load | 320 ps | 35 pins over at SS (worst 538.6 ps); no load over its limit | signoff `denc_slice`, `2dca337` |
-| Clock-pin slew | 60 ps at TT | 129.1 ps on 33 of 2,127 pins | signoff `denc_slice`, `2dca337` |
-| Port registers against their clock's mean | 46.85 ps | every port register within (`axi_phase` included) | signoff `denc_slice`, `2dca337` |
-| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 438.6 and 277.4 ps; 28.3 and 19.6 ps; branches 34.8 and 43.9 ps apart | `scripts/clock_tree.sh`, `2dca337` |
-| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, `2dca337` |
-| Slice DRC | no class beyond a stock block's | 3,269 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, `2dca337` |
-| SLVT share | at most 35% | slice with four engines 0.3% of cells | `scripts/slvt_share.sh`, `2dca337` |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `2dca337` |
-| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `2dca337` |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.508 ns (SS, eng1 to eng2) and 1.687 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `2dca337` |
+| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, `2c5e383` |
+| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, `2c5e383` |
+| Slice timing, SS and FF | no violation | setup met in every mode at every corner; hold -18.9 ps (`func` FF, 117 endpoints), -30.3 ps (`shift` and `capture` FF, 340 endpoints), -25.5 ps (test modes SS, 15) and -27.2 ps (TT, 89), `func` -0.9 ps SS and -7.2 ps TT | signoff `denc_slice`, `2c5e383` |
+| Slice slew and load | 320 ps | 23 pins over at SS (worst 558.6 ps), 14 at TT and FF; no load over its limit | signoff `denc_slice`, `2c5e383` |
+| Clock-pin slew | 60 ps at TT | every clock pin within | signoff `denc_slice`, `2c5e383` (`clocks`) |
+| Port registers against their clock's mean | 46.85 ps | every port register within (`axi_phase` included) | signoff `denc_slice`, `2c5e383` |
+| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 443.4 and 280.8 ps; engines 28.9 and 7.5 ps after the top; branches 51.4 and 52.5 ps apart | `scripts/clock_tree.sh`, `2c5e383` |
+| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, `2c5e383` |
+| Slice DRC | no class beyond a stock block's | 3,126 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, `2c5e383` |
+| SLVT share | at most 35% | slice with four engines 0.3% of cells (top logic 2.8%) | `scripts/slvt_share.sh`, `2c5e383` |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `2c5e383` |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `2c5e383` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.497 ns (SS, eng1 to eng2, 3 ps short) and 1.681 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `2c5e383` |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
-| Idle ratio | at most 15% | 7.99% | `scripts/idle_ratio.sh`, `2dca337` |
-| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS (`2dca337`); `shift` 1.313%, 1.388% (`c6201f2`, not run again) | signoff `denc_slice` |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (`2dca337`, survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants` |
+| Idle ratio | at most 15% | 8.09% | `scripts/idle_ratio.sh`, `2c5e383` |
+| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.315% VDD, 1.388% VSS (`2c5e383`); `shift` 1.313%, 1.388% (`c6201f2`, not run again) | signoff `denc_slice` |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (`2c5e383`, survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants` |
 
-The slice's sign-off of `2dca337` ends SIGNOFF OPEN with 25 checks passed, the die goal among them: every
-check that fails stands under a pending row, and `slack`, `clocks`, `electrical` and `drc` stay open. The
-IR maps (runs/images/ir) and the shift-mode drop are those of `c6201f2` and were not drawn again for this
-run.
+The slice's sign-off of `2c5e383` ends SIGNOFF FAIL with 25 checks passed, the die goal among them. Every
+check that fails stands under a pending row except `clocks`, whose only failing item is that its pending
+row, written before the run, no longer covers a miss; with the row removed, `signoff run --only clocks`
+passes all 18 items. `slack`, `electrical` and `drc` stay open. The IR maps (runs/images/ir) and the
+shift-mode drop are those of `c6201f2` and were not drawn again for this run.
 
 ## Open
 
-- Slice setup (runs/slice_tree.rst, fifth run): one endpoint misses by 3.4 ps at SS, from staging slot 3's
-  memory read data into `u_dispatch/load_data[81]` through two long wires, after 258 flavor swaps on the
-  routed database took the slice from -39.6 ps. The repair rounds after global route do not converge:
-  setup read -170.7, -65.6, -26.1 and -163.8 ps at the start of each round and after the last, since each
-  round's repair leaves new long nets that global route takes two to three times longer than estimated.
-- Slice hold at FF: -25.7 ps in `func` (82 endpoints, worst `u_dispatch/load_data[203]` into the lockup latch
-  `u_scan_lockup_9_0`) and -37.8 ps in the test modes (291 endpoints, worst `clk_axi_en` into `axi_phase`). The fabric-input
-  misses of the fourth run are gone, now that port registers are no longer moved after the tree. A merged-mode hold step at
-  FF after global route, with a `func` round after it, took setup there to -281.2 ps and hold to -84.2 ps,
-  so FF hold rests on the repair made with the tree.
-- Slice slew on 35 pins (worst 538.6 ps at `wire7956/A`), from 61: nets that run two to three times their
-  estimated length through the dense dispatch region and across the engine row, which `repair_design`
-  leaves. A second repair after legalizing is in the flow; halfway repeaters and a 60 um wire limit were
-  tried at global route and left out (runs/slice_tree.rst, fifth run). Three attempts have now missed this
-  class.
-- Clock-pin slew 129.1 ps at TT on 33 pins (from 118.8 ps on 20): the split clock drivers that the rounds
-  after global route now keep beside the first drive registers up to 100 um away (worst
-  `u_stage_ctrl/queue[5]`). Port skew passes. The top meets the engines 28.3 ps late at SS (target 25 ps),
-  since the balance after global route counts the engines at their longest tree path where the clock script
-  counts the mean, and the branches spread 43.9 ps at FF (target 40 ps); Design review C3, C6, C8, C10 and
-  C11 are open.
-- DRC, a `tool:` row, tried again with signoff 1.6d: the slice's deck draws the slice's own black-box SRAMs as
-  their LEF pins but not the `fakeram7_128x64` inside the engines. `scripts/drc_markers.py` places every one
-  of the 3,269 M4.W.3 markers of `2dca337` (1,610 on VDD, 1,659 on VSS) inside a pin stripe of those memories
-  (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over
-  a memory.
-- Flat timing across both levels (`scripts/flat_timing.sh`, `2dca337`): `func` setup -6 ps at SS, hold -26 ps
-  (`func`), -29 ps (`shift`) and -38 ps (`capture`) at FF, the slice's own misses; every path through the
-  engine ports passes (load data into engine 3 at 0 ps, instruction data into `u_merge` +35 ps).
+- Slice hold (runs/slice_route_eco.rst, sixth run): -18.9 ps in `func` at FF (117 endpoints, the fabric
+  data registers into the staging memories' write data, and `u_merge` into the output memories'), -30.3 ps in
+  the test modes at FF (340, worst `clk_axi_en` into `axi_phase`, and the fabric inputs), -25.5 and -27.2 ps
+  in the test modes at SS and TT (worst into `u_stage_ctrl/queue[13]`, SI, whose clock the fix step
+  buffered), and `func` -0.9 ps at SS. A fix step at FF on the routed database added 998 hold buffers, mostly
+  on the fabric inputs, and its incremental global route ended congested; with congestion allowed, its first
+  detailed pass left 20,192 violations. Three attempts have now missed this class; the next is fewer and
+  slower delay cells spread along each input path.
+- Slice slew on 23 pins (worst 558.6 ps at `wire7956/A`), from 35: the long-wire repeaters' nets, whose
+  extraction gives about 3.7 times the RC that the resizer's estimate gives (`net12588`: 7.44 kOhm and 44.0 fF
+  for 124 um), so `repair_design`, after global route and on the routed database alike, leaves them. The
+  next step is a buffer at the middle of each net that extraction puts over the limit.
+- Slice clock tree (`scripts/clock_tree.sh`): the engines now meet the top 28.9 ps late at SS (target 25 ps):
+  the balance after global route counts them at their mean tree path, read 38.7 ps, and judged its chains
+  at the engines' clock pins on placement estimates, which put those pins about 65 ps later than in the fifth
+  run. The branches spread 51.4 ps at SS and 52.5 ps at FF (target 40 ps), the free branch `clkcore_free0`
+  late after the fix step buffered 23 of its far clock nets. The shift stagger's smallest gap is 1.497 ns at
+  SS, 3 ps short of 1.5 ns, with the engine groups' edges later with their pins. Design review C3, C6, C8,
+  C10 and C11 are open.
+- DRC, a `tool:` row, tried again with signoff 1.6d on the sixth run: the slice's deck draws the slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines, and `scripts/drc_markers.py` places every one of its 3,126 M4.W.3 markers (1,544 on VDD, 1,582 on VSS) inside a pin stripe of those memories (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a memory.
+- Flat timing across both levels (`scripts/flat_timing.sh`, `2c5e383`): `func` setup -58 ps at SS (TNS
+  -7.6 ns), at the boundary from the engines' instruction data into `u_merge/high_word` (-46 ps, from +35 ps),
+  since the engines' clock pins arrive later, while the slice's own sign-off on the engines' Liberty views
+  reads setup met there; hold -4 ps at SS (load data into engine 0) and the slice's own misses at FF.
 - Slice mutant 8 (bit 2 of `queue_count - 1` in engine 3's `u_index` stuck at 0) survives, and
   `scripts/index_queue_proof.sh` proves it unobservable: the index queue never holds more than three
   entries (runs/slice_mutant8.rst). Mutant 20 (`core_reset_n` stuck in the stage gate's enable) only keeps
