@@ -139,7 +139,9 @@ Trials of the fix step, in the order run:
 - A second fix step at FF (merged mode, hold) started at -33.3 ps over 597 endpoints (worst
   ``u_clk_rst/axi_phase``, D) and stopped at -14.3 ps (RSZ-0064, ``u_stage_ctrl/queue[13]``, SI, a register
   whose clock the SS step had buffered); it added 998 BUFx2, mostly on the fabric inputs, and the incremental
-  global route of its 1,991 changed nets ended in congestion (GRT-0116). The flow leaves it out.
+  global route of its 1,991 changed nets ended in congestion (GRT-0116). Run again from the same database
+  with congestion allowed (4 threads), its first detailed pass left 20,192 violations, and it was stopped
+  for time. The flow leaves the step out.
 
 The fix step at SS, as the flow runs it:
 
