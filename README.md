@@ -61,8 +61,8 @@ shift-mode drop are those of `c6201f2` and were not drawn again for this run.
 
 ## Open
 
-- Slice hold (runs/slice_route_eco.rst, sixth run): -18.9 ps in `func` at FF (117 endpoints, the fabric
-  data registers into the staging memories' write data, and `u_merge` into the output memories'), -30.3 ps in
+- Slice hold (runs/slice_route_eco.rst, sixth run): -18.9 ps in `func` at FF (117 endpoints, worst the fabric
+  data registers into the staging memories' write data), -30.3 ps in
   the test modes at FF (340, worst `clk_axi_en` into `axi_phase`, and the fabric inputs), -25.5 and -27.2 ps
   in the test modes at SS and TT (worst into `u_stage_ctrl/queue[13]`, SI, whose clock the fix step
   buffered), and `func` -0.9 ps at SS. A fix step at FF on the routed database added 998 hold buffers, mostly
