@@ -476,7 +476,10 @@ orientation) and every net's pins, then, as ``fix_actions`` names for its corner
 - at SS, gives the far loads of each clock net whose clock pins have more than ``fix_clock_slew_limit``
   (57 ps) of slew a buffer of their own, placed at the centroid of the pins over the limit and fed by the
   net: the loads nearer that centroid than the net's driver move to it. The nets over 55 ps at TT on the
-  sixth routed slice read 3 to 7% more at SS, where the wire sets the slew;
+  sixth routed slice read 3 to 7% more at SS, where the wire sets the slew. These nets come from the
+  split drivers after global route, which stay beside the first driver; buffering them here delays their
+  registers and spread the branch means to 51.4 ps at SS, so the split itself is where they are to be
+  fixed;
 - at SS, repairs slew, load and fanout (``repair_design`` with the level's 10% margin);
 - at its corner, repairs hold in every mode (``repair_timing -hold``, margin ``fix_hold_margin``, 10 ps),
   which keeps setup at the corner loaded;

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# the sessions of flow/route_eco.tcl on the routed database, two for each repair step (fix or swap) and one for each
-# report, until it exits with 3 past its last report, then the finish (flow/finish.tcl) on the repaired
-# database; the first argument is the openroad command
+# the sessions of flow/route_eco.tcl on the routed database, two for each repair step (fix or swap) and
+# one for each report, until it exits with 3 past its last report, then the finish (flow/finish.tcl) on
+# the repaired database; the first argument is the openroad command
 set -u
 out=$LEVEL_DIR
 rm -rf "$out/eco"

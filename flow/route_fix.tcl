@@ -164,10 +164,17 @@ check_placement -verbose
 # the nets whose pins changed, or whose cells are new, resized or moved, lose their wires and are routed
 # again
 set changed {}
+set added {}
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} continue
+    if {[lindex [dict get $before $name] 0] ne [lindex $now 0]} { incr resized }
+  } else {
+    dict incr added [lindex $now 0]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
@@ -178,16 +185,6 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
     dict set changed $name 1
-  }
-}
-set added {}
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    dict incr added [[$inst getMaster] getName]
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
   }
 }
 puts "route fix: $clock_fixes clock buffers; cells added by master: $added; $resized resized;\

@@ -395,20 +395,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 report_branches
 
-# mean of the shortest and longest clock tree path inside a block, from its slow view
-proc engine_insertion {block} {
-  set stream [open $::env(FLOW_DIR)/$block/views/${block}_slow.lib]
-  set text [read $stream]
-  close $stream
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {pin\("clk"\).*?timing_type : %s;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-    if {![regexp $pattern $text -> value]} { error "no $type for clk in the $block view" }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
 # the top's registers meet the engines' at their mean, by a delay in the one trunk that lags: the top's
 # below the mux, or the engines' below the root; the buffers stand together at the trunk's start
 for {set round 0} {$round < 4} {incr round} {
@@ -416,7 +402,7 @@ for {set round 0} {$round < 4} {incr round} {
   set sum 0.0
   foreach pin $engine_pins {
     set arrival [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]
-    set sum [expr {$sum + $arrival + [engine_insertion [[[$pin getInst] getMaster] getName]]}]
+    set sum [expr {$sum + $arrival + [block_insertion [[[$pin getInst] getMaster] getName]]}]
   }
   set inside [expr {$sum / [llength $engine_pins]}]
   set missing [expr {$own - $inside}]

@@ -8,11 +8,10 @@ set route_eco_steps {
   {swap func slow}
 }
 
-# what a fix step repairs at its corner: clock-pin slew, slew, load and fanout (design) and hold at SS; hold
-# at FF, in a step at that corner
+# what a fix step repairs at its corner: clock-pin slew, slew, load and fanout (design) and hold at SS (the
+# step at FF that was left out repaired {hold})
 set fix_actions {
   slow {clock design hold}
-  fast {hold}
 }
 # hold margin (ps) of the fix steps' repair, as after the tree, so that the swap step's guard below still
 # finds room

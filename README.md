@@ -77,7 +77,9 @@ shift-mode drop are those of `c6201f2` and were not drawn again for this run.
   the balance after global route counts them at their mean tree path, read 38.7 ps, and judged its chains
   at the engines' clock pins on placement estimates, which put those pins about 65 ps later than in the fifth
   run. The branches spread 51.4 ps at SS and 52.5 ps at FF (target 40 ps), the free branch `clkcore_free0`
-  late after the fix step buffered 23 of its far clock nets. The shift stagger's smallest gap is 1.497 ns at
+  late after the fix step buffered 23 of its far clock nets. Those
+  long clock nets are made after global route, where the split drivers stay beside the first driver
+  (`flow/eco.tcl`); the routed fix treats them where they show, and their cause lies in that split. The shift stagger's smallest gap is 1.497 ns at
   SS, 3 ps short of 1.5 ns, with the engine groups' edges later with their pins. Design review C3, C6, C8,
   C10 and C11 are open.
 - DRC, a `tool:` row, tried again with signoff 1.6d on the sixth run: the slice's deck draws the slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines, and `scripts/drc_markers.py` places every one of its 3,126 M4.W.3 markers (1,544 on VDD, 1,582 on VSS) inside a pin stripe of those memories (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a memory.
