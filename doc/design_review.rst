@@ -7,7 +7,10 @@ hazards. Each row below is a fault that was shown with a failing case, with the 
 carries and the test or run that covers it. R1 to R13 come from the first review of the plan, S1 to S3 from
 a second review of the plan and the specification, and C1 to C11 from a review of the slice's clock structure
 (Specification, Clock tree), worked on a trial build of it with placement estimates through ``func``,
-``shift`` and ``capture`` at SS and FF. A fix marked open has not been made.
+``shift`` and ``capture`` at SS and FF. C12 onward come from a review of the routed structure of the sixth
+routed run (flow of ``2c5e383``) with sign-off parasitics, worked through ``func``, ``shift`` and ``capture``
+at SS and FF, and the Fix cells of C6 and C8 to C11 carry that run's figures. A fix marked open has not been
+made.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +174,10 @@ a second review of the plan and the specification, and C1 to C11 from a review o
      - The top's scan clock lags by 250 ps at its port and every engine group is padded to it, about 1.1 ns
        of insertion in ``shift`` with 161 buffers, while the edge gaps leave 193 to 487 ps over 1.5 ns.
      - moderate
-     - Open: pad a group only where its gap to a neighbour would fall under 1.5 ns.
+     - Open: pad a group only where its gap to a neighbour would fall under 1.5 ns. On the sixth routed run
+       (``2c5e383``) the scan clocks carry 93 buffers, the top group sees 887 to 1,102 ps in ``shift`` at SS,
+       and the smallest gap is 1.497 ns at SS, from engine 1's latest register to engine 2's lockup latches,
+       which lead that engine's registers by 320 ps. Between registers alone the gaps are 1.816 to 1.906 ns.
      - edge gaps at the registers (``scripts/stagger.sh``)
    * - C7
      - The trunk balance compared the top's mean with the engines' latest arrival, which left the engines
@@ -184,21 +190,99 @@ a second review of the plan and the specification, and C1 to C11 from a review o
      - Twelve trim buffers stand at branch entries, padding per branch, and the branches meet within 13 ps
        only on the fitted wire figures.
      - moderate
-     - Open: size or place the distribution stages per branch.
+     - Open: size or place the distribution stages per branch. On the sixth routed run (``2c5e383``) the
+       branches carry 11 trim and 6 balance buffers (BUFx4), 45 to 111 ps per branch at SS, and their means
+       are 51.4 ps apart at SS and 52.5 ps at FF. Padded with cells at SS, the branches drift apart at FF,
+       where wire counts for more: dispatch against merge is 22.9 ps at SS and 42.5 ps at FF.
      - branch means in ``scripts/clock_tree.sh``
    * - C9
      - ``axi_phase`` stands beside its pin and hangs on a leaf 130 um away: hold from ``clk_axi_en``
        -52.9 ps at FF.
      - moderate
-     - Hold repair at FF in the merged mode; a leaf beside it is open.
+     - Hold repair at FF in the merged mode. A leaf beside it is open. On the sixth routed run (``2c5e383``)
+       ``axi_phase`` hangs on a fix-step buffer 45 um away (C14), and its clock arrives 78.9 ps after the
+       reference register's at FF. With eight hold buffers the path holds by +6.6 ps in ``func`` at FF and
+       misses by -30.3 ps in ``shift`` and ``capture`` at FF (C16).
      - ``func`` hold at FF in sign-off
    * - C10
      - The merge gate's register centroid lies inside a FIFO memory, and legalization moved the gate 25 um.
      - minor
-     - Open.
+     - Open. On the sixth routed run (``2c5e383``) the merge gate stands 23.1 um from its centroid, which
+       still lies in ``u_fifo_lo``, and the stage gate's centroid lies in ``u_slot2``, 38.3 um from that gate.
      - the structure's log
    * - C11
      - The trunk nets are single segments of up to 249 um (193 ps of slew at SS).
      - minor
-     - Open: a buffer at mid-span.
+     - Open: a buffer at mid-span. On the sixth routed run (``2c5e383``) the net from the root's delay buffer
+       to the two pair buffers spans 243 um and reads 119.4 ps of slew at SS, and the trunk buffer's net to
+       the six branches reaches 101 um with 118.8 ps.
      - slew at SS in sign-off
+   * - C12
+     - On the sixth routed run (``2c5e383``) the top group's 24 lockup latches stand at the west edge, 4 um
+       below engine 0's scan inputs and about 180 um from the buffer of the south free branch, on whose tree
+       they hang. The tree reaches them over wires of about 80 um, and fix buffers stand ahead of 16 of them,
+       most behind split drivers as well (C14). Their clocks arrive at 525.1 ps on average at SS, against
+       462.1 ps for the branch's other 40 sinks. Hold from ``u_dispatch/load_data[203]`` into
+       ``u_scan_lockup_9_0`` is -10.1 ps at FF in ``shift``, ``capture`` and ``func``, with the latch's clock
+       130.6 ps after the launching register's. The latches also raise the branch's mean to 485.8 ps, which
+       leaves the branch means 51.4 ps apart at SS (27.7 ps without them).
+     - serious
+     - Open: each latch is to stand beside the top flop that feeds it, on that flop's leaf.
+     - ``shift`` and ``capture`` hold at FF in sign-off, branch means in ``scripts/clock_tree.sh``
+   * - C13
+     - The engines' Liberty views are written without wire parasitics. In this OpenROAD build
+       ``extract_parasitics`` leaves the timer's nets unannotated (37,948 drivers in the engine), and the view
+       session writes the model after it without reading the parasitics back. On the sixth routed run
+       (``2c5e383``) the slow view gives a clock tree path of 199.6 to 256.2 ps, while the engine with its
+       sign-off parasitics puts its registers 280.9 to 311.1 ps after its pin at SS (159.5 to 178.8 ps at FF,
+       against 115.0 to 149.4 ps). The arc from ``clk`` to ``inst_data[25]`` at its 21.6 fF reads 382.3 ps at
+       SS in the view, as in the engine timed without wires, and 518.8 ps with the parasitics. Timed flat, the
+       four engines' registers arrive at means of 545.4 to 558.5 ps at SS against 443.3 ps for the top's,
+       about 106 ps late (48.7 ps at FF), where ``scripts/clock_tree.sh`` reads 28.9 and 7.5 ps from the
+       views. Flat ``func`` setup is -58 ps at SS, with ``inst_data[25]`` of engine 3 into
+       ``u_merge/high_word[25]`` at -46.2 ps, a path that the slice's sign-off on the views passes by
+       +112.8 ps.
+     - serious
+     - Open: the view session is to read the extracted parasitics back before it writes the model, and the
+       engine insertion in the specification (Clock tree) and every balance against the engines follow the new
+       views.
+     - flat timing across the levels (``scripts/flat_timing.sh``), ``func`` setup at SS
+   * - C14
+     - After global route a clock net with too much slew gets a twin driver on the spot of the first, and
+       later rounds split the twins again. On the sixth routed run (``2c5e383``) eight drivers of one leaf net
+       (``clkbuf_3_3_0_clkcore_free0_net`` and its twins) stand together at x = 78 to 79 um, the twins each
+       driving one or two loads 80 to 86 um away, and the net above them has 22 loads instead of 7 and
+       134.9 ps of slew at SS. The routed fix step then put 23 buffers (``clkfix``) at far loads. Registers
+       behind both stages are late against their neighbours: ``u_stage_ctrl/queue[13]`` sees its clock at
+       535.4 ps at SS, ``queue[12]`` 6 um away at 469.3 ps. Hold from ``u_dispatch/fetch_tag[3]`` into the
+       scan input of ``queue[13]`` is -27.6 ps at FF and -25.5 ps at SS in ``shift`` and ``capture``. One fix
+       buffer stands midway between ``axi_phase`` and ``u_dispatch/idle[0]``, about 90 um apart, and hold from
+       ``u_dispatch/given[0]`` into ``idle[0]`` is -0.9 ps at SS in ``func``.
+     - serious
+     - Open: the far loads of a leaf are to get a driver of their own at their place, built and balanced with
+       the branch, in place of the split twins and the fix buffers.
+     - ``shift`` and ``capture`` hold at SS and FF and ``func`` hold at SS in sign-off, branch means in
+       ``scripts/clock_tree.sh``
+   * - C15
+     - The balance after global route gives each engine's clock pin a chain of BUFx4 counted at 20 ps a buffer
+       and spaced along the way from its pair buffer. On the sixth routed run (``2c5e383``) it asked for 31 ps
+       (two buffers a pin), but a stage with its wire takes 36 to 41 ps at SS, and the chains add 77.5 to
+       89.0 ps at SS (44.4 to 50.5 ps at FF) from their first buffer to the pin. The next round judged them on
+       placement estimates (573.4 against 565.9 ps) and stopped. On the views the engines' registers arrive
+       28.9 ps after the top's at SS, over the 25 ps limit.
+     - moderate
+     - Open: a chain is to be sized from the stage delay with its wire, on the parasitics that measured the
+       need, and checked on the same parasitics.
+     - top against engines in ``scripts/clock_tree.sh``, flat timing across the levels
+   * - C16
+     - In ``shift`` and ``capture`` every input counts from the mean arrival of the top's scan clock, which
+       reaches the root mux about 306 ps later than ``clk`` at FF through the 250 ps lag and the line from the
+       west edge. That path is not common to the port's reference register and the capturing one, so its
+       derate lands in every input's hold check. On the sixth routed run (``2c5e383``) hold from
+       ``fab_in_data[0]`` into ``u_fab_rx/data_q[0]`` is +9.4 ps in ``func`` and -27.5 ps in ``shift`` and
+       ``capture`` at FF, and +43.1 ps in ``func`` and +38.7 ps in ``shift`` with the derate taken off.
+       ``clk_axi_en`` into ``axi_phase`` reads -30.3 ps and ``core_rst_n`` into the core reset synchronizer
+       -26.4 ps the same way.
+     - serious
+     - Open: a shorter path from the scan clock pin to the root mux (C6).
+     - ``shift`` and ``capture`` hold at FF in sign-off
