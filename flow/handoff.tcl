@@ -22,6 +22,9 @@ if {[info exists ::env(MODE)]} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $handoff/${top}_$corners.spef
+# the model sees the wires only once they are read back
+read_spef $handoff/${top}_$corners.spef
+report_parasitic_annotation
 
 # timing model, with test_mode free so that the functional and the scan clock pins both get arcs
 # the level's SDC is not read here: a model counts an input's driving cell into every arc of the clock

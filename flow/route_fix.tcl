@@ -132,7 +132,200 @@ proc fix_clock_slew {limit corner} {
   return $count
 }
 
+# signal pins over fix_signal_slew_limit at the step's corner, judged on the extracted parasitics, which the
+# placement estimate under-reads where the router detours (a net across an engine runs on M2 and M3 round
+# its top edge): the net gets a buffer at the middle of its routed path from the driver to its slowest pin,
+# where a block leaves a site, and the loads beyond that point move to it
+proc route_graph {net} {
+  set graph [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $graph }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set nodes [dict create]
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict set nodes $point 1
+      if {$previous ne "" && $previous ne $point} { lappend segments [list $previous $point] }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    }
+  }
+  # the router ends a path on the middle of another, so each segment is cut at every point on it
+  foreach segment $segments {
+    lassign $segment from to
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set on {}
+    foreach node [dict keys $nodes] {
+      lassign $node x y
+      if {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+        lappend on [list $node [expr {abs($x - $x0) + abs($y - $y0)}]]
+      }
+    }
+    set on [lsort -integer -index 1 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] a da
+      lassign [lindex $on $i] b db
+      if {$db == $da} continue
+      dict lappend graph $a [list $b [expr {$db - $da}]]
+      dict lappend graph $b [list $a [expr {$db - $da}]]
+    }
+  }
+  return $graph
+}
+proc nearest_node {graph xy} {
+  set best ""
+  set distance inf
+  foreach node [dict keys $graph] {
+    set d [expr {abs([lindex $node 0] - [lindex $xy 0]) + abs([lindex $node 1] - [lindex $xy 1])}]
+    if {$d < $distance} { set best $node; set distance $d }
+  }
+  return $best
+}
+# distances and predecessors from one node
+proc route_distances {graph start} {
+  set distance [dict create $start 0]
+  set previous [dict create]
+  set open [list $start]
+  while {[llength $open]} {
+    set node [lindex [lsort -integer -index 1 [lmap n $open {list $n [dict get $distance $n]}]] 0 0]
+    set open [lsearch -all -inline -exact -not $open $node]
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      set d [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $d < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} { lappend open $next }
+        dict set distance $next $d
+        dict set previous $next $node
+      }
+    }
+  }
+  return [list $distance $previous]
+}
+proc inside_block {x y} {
+  foreach box $::fix_block_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+proc fix_signal_slew {limit corner master} {
+  set block [ord::get_db_block]
+  set ::fix_block_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::fix_block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set_max_transition $limit [current_design]
+  set report [file tempfile path]
+  close $report
+  report_check_types -max_slew -violators > $path
+  # back to the libraries' default_max_transition
+  set_max_transition 320 [current_design]
+  set stream [open $path]
+  set nets {}
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    dict set nets [$net getName] 1
+  }
+  close $stream
+  file delete $path
+
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set graph [route_graph $net]
+    if {![dict size $graph]} { puts "route fix: $name has no wires, left"; continue }
+    # the slowest load and the path to it
+    set slowest ""
+    set worst -1
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || $iterm eq $driver} continue
+      lappend loads $iterm
+      set slew [pin_slew [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
+      if {$slew > $worst} { set worst $slew; set slowest $iterm }
+    }
+    if {$slowest eq ""} continue
+    set start [nearest_node $graph [lrange [$driver getAvgXY] 1 2]]
+    lassign [route_distances $graph $start] distance previous
+    set end [nearest_node $graph [lrange [$slowest getAvgXY] 1 2]]
+    if {![dict exists $distance $end]} { puts "route fix: $name has no routed path to its slowest pin, left"; continue }
+    set path [list $end]
+    while {[lindex $path 0] ne $start} { set path [linsert $path 0 [dict get $previous [lindex $path 0]]] }
+    set half [expr {[dict get $distance $end] / 2.0}]
+    # points along the path every 100 nm, the one nearest the middle outside every block
+    set best ""
+    set best_off inf
+    set beyond ""
+    for {set i 1} {$i < [llength $path]} {incr i} {
+      lassign [lindex $path [expr {$i - 1}]] x0 y0
+      lassign [lindex $path $i] x1 y1
+      set d0 [dict get $distance [lindex $path [expr {$i - 1}]]]
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      for {set s 0} {$s < $length} {incr s 100} {
+        set x [expr {$x0 + ($x1 - $x0) * $s / double($length)}]
+        set y [expr {$y0 + ($y1 - $y0) * $s / double($length)}]
+        set off [expr {abs($d0 + $s - $half)}]
+        if {$off < $best_off && ![inside_block $x $y]} {
+          set best [list $x $y]
+          set best_off $off
+          set beyond [lindex $path $i]
+        }
+      }
+    }
+    if {$best eq ""} { puts "route fix: $name has no site along its path, left"; continue }
+    # the loads whose path from the driver runs through the node after the buffer
+    set moved {}
+    foreach iterm $loads {
+      set node [nearest_node $graph [lrange [$iterm getAvgXY] 1 2]]
+      while {$node ne $start && $node ne $beyond && [dict exists $previous $node]} { set node [dict get $previous $node] }
+      if {$node eq $beyond || $iterm eq $slowest} { lappend moved $iterm }
+    }
+    set stem slewfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $stem]
+    set output [odb::dbNet_create $block ${stem}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {round([lindex $best 0])}] [expr {round([lindex $best 1])}]
+    $buffer setPlacementStatus PLACED
+    puts "route fix: net $name, slowest pin [[$slowest getInst] getName]/[[$slowest getMTerm] getName]\
+      [format %.1f $worst] ps at $corner, routed path [format %.1f [expr {[dict get $distance $end] / 1000.0}]] um,\
+      [llength $moved] of [llength $loads] loads to $stem at [format {%.1f %.1f} {*}[lmap v $best {expr {$v / 1000.0}}]]"
+  }
+  return $count
+}
+
 set clock_fixes 0
+set signal_fixes 0
+if {"signal" in $actions} {
+  set signal_fixes [fix_signal_slew $fix_signal_slew_limit $corner $fix_signal_buffer]
+  estimate_parasitics -placement
+  foreach loaded $corners {
+    read_spef -corner $loaded $spef
+  }
+}
 if {"clock" in $actions} {
   set clock_fixes [fix_clock_slew $fix_clock_slew_limit $corner]
   estimate_parasitics -placement
@@ -187,7 +380,7 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-puts "route fix: $clock_fixes clock buffers; cells added by master: $added; $resized resized;\
+puts "route fix: $clock_fixes clock buffers, $signal_fixes slew buffers; cells added by master: $added; $resized resized;\
   [dict size $changed] nets to route again"
 # pins on which an earlier session of this step found no access point (DRT-1231): their nets lose their
 # wires too

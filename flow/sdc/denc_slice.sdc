@@ -69,6 +69,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# transition limit of every pin; the engines' timing views carry none on their pins, so without it no repair
+# and no check would see a slow edge at an engine input
+set_max_transition 320 [current_design]
+
 # clk: fabric ports and the AXI phase
 if {$mode in {func merged}} {
   set outside [at_mean_arrival clk]

@@ -8,11 +8,17 @@ set route_eco_steps {
   {swap func slow}
 }
 
-# what a fix step repairs at its corner: clock-pin slew, slew, load and fanout (design) and hold at SS (the
-# step at FF that was left out repaired {hold})
+# what a fix step repairs at its corner: slew on the extracted wires (signal), clock-pin slew, slew, load
+# and fanout on placement estimates (design) and hold at SS (the step at FF that was left out repaired
+# {hold})
 set fix_actions {
-  slow {clock design hold}
+  slow {signal clock design hold}
 }
+# pins' slew (ps) at SS on the extracted wires above which the net gets a buffer at the middle of its routed
+# path: on the sixth routed slice the nets round the engines' top edge read 3.7 times their estimate, which
+# repair_design never sees; 290 ps leaves the new wires 10% under the specification's 320 ps
+set fix_signal_slew_limit 290
+set fix_signal_buffer BUFx12f_ASAP7_75t_L
 # hold margin (ps) of the fix steps' repair, as after the tree, so that the swap step's guard below still
 # finds room
 set fix_hold_margin 10
