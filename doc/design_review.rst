@@ -243,9 +243,10 @@ made.
        ``u_merge/high_word[25]`` at -46.2 ps, a path that the slice's sign-off on the views passes by
        +112.8 ps.
      - serious
-     - Open: the view session is to read the extracted parasitics back before it writes the model, and the
-       engine insertion in the specification (Clock tree) and every balance against the engines follow the new
-       views.
+     - The view and hand-off sessions write the extracted parasitics and read them back before the model
+       (``2c391f6``). The slow view's tree path is now 270.4 to 322.2 ps, the specification's engine insertion
+       (Clock tree) follows it, and every balance against the engines reads the new views from the seventh
+       routed run on.
      - flat timing across the levels (``scripts/flat_timing.sh``), ``func`` setup at SS
    * - C14
      - After global route a clock net with too much slew gets a twin driver on the spot of the first, and

@@ -393,9 +393,9 @@ north strip. Only the leaves below each branch's gate or buffer are left to the 
 clock reaches the scan clock gate through a buffered line from its port, so ``shift`` and ``capture`` see
 the same tree below the mux as ``func``.
 
-An engine's registers see its pin's arrival plus the engine's own insertion, 202 to 256 ps at SS and 116 to
-149 ps at FF in the engine's views. The pins lie about 300 um of wire and three buffers from the port, which
-puts the engines' registers near 450 ps at SS. The top's own path (port, root, mux, trunk, three
+An engine's registers see its pin's arrival plus the engine's own insertion, 270 to 322 ps at SS and 155 to
+183 ps at FF in the engine's views with their extracted wires. The pins lie about 300 um of wire and three
+buffers from the port, which puts the engines' registers near 500 ps at SS. The top's own path (port, root, mux, trunk, three
 distribution buffers, a gate and three or four leaf levels) comes to about the same, and whichever of the two
 is shorter gets the difference as one delay in its trunk. In that place it is common to every top-to-top (or
 engine-to-engine) path, and common path pessimism removal takes it out of them.

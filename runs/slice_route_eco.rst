@@ -233,3 +233,33 @@ modes onto one of them (``u_stage_ctrl/queue[13]``). The balance after global ro
 mean tree path, overshot: its chains at the engines' clock pins were judged on placement estimates, and the
 pins arrive about 65 ps later than in the fifth run, which costs the flat timing's boundary into ``u_merge``
 and 11 ps of the stagger gap.
+
+Probes of the sixth run's database
+----------------------------------
+
+Two faults that the sixth run's sign-off could not show were found on its database (``final.odb``, flow of
+``2c5e383``) afterwards.
+
+The engines' timing views had no wires. ``flow/views.tcl`` called ``extract_parasitics`` and wrote the model
+straight after it, but in this OpenROAD build the extraction annotates nothing until its SPEF is read back
+(37,948 engine drivers unannotated). The views were therefore the engine timed without wires. Read against
+the engine with its sign-off parasitics, the slow view's clock tree path was 199.6 to 256.2 ps where the
+registers sit 280.9 to 311.1 ps after the pin, and the arc from ``clk`` to ``inst_data[25]`` read 382.3 ps
+against 518.8 ps (design review, C13). Every balance against the engines, the slice's sign-off across the
+engine boundary and ``scripts/clock_tree.sh`` rested on those views, while flat timing, which reads both
+netlists with their own parasitics, showed the boundary at -46 ps. The view and hand-off sessions now write
+the SPEF and read it back before the model (``2c391f6``); the typical view's tree path went from 145.6 to
+188.0 ps to 196.4 to 232.8 ps.
+
+The engines' views also carry no transition limit on their pins, and the slice's SDC set none, so neither
+``repair_design`` nor sign-off's ``max_slew`` judged the slice's nets into the engines. With the 320 ps limit
+set on the whole design, an OpenROAD session on the extracted database read 560 pins over it at SS, 537 of
+them engine inputs (``u_engine3`` 261, ``u_engine2`` 235, ``u_engine1`` 35, ``u_engine0`` 6), worst
+``u_engine3/load_data[42]`` at 899.7 ps. They are the load bus, one driver near the west end fanning out
+along the row's south edge to three or four engines over 260 to 370 um of route. The SDC now sets the limit
+on every pin (``2c391f6``), so placement's repair buffers the bus and sign-off checks it.
+
+The same session tried the routed fix step's new slew repair on that database (``fix_signal_slew`` in
+``flow/route_fix.tcl``, limit 290 ps). It found 295 nets, put a BUFx12f at the middle of each net's routed
+path to its slowest pin (T junctions split, points inside a block skipped), and legalized them with every
+other cell locked (largest move 4.0 um). It was not routed.
