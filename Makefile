@@ -59,7 +59,7 @@ endef
 define run
 	@echo "$* $(1)"
 	@start=$$(date +%s); \
-	LEVEL=$* LEVEL_DIR=$(@D) RTL="$(RTL_$*)" $(2) > $(@D)/$(1).log 2>&1; status=$$?; \
+	FLOW_STAGE=$(1) LEVEL=$* LEVEL_DIR=$(@D) RTL="$(RTL_$*)" $(2) > $(@D)/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(($$(date +%s) - start)) s status $$status" >> $(@D)/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(@D)/$(1).log; exit $$status; fi
 endef

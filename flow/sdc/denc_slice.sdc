@@ -70,8 +70,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # transition limit of every pin; the engines' timing views carry none on their pins, so without it no repair
-# and no check would see a slow edge at an engine input
-set_max_transition 320 [current_design]
+# and no check would see a slow edge at an engine input. The flow repairs those nets on the routed database
+# (flow/route_fix.tcl), not before: with the limit from placement on, the dispatch paths came out longer and
+# the last global route read -172 ps against -36 ps without (runs/slice_tree.rst, seventh run)
+if {![info exists ::env(FLOW_STAGE)] || $::env(FLOW_STAGE) ni {floorplan place cts cts_scan cts_shift grt grt_shift grt_eco}} {
+  set_max_transition 320 [current_design]
+}
 
 # clk: fabric ports and the AXI phase
 if {$mode in {func merged}} {
