@@ -437,3 +437,85 @@ Global route, func at SS as each round's global route reads it before the round 
 The merged-mode report at FF after the rounds read hold -54.0 ps. The rounds took 17 minutes and the
 detailed route 33 (from 35 and 65 minutes in the fifth run); the route ended with no violation. The
 repair on the routed database follows in runs/slice_route_eco.rst (sixth run).
+
+Seventh run
+-----------
+
+The engine's timing views now carry its extracted wires (``2c391f6``, runs/slice_route_eco.rst, probes of
+the sixth run), so the tree stage and the balance after global route see the engines' registers 270 to
+322 ps after their pins at SS instead of 200 to 256 ps. Two runs (8 threads up to the tree, 6 after) started
+from the same synthesis and engine views, and differ only in the slice's SDC: run A set the 320 ps transition
+limit on every pin from placement on, so that ``repair_design`` buffered the load bus into the engines there;
+run B, the SDC of the sixth run, left those nets to the routed database.
+
+.. code-block:: text
+
+   run A  grt_eco.log  clock balance: target 630.3 ps
+                       clock balance: own registers 635.5 ps, block registers 558.7 ps
+                       clock balance: own registers 670.7 ps, block registers 674.2 ps
+   run B  grt_eco.log  clock balance: target 542.6 ps
+                       clock balance: own registers 529.8 ps, block registers 503.0 ps
+                       clock balance: own registers 611.0 ps, block registers 597.8 ps
+
+Global route, func at SS as each round's global route reads it before the round repairs (pins over 320 ps
+counted once each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Run A WNS
+     - Run A TNS
+     - Run A pins over
+     - Run B WNS
+     - Run B TNS
+     - Run B pins over
+   * - balance
+     - -203.5 ps
+     - -6,573 ps
+     - 489
+     - -421.2 ps
+     - -52,989 ps
+     - 139
+   * - round 1
+     - -287.4 ps
+     - -4,244 ps
+     - 508
+     - -423.2 ps
+     - -52,065 ps
+     - 155
+   * - round 2
+     - -88.4 ps
+     - -4,315 ps
+     - 199
+     - -169.0 ps
+     - -2,382 ps
+     - 62
+   * - round 3
+     - -202.7 ps
+     - -7,117 ps
+     - 121
+     - -2.6 ps
+     - -7 ps
+     - 42
+   * - last global route
+     - -172.2 ps
+     - -1,127 ps
+     - 138
+     - -35.8 ps
+     - -42 ps
+     - 36
+
+The merged-mode report at FF read hold -102.9 ps in run A and -48.9 ps in run B. Run A's worst path at the
+last global route runs from ``u_dispatch/fetch_slot[3]`` through the load-data select into
+``u_dispatch/load_data[238]``: its leaf clock arrives 149 ps after the capturing one's, a BUFx5 on the
+select takes 276 ps behind an input slew of 570 ps, and an AO21x1 drives 13 fF of wire in 246 ps. Run A
+placed 3,236 buffers in placement's repairs against 3,779 in run B, and the two placements differ from the
+first repair on; which of run A's buffers pushed the dispatch logic apart was not isolated. Run B's worst are the load data from the staging
+memories into ``u_dispatch`` (-35.8 ps), as in the sixth run. Run A was stopped after its detailed route,
+since its last global route was far from met; run B went on to the routed repair, where the fix step judges
+the engine inputs on extracted wires. The committed SDC applies the limit from the routed database on
+(``0bf2cef``), which gives run B's flow.
+
+Both balances now land well above the specification's 550 ps mean insertion at SS: the engines' registers
+sit about 300 ps behind their pins, and the chains at the pins and the branch pads stack on that.
