@@ -8,11 +8,12 @@ set route_eco_steps {
   {swap func slow}
 }
 
-# what a fix step repairs at its corner: slew on the extracted wires (signal), clock-pin slew, slew, load
-# and fanout on placement estimates (design) and hold at SS (the step at FF that was left out repaired
-# {hold})
+# what a fix step repairs at its corner: slew on the extracted wires (signal), clock-pin slew, and slew, load
+# and fanout on placement estimates (design). Hold is left to the repairs before routing: on the seventh
+# routed slice the step's hold repair put 109 BUFx2 on the fabric inputs, whose routed wires took func setup
+# at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
 set fix_actions {
-  slow {signal clock design hold}
+  slow {signal clock design}
 }
 # pins' slew (ps) at SS on the extracted wires above which the net gets a buffer at the middle of its routed
 # path: on the sixth routed slice the nets round the engines' top edge read 3.7 times their estimate, which
