@@ -263,3 +263,53 @@ The same session tried the routed fix step's new slew repair on that database (`
 ``flow/route_fix.tcl``, limit 290 ps). It found 295 nets, put a BUFx12f at the middle of each net's routed
 path to its slowest pin (T junctions split, points inside a block skipped), and legalized them with every
 other cell locked (largest move 4.0 um). It was not routed.
+
+Seventh run
+-----------
+
+The seventh run's routed database is run B of runs/slice_tree.rst (seventh run): the engine views with
+their wires, and no transition limit on the engines' inputs before the routed database. Its detailed route
+ended with no violation. The fix step (``flow/route_fix.tcl``, merged mode at SS) now judges slew on the
+extracted wires first (``fix_signal_slew``, 290 ps), and its global limit of 320 ps on every pin brings the
+engines' inputs into the later ``repair_design`` too.
+
+With hold among the fix step's actions (flow of ``0bf2cef``):
+
+.. code-block:: text
+
+   route fix: merged at slow: signal clock design hold
+   route fix: 23 clock buffers, 324 slew buffers; cells added by master: BUFx12f_ASAP7_75t_L 324
+     BUFx4_ASAP7_75t_L 23 BUFx16f_ASAP7_75t_R 162 BUFx6f_ASAP7_75t_L 19 BUFx12f_ASAP7_75t_R 2
+     BUFx2_ASAP7_75t_R 109; 8 resized; 1107 nets to route again
+   route_eco_0_droute.log   Number of violations = 11440 (first pass) ... 22 ... 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, after
+     - ``func`` SS WNS
+     - ``func`` SS TNS
+     - Pins over 320 ps (SS)
+     - merged FF hold
+   * - detailed route (merged SS)
+     - met
+     - 0
+     - not counted
+     - hold at SS -18.1 ps
+   * - fix step
+     - -378.9 ps
+     - -3,660 ps
+     - 28
+     -
+   * - 164 flavor swaps
+     - -240.5 ps
+     - -2,294 ps
+     - 48
+     - -59.7 ps
+
+The fix step's own hold repair caused the setup misses. It put 109 BUFx2 on the fabric inputs for the
+merged mode's input holds at SS (design review C16), and their wires, routed, came out far longer than the
+placement estimate it judged them on (``hold13987/A`` at 1,023.7 ps of slew), so ``u_fab_rx/data_q[28]``
+missed by 240.5 ps after the swaps. The slew that remains is on those hold buffers and on the first half of
+the longest nets that the slew repair split once. This database was not signed off. The fix step now leaves
+hold to the repairs before routing (``357a3c3``), and the step ran again on the same routed database.
