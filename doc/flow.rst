@@ -304,7 +304,9 @@ what the slice's tree will achieve.
 
 The engine's timing views are written from the routed engine with its extracted parasitics, in one
 session per corner (slow, typical and fast), from an SDC without port drivers, since a view would count the
-clock pin's driver into every arc. The view carries arcs for both ``clk`` and ``scan_clk`` and the clock tree
+clock pin's driver into every arc. ``extract_parasitics`` annotates nothing by itself in this OpenROAD build,
+so the session writes the SPEF and reads it back before the model; views written straight after the
+extraction were the engine without wires (up to the sixth routed slice). The view carries arcs for both ``clk`` and ``scan_clk`` and the clock tree
 latency of each. The abstract obstructs M1 to M6 over the whole engine.
 
 Clock trees
@@ -473,6 +475,13 @@ estimate with the wire figures fitted to extraction and reads the SPEF over it, 
 changes are estimated. After ``global_route -start_incremental`` it records every cell (master, place,
 orientation) and every net's pins, then, as ``fix_actions`` names for its corner:
 
+- at SS, judged on the extracted wires, gives each net with a pin over ``fix_signal_slew_limit`` (290 ps) a
+  BUFx12f at the middle of its routed path from the driver to its slowest pin (the path read from the
+  net's wires, each segment cut where another ends on it, the point moved along the path out of any
+  block), and the loads beyond that point move to it. The placement estimate misses these nets, since
+  the router takes them round the engines, and the slice's SDC sets the 320 ps limit on the engines' inputs
+  only from the routed database on (``FLOW_STAGE``), because with it from placement on the last global
+  route of the seventh run read -172 ps against -36 ps without;
 - at SS, gives the far loads of each clock net whose clock pins have more than ``fix_clock_slew_limit``
   (57 ps) of slew a buffer of their own, placed at the centroid of the pins over the limit and fed by the
   net: the loads nearer that centroid than the net's driver move to it. The nets over 55 ps at TT on the
@@ -482,7 +491,9 @@ orientation) and every net's pins, then, as ``fix_actions`` names for its corner
   fixed;
 - at SS, repairs slew, load and fanout (``repair_design`` with the level's 10% margin);
 - at its corner, repairs hold in every mode (``repair_timing -hold``, margin ``fix_hold_margin``, 10 ps),
-  which keeps setup at the corner loaded;
+  which keeps setup at the corner loaded. The flow's step leaves this out: on the seventh routed slice its
+  109 hold buffers on the fabric inputs, judged on placement estimates, routed long and took ``func`` setup
+  at SS to -379 ps;
 
 and then:
 
