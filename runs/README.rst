@@ -198,3 +198,23 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_tree.rst, slice_route_eco.rst
+   * - slice seventh run A: engine views with their wires, transition limit on every pin from placement on
+     - ``2c391f6``
+     - detailed route (stopped)
+     - -172.2 on the last global route
+     - -1,127
+     - -102.9 ps (merged FF, global route)
+     - 0
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_tree.rst
+   * - slice seventh run B: engine views with their wires, the limit from the routed database on; fix step for slew on extracted wires, without hold
+     - ``2c391f6`` to global route, ``357a3c3`` after
+     - GDS with four engines, sign-off of every mode
+     - -10.7 (one port path; -35.8 on the last global route)
+     - -10.7
+     - -32.5 ps (``func`` FF), -70.0 ps (``shift`` FF)
+     - 0
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_tree.rst, slice_route_eco.rst

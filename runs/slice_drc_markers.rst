@@ -85,3 +85,7 @@ The sign-off of ``2c5e383`` (signoff 1.6d, 279 of the die's 1,392 windows) gives
 ``scripts/drc_markers.py`` on ``build/signoff/denc_slice/drc/violations.txt`` with the final DEFs of both
 levels places every one on a ``fakeram7_128x64`` pin shape (1,544 on VDD, 1,582 on VSS), none off them.
 
+
+The sign-off of the seventh routed slice (signoff 1.6d) gives 3,126 markers of M4.W.3 again, and
+``scripts/drc_markers.py`` places every one inside a ``fakeram7_128x64`` pin stripe of an engine (1,544 on VDD,
+1,582 on VSS), none off them. The engine's layout is the same as in the sixth run, so the markers are too.

@@ -313,3 +313,83 @@ placement estimate it judged them on (``hold13987/A`` at 1,023.7 ps of slew), so
 missed by 240.5 ps after the swaps. The slew that remains is on those hold buffers and on the first half of
 the longest nets that the slew repair split once. This database was not signed off. The fix step now leaves
 hold to the repairs before routing (``357a3c3``), and the step ran again on the same routed database.
+
+Without hold in the fix step (flow of ``357a3c3``), on the same routed database:
+
+.. code-block:: text
+
+   route fix: merged at slow: signal clock design
+   route fix: 23 clock buffers, 324 slew buffers; cells added by master: BUFx12f_ASAP7_75t_L 324
+     BUFx4_ASAP7_75t_L 23 BUFx16f_ASAP7_75t_R 162 BUFx6f_ASAP7_75t_L 19 BUFx12f_ASAP7_75t_R 2;
+     8 resized; 889 nets to route again
+   route_eco_0_droute.log   Number of violations = 10726 (first pass) ... 0
+   route eco: 68 cells to SLVT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, after
+     - ``func`` SS WNS
+     - ``func`` SS hold
+     - Pins over 320 ps (SS)
+     - merged FF hold
+   * - fix step
+     - -18.1 ps (one endpoint)
+     - -1.7 ps
+     - 7
+     -
+   * - 68 flavor swaps
+     - -18.1 ps
+     - -1.7 ps
+     - 9
+     - -70.0 ps
+
+The one setup miss is ``fab_in_data`` into ``u_fab_rx/data_q[192]``, a port path that the swaps leave. The
+slew left at SS is on the first half of four nets that one buffer did not split enough (worst
+``slewfix_224_place6305/A`` at 367.5 ps), a ``u_merge`` gate input and two dispatch leaf buffers' inputs.
+The whole repair with the finish took 47 minutes (8 threads).
+
+Sign-off of the result (``signoff run signoff/denc_slice.toml --record``, 11 jobs, signoff 1.6d), with the
+engine views carrying their wires and the transition limit on every pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth run (``2c5e383``, views without wires)
+     - Seventh run
+   * - Setup, every mode, SS to FF
+     - met
+     - -10.7 ps, one endpoint (``func`` SS)
+   * - Hold, ``func`` SS, TT, FF
+     - -0.9, -7.2, -18.9 ps (117 endpoints at FF)
+     - -1.7, -20.8, -32.5 ps (108 endpoints at FF)
+   * - Hold, ``shift`` and ``capture`` SS, TT, FF
+     - -25.5, -27.2, -30.3 ps (340 endpoints at FF)
+     - -24.0, -54.5, -70.0 ps (273 endpoints at FF)
+   * - Pins over 320 ps (SS)
+     - 23, worst 558.6 ps (engine inputs not checked; 537 over)
+     - 10, worst 367.5 ps (every pin checked)
+   * - Clock-pin slew at TT
+     - every pin within 60 ps
+     - 2 pins over, worst 61.4 ps
+   * - Port registers outside the window
+     - none
+     - ``axi_phase``, 56.9 ps at SS
+   * - Top against engines, SS and FF (``scripts/clock_tree.sh``)
+     - 28.9 and 7.5 ps (engines late, on the views without wires)
+     - 55.2 and 23.8 ps (top late)
+   * - Branch means apart, SS and FF
+     - 51.4 and 52.5 ps
+     - 70.6 and 65.5 ps
+   * - Top mean insertion, SS and FF
+     - 443.4 and 280.8 ps
+     - 474.9 and 301.2 ps
+   * - Static drop, ``func`` and ``shift``
+     - 1.315% VDD, 1.388% VSS (``func``)
+     - 1.3% VDD, 1.388% VSS (both)
+
+Routing, the LVS trace, the die goal, the mutants (28 of 30, 19 of 20) and the static drop pass. The worse
+hold and clock figures are in part the engines' real timing, which the sixth run did not see, and in part the
+balance after global route, which now pads both the top's branches and the engines' pins (runs/slice_tree.rst,
+seventh run).

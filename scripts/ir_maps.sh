@@ -41,7 +41,7 @@ for mode in func shift; do
   for file in "$folder"/*.voltage.csv; do
     [ -f "$file" ] || continue
     net=$(basename "$file" .voltage.csv)
-    python3 scripts/own/ir_map.py --csv "$file" --png "$out/${level}_${mode}_$net.png" --title "$level $mode $net" \
+    python3 scripts/own/ir_map.py --csv "$file" --png "$out/${level}_${mode}_$net.png" --title "$level $mode $net${IR_MAPS_RUN:+, $IR_MAPS_RUN}" \
       --supply "$supply" --limit-pct "$limit_pct" || fail "cannot map $file"
     found=$((found + 1))
   done

@@ -86,6 +86,7 @@ launch clock_tree bash scripts/clock_tree.sh
 launch stagger bash scripts/stagger.sh --doc doc/scan_chains.rst
 launch slvt_share bash scripts/slvt_share.sh
 launch level_figures bash scripts/level_figures.sh
+export IR_MAPS_RUN="make signoff at $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 launch ir_maps_engine bash scripts/ir_maps.sh --level denc_engine
 launch ir_maps_slice bash scripts/ir_maps.sh --level denc_slice
 launch drc_markers "$PYTHON_EXE" scripts/drc_markers.py build/signoff/denc_slice/drc/violations.txt build/flow/denc_slice/final.def \
