@@ -58,7 +58,7 @@ made with the engine's rebuild: the eight flops of `u_emit.literal[27]`, which o
 | SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.2%) | `scripts/slvt_share.sh`, seventh run |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `2c5e383` |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `2c5e383` |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.497 ns (SS, eng1 to eng2, 3 ps short) and 1.681 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, `2c5e383` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.477 ns (SS, top to eng0; eng1 to eng2 just under 1.5 ns) and 1.640 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, seventh run |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
 | Idle ratio | at most 15% | 8.09% | `scripts/idle_ratio.sh`, `2c5e383` |
 | Slice static IR drop | 2.0% (its share of the supply at peak) | `func` and `shift` 1.3% VDD, 1.388% VSS | signoff `denc_slice`, seventh run |
