@@ -56,8 +56,8 @@ made with the engine's rebuild: the eight flops of `u_emit.literal[27]`, which o
 | Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, seventh run |
 | Slice DRC | no class beyond a stock block's | 3,126 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, seventh run |
 | SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.2%) | `scripts/slvt_share.sh`, seventh run |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, `2c5e383` |
-| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and `2c5e383` |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, seventh run |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and seventh run |
 | Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.477 ns (SS, top to eng0; eng1 to eng2 just under 1.5 ns) and 1.640 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, seventh run |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
 | Idle ratio | at most 15% | 8.09% | `scripts/idle_ratio.sh`, `2c5e383` |
@@ -96,8 +96,12 @@ shift-mode drop are those of `c6201f2` and were not drawn again for this run.
   `scripts/drc_markers.py` places every M4.W.3 marker inside a pin stripe of those memories
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a
   memory.
-- Flat timing, stagger, idle ratio and scan flush on the seventh run: see the rows of `signoff/pending` and the
-  table above.
+- Flat timing across both levels (`scripts/flat_timing.sh`, seventh run): `func` setup -60 ps at SS on the
+  port path that sign-off reads at -10.7 ps, since the flat session takes the port's reference register from
+  the mean over the engines' registers too. Every path through the engine ports now meets setup (worst
+  +10 ps into `u_merge`, from -46 ps); the hold misses are the slice's own.
+- Shift stagger (`scripts/stagger.sh`): the smallest gap at SS is 1.477 ns (top to eng0), with the top's
+  registers later against the engines'.
 - Slice mutant 8 (bit 2 of `queue_count - 1` in engine 3's `u_index` stuck at 0) survives, and
   `scripts/index_queue_proof.sh` proves it unobservable: the index queue never holds more than three
   entries (runs/slice_mutant8.rst). Mutant 20 (`core_reset_n` stuck in the stage gate's enable) only keeps
