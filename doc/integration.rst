@@ -205,59 +205,59 @@ middle as the insertion.
      - Measured by
    * - ``clk``
      - the top's registers and memories
-     - 438.6
-     - 98.0
-     - 277.4
-     - 89.8
+     - 474.9
+     - 169.8
+     - 301.2
+     - 137.6
      - ``scripts/clock_tree.sh``
    * - ``clk``
      - the engines' registers (pin arrival and the engine view's insertion)
-     - 410.3
-     - 72.0
-     - 257.8
-     - 47.3
+     - 530.2
+     - 89.2
+     - 325.1
+     - 47.8
      - ``scripts/clock_tree.sh``
    * - ``clk_axi``
      - ``axil_regs`` and the AXI reset synchronizer
-     - 432.9
-     - 5.3
-     - 277.0
-     - 4.5
+     - 473.0
+     - 6.7
+     - 301.1
+     - 6.3
      - ``scripts/clock_tree.sh`` (the AXI gate's branch)
    * - ``scan_clk_top``
      - the top's registers
-     - 985
-     - 195
-     - 627
-     - 136
+     - 997
+     - 229
+     - 628
+     - 150
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng0``
      - engine 0
-     - 878
-     - 453
-     - 507
-     - 249
+     - 812
+     - 448
+     - 467
+     - 248
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng1``
      - engine 1
-     - 845
-     - 456
-     - 487
-     - 255
+     - 824
+     - 442
+     - 474
+     - 241
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng2``
      - engine 2
-     - 804
-     - 446
-     - 464
-     - 247
+     - 766
+     - 442
+     - 443
+     - 246
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng3``
      - engine 3
-     - 977
-     - 128
-     - 562
-     - 74
+     - 961
+     - 126
+     - 555
+     - 72
      - ``scripts/stagger.sh``
 
 The specification's targets for ``clk`` are a mean insertion of the top's registers of at most 550 ps at SS
@@ -266,10 +266,11 @@ The scan groups' edges must stay at least 1.5 ns apart at the registers at both 
 balances its own registers at the far end of each port path to the slice's insertion, since every port
 budget counts from it.
 
-Every row comes from the fifth routed slice (flow of ``2dca337``) with the engine of ``39d652e``; the scan
-clock rows are in ps after each clock's own rising edge at its port, and skew is the latest less the
-earliest branch or group arrival. On this layout the top's mean leads the engines' by 28.3 ps at SS (target
-25 ps) and the branch means spread 43.9 ps at FF (target 40 ps); both are open (README, Open).
+Every row comes from the seventh routed slice, the first whose engine views carry the engine's wires, with the
+engine of ``39d652e``; the scan clock rows are in ps after each clock's own rising edge at its port, and skew
+is the latest less the earliest branch or group arrival. On this layout the engines' mean trails the top's
+by 55.2 ps at SS (target 25 ps) and the branch means spread 70.6 ps at SS and 65.5 ps at FF (target 40 ps);
+both are open (README, Open).
 
 Port budgets
 ------------

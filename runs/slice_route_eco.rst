@@ -378,7 +378,7 @@ engine views carrying their wires and the transition limit on every pin:
      - ``axi_phase``, 56.9 ps at SS
    * - Top against engines, SS and FF (``scripts/clock_tree.sh``)
      - 28.9 and 7.5 ps (engines late, on the views without wires)
-     - 55.2 and 23.8 ps (top late)
+     - 55.2 and 23.8 ps (engines late)
    * - Branch means apart, SS and FF
      - 51.4 and 52.5 ps
      - 70.6 and 65.5 ps

@@ -517,5 +517,7 @@ since its last global route was far from met; run B went on to the routed repair
 the engine inputs on extracted wires. The committed SDC applies the limit from the routed database on
 (``0bf2cef``), which gives run B's flow.
 
-Both balances now land well above the specification's 550 ps mean insertion at SS: the engines' registers
-sit about 300 ps behind their pins, and the chains at the pins and the branch pads stack on that.
+On their estimates both balances put the top's registers well above the specification's 550 ps mean
+insertion at SS: the engines' registers sit about 300 ps behind their pins, and the chains at the pins and the
+branch pads stack on that. Routed and extracted, run B's top mean is 474.9 ps at SS, with the engines' 55.2 ps
+later (runs/slice_route_eco.rst, seventh run).

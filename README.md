@@ -52,7 +52,7 @@ made with the engine's rebuild: the eight flops of `u_emit.literal[27]`, which o
 | Slice slew and load | 320 ps at every pin, the engines' inputs included | 10 pins over at SS (worst 367.5 ps), 5 at TT, 3 at FF; no load over its limit | signoff `denc_slice`, seventh run |
 | Clock-pin slew | 60 ps at TT | 2 pins over (worst 61.4 ps, `u_stage_ctrl/queue[14]`) | signoff `denc_slice`, seventh run (`clocks`) |
 | Port registers against their clock's mean | 46.85 ps | `axi_phase` 56.9 ps at SS, 51.5 ps at TT, 47.4 ps at FF; every other within | signoff `denc_slice`, seventh run (`clocks`) |
-| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 474.9 and 301.2 ps; top 55.2 ps (SS) and 23.8 ps (FF) after the engines; branches 70.6 and 65.5 ps apart | `scripts/clock_tree.sh`, seventh run |
+| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 474.9 and 301.2 ps; engines 55.2 ps (SS) and 23.8 ps (FF) after the top; branches 70.6 and 65.5 ps apart | `scripts/clock_tree.sh`, seventh run |
 | Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, seventh run |
 | Slice DRC | no class beyond a stock block's | 3,126 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, seventh run |
 | SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.2%) | `scripts/slvt_share.sh`, seventh run |
@@ -86,8 +86,8 @@ shift-mode drop are those of `c6201f2` and were not drawn again for this run.
   324 nets once at the middle of their routed paths; four of them need more than one buffer, and a `u_merge`
   gate input and two dispatch leaf buffers' inputs remain.
 - Slice clocks: `axi_phase` stands 56.9 ps from `clk`'s mean at SS (46.85 ps allowed) on a fix-step buffer, and
-  two clock pins read 61.4 ps at TT. `scripts/clock_tree.sh`: the top's registers arrive 55.2 ps after the
-  engines' at SS (25 ps allowed), and the branch means spread 70.6 ps at SS and 65.5 ps at FF (40 ps allowed).
+  two clock pins read 61.4 ps at TT. `scripts/clock_tree.sh`: the engines' registers arrive 55.2 ps after the
+  top's at SS (25 ps allowed), and the branch means spread 70.6 ps at SS and 65.5 ps at FF (40 ps allowed).
   With the engines' real insertion the balance after global route pads the top's branches and the engines'
   pins both, and the split clock drivers and their fix buffers spread the branches (design review C8, C12,
   C14, C15).
@@ -100,8 +100,8 @@ shift-mode drop are those of `c6201f2` and were not drawn again for this run.
   port path that sign-off reads at -10.7 ps, since the flat session takes the port's reference register from
   the mean over the engines' registers too. Every path through the engine ports now meets setup (worst
   +10 ps into `u_merge`, from -46 ps); the hold misses are the slice's own.
-- Shift stagger (`scripts/stagger.sh`): the smallest gap at SS is 1.477 ns (top to eng0), with the top's
-  registers later against the engines'.
+- Shift stagger (`scripts/stagger.sh`): the smallest gap at SS is 1.477 ns (top to eng0), with the engine
+  groups' edges moved by their pins' chains.
 - Slice mutant 8 (bit 2 of `queue_count - 1` in engine 3's `u_index` stuck at 0) survives, and
   `scripts/index_queue_proof.sh` proves it unobservable: the index queue never holds more than three
   entries (runs/slice_mutant8.rst). Mutant 20 (`core_reset_n` stuck in the stage gate's enable) only keeps
