@@ -387,7 +387,7 @@ engine views carrying their wires and the transition limit on every pin:
      - 474.9 and 301.2 ps
    * - Static drop, ``func`` and ``shift``
      - 1.315% VDD, 1.388% VSS (``func``)
-     - 1.3% VDD, 1.388% VSS (both)
+     - 1.315% VDD, 1.388% VSS (``func``), 1.313% and 1.388% (``shift``)
 
 Routing, the LVS trace, the die goal, the mutants (28 of 30, 19 of 20) and the static drop pass. The worse
 hold and clock figures are in part the engines' real timing, which the sixth run did not see, and in part the

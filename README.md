@@ -61,14 +61,14 @@ made with the engine's rebuild: the eight flops of `u_emit.literal[27]`, which o
 | Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.477 ns (SS, top to eng0; eng1 to eng2 just under 1.5 ns) and 1.640 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, seventh run |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
 | Idle ratio | at most 15% | 8.09% | `scripts/idle_ratio.sh`, `2c5e383` |
-| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` and `shift` 1.3% VDD, 1.388% VSS | signoff `denc_slice`, seventh run |
+| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.315% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, seventh run |
 | Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (seventh run, survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants` |
 
-The slice's sign-off of `2c5e383` ends SIGNOFF FAIL with 25 checks passed, the die goal among them. Every
-check that fails stands under a pending row except `clocks`, whose only failing item is that its pending
-row, written before the run, no longer covers a miss; with the row removed, `signoff run --only clocks`
-passes all 18 items. `slack`, `electrical` and `drc` stay open. The IR maps (runs/images/ir) and the
-shift-mode drop are those of `c6201f2` and were not drawn again for this run.
+The slice's sign-off of the seventh run ends SIGNOFF FAIL with 25 checks passed, the die goal among them.
+`slack`, `electrical` and `drc` are open under their pending rows. `clocks` failed because the run started
+before its pending row (`denc_slice:clocks`) was written; that row now lists its three items. The IR maps
+(runs/images/ir) and the shift-mode drop are those of the seventh run, and the engine's were drawn again from
+its unchanged layout.
 
 ## Open
 
