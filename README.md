@@ -60,7 +60,7 @@ made with the engine's rebuild: the eight flops of `u_emit.literal[27]`, which o
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, `39d652e` and seventh run |
 | Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.477 ns (SS, top to eng0; eng1 to eng2 just under 1.5 ns) and 1.640 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, seventh run |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, `166e6a2` |
-| Idle ratio | at most 15% | 8.09% | `scripts/idle_ratio.sh`, `2c5e383` |
+| Idle ratio | at most 15% | 8.12% | `scripts/idle_ratio.sh`, seventh run |
 | Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.315% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, seventh run |
 | Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (`39d652e`); slice 28 of 30 and 19 of 20 (seventh run, survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants` |
 
