@@ -82,6 +82,21 @@ proc clock_sink_pins {} {
   }
   return [dict values $pins]
 }
+# a new buffer fed by the net, placed at x y, which takes over the given loads
+proc buffer_loads {net master stem type loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $stem]
+  set output [odb::dbNet_create $block ${stem}_net]
+  $output setSigType $type
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+}
 proc fix_clock_slew {limit corner} {
   set block [ord::get_db_block]
   set nets {}
@@ -116,17 +131,7 @@ proc fix_clock_slew {limit corner} {
     }
     set master [expr {[llength $moved] > 8 ? $::fix_clock_buffers(large) : $::fix_clock_buffers(small)}]
     set stem clkfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $stem]
-    set output [odb::dbNet_create $block ${stem}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
-    $buffer setPlacementStatus PLACED
+    buffer_loads $net $master $stem CLOCK $moved $cx $cy
     puts "route fix: clock net $name, [llength $over] pins over $limit ps at $corner, [llength $moved] loads to $stem ($master)"
   }
   return $count
@@ -229,7 +234,7 @@ proc fix_signal_slew {limit corner master} {
   set report [file tempfile path]
   close $report
   report_check_types -max_slew -violators > $path
-  # back to the libraries' default_max_transition
+  # back to the SDC's limit on every pin at this stage
   set_max_transition 320 [current_design]
   set stream [open $path]
   set nets {}
@@ -300,16 +305,7 @@ proc fix_signal_slew {limit corner master} {
       if {$node eq $beyond || $iterm eq $slowest} { lappend moved $iterm }
     }
     set stem slewfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $stem]
-    set output [odb::dbNet_create $block ${stem}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $buffer setLocation [expr {round([lindex $best 0])}] [expr {round([lindex $best 1])}]
-    $buffer setPlacementStatus PLACED
+    buffer_loads $net $master $stem SIGNAL $moved {*}$best
     puts "route fix: net $name, slowest pin [[$slowest getInst] getName]/[[$slowest getMTerm] getName]\
       [format %.1f $worst] ps at $corner, routed path [format %.1f [expr {[dict get $distance $end] / 1000.0}]] um,\
       [llength $moved] of [llength $loads] loads to $stem at [format {%.1f %.1f} {*}[lmap v $best {expr {$v / 1000.0}}]]"
@@ -317,17 +313,17 @@ proc fix_signal_slew {limit corner master} {
   return $count
 }
 
+# both judge on the extracted wires, and neither changes a net that the other reads, so the new nets are
+# estimated once after both
 set clock_fixes 0
 set signal_fixes 0
 if {"signal" in $actions} {
   set signal_fixes [fix_signal_slew $fix_signal_slew_limit $corner $fix_signal_buffer]
-  estimate_parasitics -placement
-  foreach loaded $corners {
-    read_spef -corner $loaded $spef
-  }
 }
 if {"clock" in $actions} {
   set clock_fixes [fix_clock_slew $fix_clock_slew_limit $corner]
+}
+if {$signal_fixes || $clock_fixes} {
   estimate_parasitics -placement
   foreach loaded $corners {
     read_spef -corner $loaded $spef
