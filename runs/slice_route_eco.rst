@@ -260,7 +260,8 @@ along the row's south edge to three or four engines over 260 to 370 um of route.
 on every pin (``2c391f6``), so placement's repair buffers the bus and sign-off checks it.
 
 The same session tried the routed fix step's new slew repair on that database (``fix_signal_slew`` in
-``flow/route_fix.tcl``, limit 290 ps). It found 295 nets, put a BUFx12f at the middle of each net's routed
+``flow/route_fix.tcl``, limit 290 ps). It found 295 nets (296 once the SDC carried the limit and the clock and
+slew repairs shared their buffer insertion, ``903d32a``), put a BUFx12f at the middle of each net's routed
 path to its slowest pin (T junctions split, points inside a block skipped), and legalized them with every
 other cell locked (largest move 4.0 um). It was not routed.
 
@@ -347,7 +348,11 @@ Without hold in the fix step (flow of ``357a3c3``), on the same routed database:
 The one setup miss is ``fab_in_data`` into ``u_fab_rx/data_q[192]``, a port path that the swaps leave. The
 slew left at SS is on the first half of four nets that one buffer did not split enough (worst
 ``slewfix_224_place6305/A`` at 367.5 ps), a ``u_merge`` gate input and two dispatch leaf buffers' inputs.
-The whole repair with the finish took 47 minutes (8 threads).
+The whole repair with the finish took 47 minutes (8 threads). The routed slice, with its mesh and fill hidden:
+
+.. image:: images/slice_357a3c3.png
+   :width: 600
+
 
 Sign-off of the result (``signoff run signoff/denc_slice.toml --record``, 11 jobs, signoff 1.6d), with the
 engine views carrying their wires and the transition limit on every pin:

@@ -27,9 +27,11 @@ puts them over 290 ps, then flavor swaps. Its sign-off ends SIGNOFF FAIL (not si
 10.7 ps at one port path at SS, and hold misses at every corner (`func` -32.5 ps and test modes -70.0 ps at
 FF). Slew is over the limit on 10 pins, and `axi_phase` and two clock pins break `clocks`. DRC stays a
 `tool:` row. Routing, the LVS trace, the static drop, the die goal and the mutants pass. The slice figures
-below come from that run unless the row names another; they are worse than the sixth run's where that run's
+below (rows marked seventh run: global route on `2c391f6`, routed repair on `357a3c3`, run B of
+runs/slice_tree.rst) come from that run unless the row names another; they are worse than the sixth run's where that run's
 figures leaned on the views without wires. The next `make` rebuilds the slice from its floorplan, since the
-SDC and the Makefile changed after the run's global route. RTL is frozen at `d6aa459`, with one change since,
+SDC and the Makefile changed after the run's global route, and `903d32a` reworked the fix step's buffer
+insertion after the run (tried on a routed database, not routed). RTL is frozen at `d6aa459`, with one change since,
 made with the engine's rebuild: the eight flops of `u_emit.literal[27]`, which only ever loaded zero, are gone
 (`39d652e`).
 
