@@ -79,7 +79,7 @@ proc own_register_latency {} {
 
 # chains at the blocks' clock pins, or ahead of this level's root mux and its copies, so that the registers
 # inside the blocks see the same latency as this level's own; in rounds, since each chain loads the port
-proc balance_blocks {{apply 1}} {
+proc balance_blocks {{apply 1} {spef ""}} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 3} {incr round} {
     set own [own_register_latency]
@@ -111,7 +111,11 @@ proc balance_blocks {{apply 1}} {
         clkdelay${round}_[string map {/ _} [[$pin getInst] getName]]
     }
     detailed_placement
+    # the new chains are estimated; after global route every other net reads its global-route parasitics
+    # again, which the estimate replaces (the seventh run's second round read the top's registers 81 ps
+    # later on placement estimates than the first had on global-route wires)
     estimate_parasitics -placement
+    if {$spef ne ""} { read_spef $spef }
   }
 }
 

@@ -76,7 +76,7 @@ if {$kind eq "balance"} {
   # chains get placement estimates, every other net keeps its global-route parasitics
   estimate_parasitics -placement
   read_spef $spef
-  balance_blocks
+  balance_blocks 1 $spef
 }
 
 # clock nets whose far registers see too much slew get a second driver beside the first, fed like it, and

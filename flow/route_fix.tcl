@@ -139,8 +139,9 @@ proc fix_clock_slew {limit corner} {
 
 # signal pins over fix_signal_slew_limit at the step's corner, judged on the extracted parasitics, which the
 # placement estimate under-reads where the router detours (a net across an engine runs on M2 and M3 round
-# its top edge): the net gets a buffer at the middle of its routed path from the driver to its slowest pin,
-# where a block leaves a site, and the loads beyond that point move to it
+# its top edge): the net gets a chain of buffers along its routed path from the driver to its slowest pin,
+# one for every fix_signal_slew_segment um of it past the first and at least one, each where a block leaves
+# a site, and the loads beyond each buffer move to it
 proc route_graph {net} {
   set graph [dict create]
   set wire [$net getWire]
@@ -275,40 +276,69 @@ proc fix_signal_slew {limit corner master} {
     if {![dict exists $distance $end]} { puts "route fix: $name has no routed path to its slowest pin, left"; continue }
     set path [list $end]
     while {[lindex $path 0] ne $start} { set path [linsert $path 0 [dict get $previous [lindex $path 0]]] }
-    set half [expr {[dict get $distance $end] / 2.0}]
-    # points along the path every 100 nm, the one nearest the middle outside every block
-    set best ""
-    set best_off inf
-    set beyond ""
-    for {set i 1} {$i < [llength $path]} {incr i} {
-      lassign [lindex $path [expr {$i - 1}]] x0 y0
-      lassign [lindex $path $i] x1 y1
-      set d0 [dict get $distance [lindex $path [expr {$i - 1}]]]
-      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      for {set s 0} {$s < $length} {incr s 100} {
-        set x [expr {$x0 + ($x1 - $x0) * $s / double($length)}]
-        set y [expr {$y0 + ($y1 - $y0) * $s / double($length)}]
-        set off [expr {abs($d0 + $s - $half)}]
-        if {$off < $best_off && ![inside_block $x $y]} {
-          set best [list $x $y]
-          set best_off $off
-          set beyond [lindex $path $i]
+    # buffers along the path one segment length apart, at least one: on the seventh routed slice one
+    # buffer at the middle left the first half of four nets of 270 to 320 um over the limit, where the
+    # net's own driver is weaker than the new buffer
+    set length [dict get $distance $end]
+    set buffers [expr {max(1, int(ceil($length / ($::fix_signal_slew_segment * 1000.0))) - 1)}]
+    # for each buffer, the point nearest its share of the path outside every block, every 100 nm along
+    # the path, and the path's node after it
+    set points {}
+    for {set j 1} {$j <= $buffers} {incr j} {
+      set target [expr {$length * $j / double($buffers + 1)}]
+      set best ""
+      set best_off inf
+      set beyond ""
+      for {set i 1} {$i < [llength $path]} {incr i} {
+        lassign [lindex $path [expr {$i - 1}]] x0 y0
+        lassign [lindex $path $i] x1 y1
+        set d0 [dict get $distance [lindex $path [expr {$i - 1}]]]
+        set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        for {set s 0} {$s < $segment} {incr s 100} {
+          set x [expr {$x0 + ($x1 - $x0) * $s / double($segment)}]
+          set y [expr {$y0 + ($y1 - $y0) * $s / double($segment)}]
+          set off [expr {abs($d0 + $s - $target)}]
+          if {$off < $best_off && ![inside_block $x $y]} {
+            set best [list $x $y]
+            set best_off $off
+            set beyond [lindex $path $i]
+          }
         }
       }
+      # two shares that find the same node get one buffer
+      if {$best eq "" || ([llength $points] && [lindex $points end 1] eq $beyond)} continue
+      lappend points [list $best $beyond]
     }
-    if {$best eq ""} { puts "route fix: $name has no site along its path, left"; continue }
-    # the loads whose path from the driver runs through the node after the buffer
-    set moved {}
+    if {![llength $points]} { puts "route fix: $name has no site along its path, left"; continue }
+    # each load's nodes on its path from the driver
+    set through [dict create]
     foreach iterm $loads {
       set node [nearest_node $graph [lrange [$iterm getAvgXY] 1 2]]
-      while {$node ne $start && $node ne $beyond && [dict exists $previous $node]} { set node [dict get $previous $node] }
-      if {$node eq $beyond || $iterm eq $slowest} { lappend moved $iterm }
+      set nodes [list $node]
+      while {$node ne $start && [dict exists $previous $node]} {
+        set node [dict get $previous $node]
+        lappend nodes $node
+      }
+      dict set through $iterm $nodes
     }
-    set stem slewfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
-    buffer_loads $net $master $stem SIGNAL $moved {*}$best
+    # a chain from the driver: each buffer takes the loads whose path runs through the node after it, off the
+    # net of the buffer before it
+    set input $net
+    set placed {}
+    foreach point $points {
+      lassign $point xy beyond
+      set moved {}
+      foreach iterm $loads {
+        if {$beyond in [dict get $through $iterm] || $iterm eq $slowest} { lappend moved $iterm }
+      }
+      set stem slewfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
+      buffer_loads $input $master $stem SIGNAL $moved {*}$xy
+      set input [$block findNet ${stem}_net]
+      lappend placed "$stem ([llength $moved] loads) at [format {%.1f %.1f} {*}[lmap v $xy {expr {$v / 1000.0}}]]"
+    }
     puts "route fix: net $name, slowest pin [[$slowest getInst] getName]/[[$slowest getMTerm] getName]\
-      [format %.1f $worst] ps at $corner, routed path [format %.1f [expr {[dict get $distance $end] / 1000.0}]] um,\
-      [llength $moved] of [llength $loads] loads to $stem at [format {%.1f %.1f} {*}[lmap v $best {expr {$v / 1000.0}}]]"
+      [format %.1f $worst] ps at $corner, routed path [format %.1f [expr {$length / 1000.0}]] um, [llength $loads] loads:\
+      [join $placed {, }]"
   }
   return $count
 }

@@ -15,10 +15,15 @@ set route_eco_steps {
 set fix_actions {
   slow {signal clock design}
 }
-# pins' slew (ps) at SS on the extracted wires above which the net gets a buffer at the middle of its routed
-# path: on the sixth routed slice the nets round the engines' top edge read 3.7 times their estimate, which
-# repair_design never sees; 290 ps leaves the new wires 10% under the specification's 320 ps
+# pins' slew (ps) at SS on the extracted wires above which the net gets buffers along its routed path: on the
+# sixth routed slice the nets round the engines' top edge read 3.7 times their estimate, which repair_design
+# never sees; 290 ps leaves the new wires 10% under the specification's 320 ps
 set fix_signal_slew_limit 290
+# routed length (um) a buffer of the chain drives at most: on the seventh routed slice one buffer at the
+# middle of 270 to 320 um of path left the first half, 136 to 158 um behind the net's own driver, at 343 to
+# 368 ps at SS, while halves of about 137 um behind the new BUFx12f passed; at 120 um, paths over 240 um
+# get two buffers
+set fix_signal_slew_segment 120
 set fix_signal_buffer BUFx12f_ASAP7_75t_L
 # hold margin (ps) of the fix steps' repair, as after the tree, so that the swap step's guard below still
 # finds room
