@@ -287,3 +287,16 @@ made.
      - serious
      - Open: a shorter path from the scan clock pin to the root mux (C6).
      - ``shift`` and ``capture`` hold at FF in sign-off
+   * - C17
+     - The balance after global route judges the tree on global-route parasitics. On the seventh run these read
+       the top's registers 72 to 80 ps later than extraction of the same tree, branch by branch, and the
+       engines' 25 ps later (runs/rc_calibration.rst). Routed, the engines' registers arrived 59 ps after the
+       top's, and the branch means lay 70.6 ps apart at SS.
+     - serious
+     - A balance on the extracted wires in the fix step on the routed database (``balance`` in
+       ``flow/route_fix.tcl``). Tried on the seventh run's database (runs/slice_route_eco.rst), it gave
+       13 buffers at four branch heads. The engines then stand 13.0 ps before the top at SS and 17.3 ps at
+       FF, and the branch means 38.1 and 25.9 ps apart. The pads also delay the top's latest register in
+       ``shift`` by 48 ps, which takes the smallest stagger gap from 1.477 to 1.429 ns (C6). Not yet run in
+       a full run of the flow.
+     - ``scripts/clock_tree.sh``, ``scripts/stagger.sh``

@@ -1,9 +1,10 @@
 # repair with new and resized cells on the routed database, sourced by flow/route_eco.tcl for a fix step:
-# the repairs that fix_actions names for the step's corner (clock-pin slew, slew and load, hold), then the
-# nets that the edits changed are routed again, globally by the incremental router and in detail, while
-# every other net keeps its wires. The session has read the database, which was never extracted, the
-# libraries of the step's corner alone and the step's constraints, and it reads the extracted parasitics
-# itself.
+# the repairs that fix_actions names for the step's corner (the top's clock branches against each other and
+# the engines' against the top's, port registers against their clock's mean, clock-pin slew, slew and load,
+# hold), then the nets that the edits changed are routed again, globally by the incremental router and in
+# detail, while every other net keeps its wires. The session has read the database, which was never
+# extracted, the libraries of the step's corner alone and the step's constraints, and it reads the extracted
+# parasitics itself.
 
 set block [ord::get_db_block]
 
@@ -343,10 +344,247 @@ proc fix_signal_slew {limit corner master} {
   return $count
 }
 
+# Clock balance on the extracted wires. The balance after global route judges the tree on global-route
+# parasitics, which on the seventh run read the top's registers 60 to 80 ps later than extraction of the
+# same tree, branch by branch, and the engines' 25 ps later, so routed the branch means lay 70.6 ps apart at
+# SS, the south free branch (with the staging memories' clocks and axi_phase) the latest, and the engines'
+# registers arrived 59 ps after the top's. Buffers go one at a time beside the clock pin at the head of each
+# early branch (the gate's clock pin or the free branch buffer's input), then beside the root mux's
+# functional input or each engine's clock pin, whichever side is early. The wire ahead of such a pin keeps
+# its extracted parasitics: the pin is renamed to the new buffer's input in a copy of the SPEF, since the
+# buffer stands where the pin was; without that the timer drops the wire's delay to the buffer (STA-1651),
+# which on the seventh run hid a buffer's own delay on the dispatch gate. The new short nets are estimated.
+
+# a copy of the SPEF with each pin of pin_renames (instance, pin, new instance, its pin, its master) renamed
+# on its net, read for every loaded corner
+proc spef_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc read_balance_spef {} {
+  set stream [open $::spef]
+  set text [read $stream]
+  close $stream
+  set wanted {}
+  foreach rename $::pin_renames {
+    lassign $rename inst pin new_inst new_pin new_master net
+    dict set wanted [spef_name $inst] 1
+    dict set wanted [spef_name $net] 1
+  }
+  set index {}
+  set map [string range $text [string first "*NAME_MAP" $text] [string first "\n*D_NET" $text]]
+  foreach line [split $map \n] {
+    if {[scan $line {*%d %s} number name] == 2 && [dict exists $wanted $name]} { dict set index $name $number }
+  }
+  foreach rename $::pin_renames {
+    lassign $rename inst pin new_inst new_pin new_master net
+    if {![dict exists $index [spef_name $inst]] || ![dict exists $index [spef_name $net]]} continue
+    set inst_index [dict get $index [spef_name $inst]]
+    set start [string first "\n*D_NET *[dict get $index [spef_name $net]] " $text]
+    if {$start < 0} continue
+    set end [string first "\n*END" $text $start]
+    set section [string range $text $start $end]
+    set section [regsub -all -line "^(\\*I \\*$inst_index:$pin I \\*D) \\S+" $section "\\1 $new_master"]
+    set section [string map [list "*$inst_index:$pin " "$new_inst:$new_pin " "*$inst_index:$pin\n" \
+      "$new_inst:$new_pin\n"] $section]
+    set text [string replace $text $start $end $section]
+  }
+  set stream [open $::balance_spef w]
+  puts -nonewline $stream $text
+  close $stream
+  estimate_parasitics -placement
+  foreach loaded $::corners {
+    read_spef -corner $loaded $::balance_spef
+  }
+  set ::fix_spef $::balance_spef
+}
+
+# a buffer beside a clock pin, which takes the pin over
+proc pad_clock_pin {pin master stem} {
+  set inst [$pin getInst]
+  set fixed [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set net [$pin getNet]
+  lappend ::pin_renames [list [$inst getName] [[$pin getMTerm] getName] $stem A $master [$net getName]]
+  buffer_loads $net $master $stem CLOCK [list $pin] {*}[lrange [$pin getAvgXY] 1 2]
+  $inst setDoNotTouch $fixed
+  return [[ord::get_db_block] findInst $stem]
+}
+# the buffer out again, its pin back on the net ahead of it
+proc unpad_clock_pin {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {$iterm eq [$buffer findITerm Y]} continue
+    set inst [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $inst setDoNotTouch $fixed
+  }
+  set name [$buffer getName]
+  set ::pin_renames [lsearch -all -inline -not -index 2 -exact $::pin_renames $name]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# the head of a register clock pin's branch: the gate above it, else the free branch's buffer
+proc clock_branch {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return "" }
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "" }
+    if {[string match clkcore_free* [$inst getName]]} { return $inst }
+    set iterm [$inst findITerm A]
+  }
+}
+# mean arrival (ps) of each branch's registers and memories at the session's corner
+proc branch_means {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies $::hard_blocks] {
+    if {$clock ni {clk clk_axi}} continue
+    dict for {pin corners} $pins {
+      set head [clock_branch [sta::sta_to_db_pin $pin]]
+      if {$head ne ""} { dict lappend arrivals [$head getName] [expr {[lindex [dict values $corners] 0] * 1e12}] }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_masters} continue
+    set head [clock_branch [$inst findITerm clk]]
+    if {$head eq ""} continue
+    dict lappend arrivals [$head getName] [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  }
+  set means {}
+  dict for {name values} $arrivals {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+# mean arrival (ps) at the registers inside the blocks: clock pin and the view's insertion
+proc block_register_latency {engines} {
+  set sum 0.0
+  foreach inst $engines {
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set sum [expr {$sum + $arrival + [block_insertion [[$inst getMaster] getName]]}]
+  }
+  return [expr {$sum / [llength $engines]}]
+}
+
+# each branch earlier than the latest by more than the tolerance gets a buffer a round; a branch stops within
+# the tolerance, when it comes closer than half its last buffer's step, or when that buffer took it further
+# past the latest than it was before, in which case the buffer comes out again
+proc fix_branch_balance {tolerance master} {
+  set block [ord::get_db_block]
+  set count 0
+  set last {}
+  set pads {}
+  set done {}
+  set target ""
+  for {set round 0} {$round < 8} {incr round} {
+    set means [branch_means]
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+    set padded 0
+    set undone 0
+    dict for {name mean} $means {
+      set missing [expr {$target - $mean}]
+      puts "route fix: branch round $round, $name [format %.1f $mean] ps, [format %.1f $missing] ps before\
+        [format %.1f $target] ps"
+      if {[dict exists $done $name]} continue
+      if {[dict exists $last $name]} {
+        set before [dict get $last $name]
+        if {$missing < 0 && -$missing > $before} {
+          unpad_clock_pin [dict get $pads $name]
+          incr count -1
+          incr undone
+          dict set done $name 1
+          puts "route fix: branch $name, its last buffer out again"
+          continue
+        }
+        set step [expr {$before - $missing}]
+        if {$missing <= $tolerance || $step <= 0 || $missing < $step / 2.0} { dict set done $name 1; continue }
+      } elseif {$missing <= $tolerance} {
+        continue
+      }
+      dict set last $name $missing
+      set inst [$block findInst $name]
+      set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      dict set pads $name [pad_clock_pin $pin $master clkbranch_[incr count]_[string map {/ _} $name]]
+      incr padded
+    }
+    if {$padded || $undone} { read_balance_spef }
+    if {!$padded} break
+  }
+  return $count
+}
+
+# the engines' registers against the top's, with the same rules, one buffer a round on the early side
+proc fix_block_balance {tolerance master} {
+  set block [ord::get_db_block]
+  set mux ""
+  set engines {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *u_clk_mux/* [$inst getName]] && [string match AO21* $name]} { set mux $inst }
+    if {$name in $::hard_blocks} { lappend engines $inst }
+  }
+  if {$mux eq "" || ![llength $engines]} { error "balance: no root mux or no block" }
+  set count 0
+  set last ""
+  set pads {}
+  for {set round 0} {$round < 8} {incr round} {
+    set own [own_register_latency]
+    set inside [block_register_latency $engines]
+    set missing [expr {$own - $inside}]
+    puts "route fix: balance round $round, own registers [format %.1f $own] ps, block registers\
+      [format %.1f $inside] ps"
+    if {abs($missing) <= $tolerance} break
+    if {$last ne ""} {
+      if {$missing * $last < 0 && abs($missing) > abs($last)} {
+        foreach buffer $pads { unpad_clock_pin $buffer }
+        incr count -[llength $pads]
+        read_balance_spef
+        puts "route fix: balance, the last buffers out again"
+        break
+      }
+      set step [expr {abs($last - $missing)}]
+      if {$missing * $last < 0 || $step <= 0 || abs($missing) < $step / 2.0} break
+    }
+    set last $missing
+    if {$missing < 0} {
+      set pins [list [$mux findITerm A1]]
+    } else {
+      set pins [lmap inst $engines { $inst findITerm clk }]
+    }
+    set pads {}
+    foreach pin $pins {
+      lappend pads [pad_clock_pin $pin $master clkbal_[incr count]_[string map {/ _} [[$pin getInst] getName]]]
+    }
+    read_balance_spef
+  }
+  return $count
+}
+
 # both judge on the extracted wires, and neither changes a net that the other reads, so the new nets are
 # estimated once after both
 set clock_fixes 0
 set signal_fixes 0
+set balance_buffers 0
+set fix_spef $spef
+set pin_renames {}
+set balance_spef $eco_dir/route_eco_${index}_balance.spef
+if {"balance" in $actions} {
+  set balance_buffers [fix_branch_balance $fix_balance_tolerance $fix_balance_buffer]
+  incr balance_buffers [fix_block_balance $fix_balance_tolerance $fix_balance_buffer]
+}
+# registers on port paths whose leaf is far from their clock's mean on the extracted wires move to a leaf of
+# the same branch source near it (flow/clock.tcl), as after the tree
+if {"ports" in $actions} {
+  align_port_registers {*}$fix_port_alignment
+}
 if {"signal" in $actions} {
   set signal_fixes [fix_signal_slew $fix_signal_slew_limit $corner $fix_signal_buffer]
 }
@@ -356,7 +594,7 @@ if {"clock" in $actions} {
 if {$signal_fixes || $clock_fixes} {
   estimate_parasitics -placement
   foreach loaded $corners {
-    read_spef -corner $loaded $spef
+    read_spef -corner $loaded $fix_spef
   }
 }
 if {"design" in $actions} {
@@ -406,7 +644,7 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-puts "route fix: $clock_fixes clock buffers, $signal_fixes slew buffers; cells added by master: $added; $resized resized;\
+puts "route fix: $balance_buffers balance buffers, $clock_fixes clock buffers, $signal_fixes slew buffers; cells added by master: $added; $resized resized;\
   [dict size $changed] nets to route again"
 # pins on which an earlier session of this step found no access point (DRT-1231): their nets lose their
 # wires too

@@ -216,12 +216,67 @@ route, where they replace the 1.5 factor. The placement stage and the engine kee
 since the placement script is shared with the engine, whose estimate is within 10% of extraction. The
 effect on the slice is in runs/slice_tree.rst.
 
+Global-route parasitics against extraction
+------------------------------------------
+
+Seventh routed slice, one tree. After the last of the repair steps that follow global route, the global
+route database (``grt.odb``) holds the tree that detailed routing then routes. Its parasitics from
+``estimate_parasitics -global_routing`` use the platform's per-layer figures (``setRC.tcl``), and the
+last step writes them (``eco_5.spef``). Before the routed fix step, the flow extracts the routed layout
+with ``rcx_patterns.rules`` (``route_eco_0.spef``). A one-off script, which is not part of the
+repository, summed each net's capacitance and resistance in both files. Nets are classed as clock by
+``USE CLOCK`` in the routed DEF. The ratio is extracted over global route, summed over the class.
+
+===================================  ======  ===========  ===========  =====  ============  ============  =====
+class                                  nets  C grt (fF)   C ext (fF)   ratio  R grt (kohm)  R ext (kohm)  ratio
+===================================  ======  ===========  ===========  =====  ============  ============  =====
+clock, built by the tree (clknet)       181      1,239.5        963.9   0.78         380.9         304.6   0.80
+clock, split twins (clksplit)            32        443.7        359.9   0.81         106.5          74.6   0.70
+clock, trunk, gates and chains          142        809.1        614.9   0.76         116.4         102.5   0.88
+signal                               19,454    102,813.8     98,707.6   0.96      20,275.1      16,430.2   0.81
+===================================  ======  ===========  ===========  =====  ============  ============  =====
+
+Mean clock arrival at SS in ``func`` of the top's registers by the gate or mux above them
+(``latency_by_source`` in ``flow/clock.tcl``), and of the engines' registers (clock pin plus the
+view's insertion). The global-route sessions (``global_route`` on ``grt.odb``, then
+``estimate_parasitics -global_routing``) ran once with the platform's figures. They ran again with
+every layer's capacitance scaled by 0.80 and resistance by 0.78, the clock classes' ratios above. The
+routed session read the extraction of the routed layout.
+
+======================================  ===========  ===================  ======================
+registers                               routed (ps)  global route (ps)    global route scaled
+======================================  ===========  ===================  ======================
+free branches (root mux)                      469.8                546.1                   486.0
+dispatch gate                                 489.7                551.7                   477.4
+stage gate                                    467.0                538.7                   480.7
+merge gate                                    454.3                534.5                   487.3
+AXI gate                                      465.5                537.5                   482.2
+top, all (``own_register_latency``)           465.5                540.5                   484.4
+engines                                       524.8                549.6                   508.5
+func setup WNS, SS                                -             -35.8 ps                -15.4 ps
+======================================  ===========  ===================  ======================
+
+Global route puts the top's registers 72 to 80 ps late on every branch, and the engines 25 ps late.
+The balance after global route, judged on these figures, therefore left the engines 59 ps after the
+top once routed. It also left the branches as they were routed: the branches had been padded to the
+latest branch by the global-route figures, which miss by different amounts on each branch. A uniform
+scale closes most of the offset, but it leaves a spread of its own. The merge branch reads 33 ps late
+and the dispatch branch 12 ps early against routing, and the engines 16 ps early. The uniform scale
+would put the engines 24 ps after the top, where routing puts them 59 ps after. Long nets that climb
+to M6 and M7, such as the trunk towards the engines, extract at or above their global-route
+capacitance (``clkroot_west_net`` 1.28). The top's leaf nets extract at about 0.8. One factor per
+layer cannot separate the two, since both use the same layers.
+
+The flow therefore balances the tree again on the extracted wires, in the fix step on the routed
+database (``flow/route_fix.tcl``, the ``balance`` action; runs/slice_route_eco.rst). The global-route
+figures stay as they are, so the repair rounds after global route keep their margin.
+
 Not checked
 -----------
 
-Global-route parasitics were not compared with extraction. The 48 fF net of the slice's global
-route was therefore not traced, and whether global route over- or under-estimates was not
-measured. With the calibrated figures, the load bus nets would read about 75 fF against 85 to
+Global-route parasitics were compared with extraction only on the seventh routed slice (above), not
+on the engine. The 48 fF net of the slice's global route was not traced.
+With the calibrated figures, the load bus nets would read about 75 fF against 85 to
 96 fF extracted. Only the slow-corner session and the func mode were run. Extraction has one
 corner in this kit. The figures come from the layouts of 95a438a. The engine is being rebuilt
 at a smaller outline, and denser routing can raise the capacitance per micron. The fits should

@@ -398,3 +398,110 @@ Routing, the LVS trace, the die goal, the mutants (28 of 30, 19 of 20) and the s
 hold and clock figures are in part the engines' real timing, which the sixth run did not see, and in part the
 balance after global route, which now pads both the top's branches and the engines' pins (runs/slice_tree.rst,
 seventh run).
+
+Routed clock balance, tried on the seventh run's database
+---------------------------------------------------------
+
+Cause. The balance after global route judges the tree on global-route parasitics. On the seventh run these
+read the top's registers 72 to 80 ps later than extraction of the same tree, and the engines' only 25 ps
+later (runs/rc_calibration.rst, Global-route parasitics against extraction). The balance therefore left the
+engines' registers 59 ps after the top's once routed. It had padded the branches to the latest one on those
+figures, so the branches came out as far apart as the figures' errors differ (70.6 ps at SS).
+
+Fix. The fix step on the routed database (``flow/route_fix.tcl``) gains two actions ahead of its slew
+repairs:
+
+- ``balance`` measures the branch means and the engines against the top on the extracted wires at SS. It
+  puts one BUFx4 a round beside the clock pin at the head of each early branch: the gate's clock pin, or
+  the input of the free branch's buffer. A branch stops within 10 ps of the latest, when it comes closer
+  than half its last buffer's step, or when that buffer took it further past the latest than it was
+  before; that last buffer then comes out again. The engines are then set against the top by the same
+  rules, at the root mux's functional input or at the engines' clock pins. The wire ahead of a padded pin
+  keeps its extracted parasitics. The pin is renamed to the new buffer's input in a copy of the SPEF,
+  since the buffer stands where the pin was. In a first trial without that copy, the timer dropped the
+  wire's delay to the buffer (STA-1651): one buffer on the dispatch gate showed no delay at all, and a
+  balance that followed a moving target ran the top to 559 ps.
+- ``ports`` moves a port register whose leaf is more than 30 ps from its clock's mean to a leaf of the
+  same branch source within 80 um (``align_port_registers``, as after the tree).
+
+The slew repair now puts a chain of buffers along the routed path, one for every 120 um past the first
+(``3de542e``).
+
+The trial ran the seventh run's route repair and finish on its routed database (``route.odb`` of run B)
+with these settings. It ran on 6 threads, in a separate folder, and used 21 GB at most in the detailed
+route. The fix step's log:
+
+.. code-block:: text
+
+   route fix: branch round 0, clkcore_free0 530.3 ps, 0.0 ps before 530.3 ps
+   route fix: branch round 0, clkcore_free1 465.7 ps, 64.6 ps before 530.3 ps
+   route fix: branch round 0, u_clk_rst/u_dispatch_gate/u_icg 489.7 ps, 40.6 ps before 530.3 ps
+   route fix: branch round 0, u_clk_rst/u_stage_gate/u_icg 467.0 ps, 63.3 ps before 530.3 ps
+   route fix: branch round 0, u_clk_rst/u_merge_gate/u_icg 455.6 ps, 74.7 ps before 530.3 ps
+   route fix: branch round 0, u_clk_rst/u_axi_gate/u_icg 465.5 ps, 64.8 ps before 530.3 ps
+   ...
+   route fix: branch round 3, clkcore_free1 537.6 ps, -7.3 ps before 530.3 ps
+   route fix: branch round 3, u_clk_rst/u_dispatch_gate/u_icg 519.0 ps, 11.3 ps before 530.3 ps
+   route fix: branch round 3, u_clk_rst/u_stage_gate/u_icg 538.9 ps, -8.6 ps before 530.3 ps
+   route fix: branch round 3, u_clk_rst/u_merge_gate/u_icg 527.5 ps, 2.8 ps before 530.3 ps
+   route fix: branch round 3, u_clk_rst/u_axi_gate/u_icg 537.5 ps, -7.2 ps before 530.3 ps
+   route fix: balance round 0, own registers 528.5 ps, block registers 524.8 ps
+   port registers: 2 moved toward their clock's mean, 344 with no leaf in reach
+   route fix: 13 balance buffers, 22 clock buffers, 567 slew buffers; ... 1053 nets to route again
+   route eco: 177 cells to SLVT
+
+Each buffer moved its branch by 24 to 29 ps. The engines then stood within the tolerance, and no buffer went
+to them. The trial was signed off with ``signoff run signoff/denc_slice.toml --only
+parasitics,slack,clocks,electrical``, and the project's clock, stagger and flat timing scripts were run on
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run (``357a3c3``)
+     - Trial
+   * - Setup, every mode, SS to FF
+     - -10.7 ps, one endpoint (``fab_in_data[192]``)
+     - -9.4 ps, one endpoint (``u_dispatch/idle[2]`` into the dispatch gate's enable)
+   * - Hold, ``func`` SS, TT, FF
+     - -1.7, -20.8, -32.5 ps (108 endpoints at FF)
+     - met, -13.8, -23.2 ps (49 endpoints at FF)
+   * - Hold, ``shift`` and ``capture`` SS, TT, FF
+     - -24.0, -54.5, -70.0 ps (273 endpoints at FF)
+     - -39.2, -48.9, -65.1 ps (273 endpoints at FF)
+   * - Pins over 320 ps (SS)
+     - 10, worst 367.5 ps
+     - 2, the inputs of two dispatch leaf buffers at 331.3 ps (a clock net)
+   * - Clock-pin slew at TT
+     - 2 pins over, worst 61.4 ps
+     - 2 pins over, worst 79.0 ps (``u_stage_ctrl/queue[14]``, on a split twin's 90 um net that the
+       repair's reroute of its neighbours left on other layers)
+   * - Port registers outside the window
+     - ``axi_phase``, 56.9 ps at SS
+     - ``u_stage_ctrl/slot_free[1]`` and one more, 57.3 ps at SS; none at TT and FF
+   * - Top against engines, SS and FF (``scripts/clock_tree.sh``)
+     - 55.2 and 23.8 ps (engines late)
+     - 13.0 and 17.3 ps (top late): pass
+   * - Branch means apart, SS and FF
+     - 70.6 and 65.5 ps
+     - 38.1 and 25.9 ps: pass
+   * - Top mean insertion, SS and FF
+     - 474.9 and 301.2 ps
+     - 534.4 and 335.2 ps: pass (550 and 350)
+   * - Smallest stagger gap, SS (``scripts/stagger.sh``)
+     - 1.477 ns (top to eng0)
+     - 1.429 ns (top to eng0); eng1 to eng2 1.498 ns
+
+The top's scan clock passes the same branch heads, so the pads also delay the top's latest register in
+``shift`` by 48 ps, and the gap from the top to engine 0 shrinks by as much. The staging memories' write
+data hold at FF (``u_fab_rx/data_q`` into ``u_slot1``), the worst ``func`` miss of the seventh run, no
+longer shows, since the stage branch that launches it is now as late as the south free branch that clocks
+the memories. The trial's layout, with mesh and fill hidden:
+
+.. image:: images/slice_routed_balance.png
+   :width: 600
+
+The trial shows a database, not a run of the flow. The flow's next full run builds the tree and global route
+as the seventh run did, then applies these actions. The release run on ``3de542e`` ended its global route
+at the seventh run's figures (``func`` SS WNS -35.78 ps, TNS -42.48 ps, hold +9.27 ps).

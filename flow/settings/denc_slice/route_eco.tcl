@@ -8,13 +8,23 @@ set route_eco_steps {
   {swap func slow}
 }
 
-# what a fix step repairs at its corner: slew on the extracted wires (signal), clock-pin slew, and slew, load
-# and fanout on placement estimates (design). Hold is left to the repairs before routing: on the seventh
-# routed slice the step's hold repair put 109 BUFx2 on the fabric inputs, whose routed wires took func setup
-# at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
+# what a fix step repairs at its corner: the engines' clock against the top's on the extracted wires
+# (balance), port registers against their clock's mean (ports), slew on the extracted wires (signal),
+# clock-pin slew, and slew, load and fanout on placement estimates (design). Hold is left to the repairs
+# before routing: on the seventh routed slice the step's hold repair put 109 BUFx2 on the fabric inputs,
+# whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
 set fix_actions {
-  slow {signal clock design}
+  slow {balance ports signal clock design}
 }
+# the engines' registers against the top's (ps) within which the routed balance adds no buffer, and its
+# buffer, whose delay each round measures
+set fix_balance_tolerance 10
+set fix_balance_buffer BUFx4_ASAP7_75t_L
+# the port registers' window (ps at SS) and reach (um) of the routed alignment: on the seventh routed slice
+# u_clk_rst/axi_phase hung on the south free branch 56.9 ps after clk's mean at SS, against the
+# specification's 46.85 ps at every corner, and the window leaves room for TT and FF, where it read 51.5
+# and 47.4 ps
+set fix_port_alignment {30 80}
 # pins' slew (ps) at SS on the extracted wires above which the net gets buffers along its routed path: on the
 # sixth routed slice the nets round the engines' top edge read 3.7 times their estimate, which repair_design
 # never sees; 290 ps leaves the new wires 10% under the specification's 320 ps
