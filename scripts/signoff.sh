@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # every level from the committed sources to GDS, then the sign-off command, the project's own checks and
-# the hand-off views; RELEASE=1 applies the sign-off command's release bars to both whole runs
+# the hand-off views; RELEASE=1 then runs the sign-off command at both levels once more with its release
+# bars, which compare the figures with the record that the whole runs before wrote (the command refuses
+# --record and --release together)
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -10,9 +12,6 @@ passed=0
 failed=0
 names=()
 whole=(--record)
-if [ "${RELEASE:-0}" = 1 ]; then
-  whole+=(--release)
-fi
 echo "=== make signoff, $threads threads, release bars ${RELEASE:-0}, commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 run_start=$(date +%s)
 
@@ -94,6 +93,13 @@ launch drc_markers "$PYTHON_EXE" scripts/drc_markers.py build/signoff/denc_slice
 launch handoff make -s handoff THREADS=$threads
 collect xcheck scan_flush_engine scan_flush_slice idle_ratio flat_timing clock_tree stagger slvt_share level_figures \
   ir_maps_engine ir_maps_slice drc_markers handoff
+
+# the release bars, on the record just written
+if [ "${RELEASE:-0}" = 1 ]; then
+  launch engine_release signoff run signoff/denc_engine.toml --release -j 4 --out build/signoff/denc_engine_release
+  step slice_release signoff run signoff/denc_slice.toml --release -j 11 --out build/signoff/denc_slice_release
+  collect engine_release
+fi
 
 for name in "${names[@]}"; do
   echo "failed: $name"

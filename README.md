@@ -134,7 +134,7 @@ runs early sign-off on both levels.
 | `make images` | layout pictures of both levels, placed and routed |
 | `make views` | the engine's abstract and timing views for the slice, from the routed engine |
 | `make handoff` | the views that chip integration receives, for both levels, in `build/handoff/LEVEL/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, an SDC for each mode, each read back by the tool that consumes it (doc/integration.rst) |
-| `make signoff` | both levels from a clean checkout to GDS, a check that the committed bump file is the routed slice's, the sign-off command at both levels (whole runs recorded, the engine's beside the slice's layout, shift-mode drop beside them), the project's own checks side by side and the hand-off views (about four hours on 8 threads; outside CI); `RELEASE=1` applies the sign-off command's release bars |
+| `make signoff` | both levels from a clean checkout to GDS, a check that the committed bump file is the routed slice's, the sign-off command at both levels (whole runs recorded, the engine's beside the slice's layout, shift-mode drop beside them), the project's own checks side by side and the hand-off views (about four hours on 8 threads; outside CI); `RELEASE=1` then runs the sign-off command once more at both levels with its release bars, against the record that the whole runs wrote |
 | `make cases` | the testbench's cases from the reference model |
 | `make model` | the reference model's self-test |
 | `scripts/xcheck.sh` | four-state simulation of the slice after reset with every clock gate closed |
