@@ -492,6 +492,13 @@ it:
    * - Smallest stagger gap, SS (``scripts/stagger.sh``)
      - 1.477 ns (top to eng0)
      - 1.429 ns (top to eng0); eng1 to eng2 1.498 ns
+   * - Flat timing, ``func`` setup SS (``scripts/flat_timing.sh``)
+     - -60 ps on the port path ``fab_in_data[192]``; engine ports +10 ps
+     - -18 ps, ``u_merge/inst_ready[0]`` into engine 0's ``inst_data`` registers, since the merge branch is
+       now 72 ps later and the engines are not
+   * - Flat timing, hold ``func`` FF, ``shift`` FF, ``capture`` FF
+     - -32, -28, -70 ps
+     - -23, -18, -65 ps
 
 The top's scan clock passes the same branch heads, so the pads also delay the top's latest register in
 ``shift`` by 48 ps, and the gap from the top to engine 0 shrinks by as much. The staging memories' write
