@@ -60,9 +60,11 @@ fix_report "before the edits"
 set actions [dict get $fix_actions $corner]
 puts "route fix: $step_mode at $corner: $actions"
 
-# clock pins over the limit at the step's corner: the loads of the net nearer the centroid of those pins than
-# the net's driver move to a new buffer at that centroid, fed by the net. The buffer stands beside the far
-# loads, so its own input is the one long wire left on the net
+# clock pins over the limit at the step's corner, register and memory clock pins over one limit and the inputs
+# of the tree's own buffers over another: the loads of the net nearer the centroid of those pins than the
+# net's driver move to a new buffer at that centroid, fed by the net. The buffer stands beside the far loads,
+# so its own input is the one long wire left on the net. The copy of the SPEF that the balance reads leaves
+# the net out, so that it is estimated as its new wires will run, not read as its old ones ran
 proc pin_slew {pin corner} {
   set keys(-corner) $corner
   set scenes [sta::parse_scenes_or_all keys]
@@ -98,15 +100,24 @@ proc buffer_loads {net master stem type loads x y} {
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
 }
-proc fix_clock_slew {limit corner} {
+proc fix_clock_slew {limit tree_limit corner} {
   set block [ord::get_db_block]
   set nets {}
   foreach pin [clock_sink_pins] {
     set slew [pin_slew $pin $corner]
     if {$slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
+    if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch]} continue
     dict lappend nets [[$iterm getNet] getName] $iterm
+  }
+  # the fixed structure's own cells (root, trunk and scan clock lines) keep their nets
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[pin_slew [sta::find_pin [$inst getName]/A] $corner] <= $tree_limit} continue
+    dict lappend nets [$net getName] $iterm
   }
   set count 0
   foreach name [dict keys $nets] {
@@ -124,7 +135,7 @@ proc fix_clock_slew {limit corner} {
     }
     set moved {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || $iterm eq $driver} continue
+      if {![$iterm isInputSignal] || $iterm eq $driver || [[$iterm getInst] isDoNotTouch]} continue
       lassign [lrange [$iterm getAvgXY] 1 2] x y
       set near [expr {abs($x - $cx) + abs($y - $cy)}]
       set far [expr {abs($x - [lindex $dxy 0]) + abs($y - [lindex $dxy 1])}]
@@ -132,8 +143,10 @@ proc fix_clock_slew {limit corner} {
     }
     set master [expr {[llength $moved] > 8 ? $::fix_clock_buffers(large) : $::fix_clock_buffers(small)}]
     set stem clkfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
+    lappend ::pin_renames [list "" "" "" "" "" $name]
     buffer_loads $net $master $stem CLOCK $moved $cx $cy
-    puts "route fix: clock net $name, [llength $over] pins over $limit ps at $corner, [llength $moved] loads to $stem ($master)"
+    puts "route fix: clock net $name, [llength $over] pins over the limit at $corner, [llength $moved] loads to $stem\
+      ($master)"
   }
   return $count
 }
@@ -355,8 +368,8 @@ proc fix_signal_slew {limit corner master} {
 # buffer stands where the pin was; without that the timer drops the wire's delay to the buffer (STA-1651),
 # which on the seventh run hid a buffer's own delay on the dispatch gate. The new short nets are estimated.
 
-# a copy of the SPEF with each pin of pin_renames (instance, pin, new instance, its pin, its master) renamed
-# on its net, read for every loaded corner
+# a copy of the SPEF with each pin of pin_renames (instance, pin, new instance, its pin, its master, net)
+# renamed on its net, or the net left out where no new instance is given, read for every loaded corner
 proc spef_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -377,11 +390,17 @@ proc read_balance_spef {} {
   }
   foreach rename $::pin_renames {
     lassign $rename inst pin new_inst new_pin new_master net
-    if {![dict exists $index [spef_name $inst]] || ![dict exists $index [spef_name $net]]} continue
-    set inst_index [dict get $index [spef_name $inst]]
+    if {![dict exists $index [spef_name $net]]} continue
     set start [string first "\n*D_NET *[dict get $index [spef_name $net]] " $text]
     if {$start < 0} continue
     set end [string first "\n*END" $text $start]
+    # a net that an edit rewired from end to end is left to the estimate
+    if {$new_inst eq ""} {
+      set text [string replace $text $start [expr {$end + 4}] ""]
+      continue
+    }
+    if {![dict exists $index [spef_name $inst]]} continue
+    set inst_index [dict get $index [spef_name $inst]]
     set section [string range $text $start $end]
     set section [regsub -all -line "^(\\*I \\*$inst_index:$pin I \\*D) \\S+" $section "\\1 $new_master"]
     set section [string map [list "*$inst_index:$pin " "$new_inst:$new_pin " "*$inst_index:$pin\n" \
@@ -568,14 +587,20 @@ proc fix_block_balance {tolerance master} {
   return $count
 }
 
-# both judge on the extracted wires, and neither changes a net that the other reads, so the new nets are
-# estimated once after both
+# the clock's slew, the balance, the port registers and the signals' slew, each judged on the extracted
+# wires with the nets that the ones before changed estimated; the signals' slew changes no net that the
+# others read, and its new nets are estimated after it
 set clock_fixes 0
 set signal_fixes 0
 set balance_buffers 0
 set fix_spef $spef
 set pin_renames {}
 set balance_spef $eco_dir/route_eco_${index}_balance.spef
+# the clock's slew first, so that the balance measures the tree as it will be routed
+if {"clock" in $actions} {
+  set clock_fixes [fix_clock_slew $fix_clock_slew_limit $fix_clock_tree_slew_limit $corner]
+  if {$clock_fixes} { read_balance_spef }
+}
 if {"balance" in $actions} {
   set balance_buffers [fix_branch_balance $fix_balance_tolerance $fix_balance_buffer]
   incr balance_buffers [fix_block_balance $fix_balance_tolerance $fix_balance_buffer]
@@ -588,10 +613,7 @@ if {"ports" in $actions} {
 if {"signal" in $actions} {
   set signal_fixes [fix_signal_slew $fix_signal_slew_limit $corner $fix_signal_buffer]
 }
-if {"clock" in $actions} {
-  set clock_fixes [fix_clock_slew $fix_clock_slew_limit $corner]
-}
-if {$signal_fixes || $clock_fixes} {
+if {$signal_fixes || $clock_fixes || $balance_buffers} {
   estimate_parasitics -placement
   foreach loaded $corners {
     read_spef -corner $loaded $fix_spef

@@ -512,3 +512,21 @@ the memories. The trial's layout, with mesh and fill hidden:
 The trial shows a database, not a run of the flow. The flow's next full run builds the tree and global route
 as the seventh run did, then applies these actions. The release run on ``3de542e`` ended its global route
 at the seventh run's figures (``func`` SS WNS -35.78 ps, TNS -42.48 ps, hold +9.27 ps).
+
+The trial's sign-off also showed what drives the dispatch branch's spread (460.8 to 576.2 ps at SS). The
+net of the dispatch tree's first level, ``clknet_1_1__leaf_clk_dispatch``, reaches its 13 leaf buffers
+70 to 100 um from its driver, with 260 um of M4 and M5, at 245 to 331 ps of slew at SS on their inputs.
+Two of them are the two pins over 320 ps, and one of its leaves carries ``u_dispatch/tag[6]``, the worst
+test-mode hold at FF (-65.1 ps, with 138.6 ps in that leaf buffer). The fix step's clock repair looked only
+at register clock pins. It now also takes the inputs of the tree's own buffers over 150 ps at SS
+(``fix_clock_tree_slew_limit``; the fixed structure's cells aside), and it runs ahead of the balance, so
+that the balance measures the tree as it will be routed. A net that the clock repair rewires is left out of
+the balance's copy of the SPEF and estimated.
+
+Tried without legalizing or routing on the same database (a session that runs the fix step's edits and
+stops before legalizing), the clock repair gave 24 buffers, among them a BUFx8 at the centroid of the 13
+leaf buffers. On its estimates the dispatch branch's mean fell from 489.7 to 433.1 ps. The balance then
+gave 16 buffers (four at the dispatch gate, three at each of four other heads), which put the branch means
+at 527.5 to 538.9 ps and the top at 530.1 ps against 528.9 ps for the engines. The port alignment found 34
+port registers off the window instead of 344 and moved one. This order has not been routed: the next full
+run is its test.

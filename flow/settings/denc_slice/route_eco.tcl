@@ -42,6 +42,12 @@ set fix_hold_margin 10
 # pins over 55 ps at TT on the sixth routed slice read 3 to 7% more at SS, where the wire sets the slew, so
 # 57 ps at SS keeps them under the specification's 60 ps at TT
 set fix_clock_slew_limit 57
+# inputs of the tree's own buffers (ps at SS) above which their far loads get a buffer of their own (the
+# fixed structure's cells aside): on the trial on the seventh routed slice's database the dispatch gate's
+# first-level net reached its 13 leaf buffers 70 to 100 um from its driver, at 245 to 331 ps (two of them
+# over the specification's 320 ps), which spread the dispatch branch's registers from 460 to 576 ps; every
+# other tree pin read under 140 ps
+set fix_clock_tree_slew_limit 150
 array set fix_clock_buffers {small BUFx4_ASAP7_75t_L large BUFx8_ASAP7_75t_L}
 
 # hold slack (ps) at each corner below which a cell keeps its flavor, in func; on the routed slice of
