@@ -7,8 +7,9 @@ own, routes signals up to M7 and carries its supply on M8 and M9. Its ports, reg
 specified in Interface of the delta-encode slice, and its design in Delta-encode slice specification. This
 note gives what chip integration needs beyond them.
 
-Every figure names the run (commit) that made it. The engine of ``39d652e`` (110.916 x 139.320 um) and the
-slice of ``166e6a2`` around it (478.332 x 286.200 um) are at the outline of RTL freeze. Figures of
+Every figure names the run (commit) that made it. The views that integration receives are those of release
+1.0 (``3de542e``, runs/release_1_0.rst): the engine at 110.916 x 139.320 um, signed off, and the slice around
+it at 478.332 x 286.200 um, not signed off (README, Open). Both are at the outline of RTL freeze. Figures of
 ``95a438a`` belong to the earlier, larger layouts and are kept where no newer run exists.
 
 Hand-off views
@@ -98,10 +99,8 @@ slice's own nets and cells, with each engine as an instance that its own views c
 The fakeram memories have no layout. The GDS holds them as empty cells, and the abstracts, netlists and
 parasitics see them only through their LEF (pins and obstructions) and their Liberty.
 
-What the read-back reported for the layouts of ``95a438a`` (``make handoff`` of ``1fb681e``, 317 s for both
-levels). On the new layouts the read-back of ``244b053`` passed as well: the engine's GDS and LEF at
-110.916 x 139.320 um with 477 signal pins and 37,076 instances, the slice's at 478.332 x 286.200 um with 690
-signal pins, 16,583 instances and 18,875 of 18,908 nets annotated (the 33 others have no load or wire).
+What the read-back reported for the views of release 1.0 (``make handoff`` in the release run of ``3de542e``,
+554 s of sessions for the engine and 396 s for the slice):
 
 .. list-table::
    :header-rows: 1
@@ -110,23 +109,26 @@ signal pins, 16,583 instances and 18,875 of 18,908 nets annotated (the 33 others
      - ``denc_engine``
      - ``denc_slice``
    * - Outline (abstract and GDS)
-     - 113.616 x 143.640 um
-     - 489.132 x 290.520 um
+     - 110.916 x 139.320 um
+     - 478.332 x 286.200 um
    * - Signal pins
      - 477
      - 690
    * - Instances, netlist and physical netlist
-     - 32,786 and 85,769
-     - 14,275 and 211,317
+     - 37,076 and 88,443
+     - 18,192 and 209,760
+   * - GDS
+     - one top cell, 488,179 instances
+     - one top cell, 567,885 instances, four ``denc_engine`` placed with their layout
    * - SPEF nets, annotated
-     - 33,658, 33,285 (373 with a driver alone)
-     - 16,600, 16,567 (33 with a driver alone)
+     - 37,948, 37,575 (373 without load or wire)
+     - 20,517, 20,484 (33 without load or wire)
    * - SDC commands, ``func``, ``shift``, ``capture``
      - 1,437 each
-     - 2,084, 2,091, 2,091
+     - 2,085, 2,092, 2,092
    * - Mean cell delay in the Liberty views, slow, typical, fast
-     - 407.8, 287.8, 219.9 ps
-     - 909.8, 658.0, 511.0 ps
+     - 529.9, 375.6, 288.3 ps
+     - 970.9, 720.0, 574.5 ps
 
 Three further items come with the views. The chain description of each level
 (``build/flow/LEVEL/reports/scan_chains.tsv``) is written by the flow when it stitches the chains and is set
@@ -205,59 +207,59 @@ middle as the insertion.
      - Measured by
    * - ``clk``
      - the top's registers and memories
-     - 474.9
-     - 169.8
-     - 301.2
-     - 137.6
+     - 474.4
+     - 170.2
+     - 300.4
+     - 139.1
      - ``scripts/clock_tree.sh``
    * - ``clk``
      - the engines' registers (pin arrival and the engine view's insertion)
-     - 530.2
-     - 89.2
-     - 325.1
-     - 47.8
+     - 521.3
+     - 93.2
+     - 318.0
+     - 51.6
      - ``scripts/clock_tree.sh``
    * - ``clk_axi``
      - ``axil_regs`` and the AXI reset synchronizer
-     - 473.0
-     - 6.7
-     - 301.1
+     - 472.9
+     - 6.6
+     - 300.7
      - 6.3
      - ``scripts/clock_tree.sh`` (the AXI gate's branch)
    * - ``scan_clk_top``
      - the top's registers
-     - 997
+     - 1000
      - 229
-     - 628
-     - 150
+     - 630
+     - 151
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng0``
      - engine 0
-     - 812
-     - 448
-     - 467
-     - 248
+     - 815
+     - 447
+     - 468
+     - 246
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng1``
      - engine 1
-     - 824
-     - 442
+     - 825
+     - 440
      - 474
-     - 241
+     - 240
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng2``
      - engine 2
-     - 766
+     - 764
      - 442
-     - 443
-     - 246
+     - 442
+     - 245
      - ``scripts/stagger.sh``
    * - ``scan_clk_eng3``
      - engine 3
-     - 961
+     - 969
      - 126
-     - 555
-     - 72
+     - 560
+     - 73
      - ``scripts/stagger.sh``
 
 The specification's targets for ``clk`` are a mean insertion of the top's registers of at most 550 ps at SS
@@ -266,11 +268,12 @@ The scan groups' edges must stay at least 1.5 ns apart at the registers at both 
 balances its own registers at the far end of each port path to the slice's insertion, since every port
 budget counts from it.
 
-Every row comes from the seventh routed slice, the first whose engine views carry the engine's wires, with the
-engine of ``39d652e``; the scan clock rows are in ps after each clock's own rising edge at its port, and skew
-is the latest less the earliest branch or group arrival. On this layout the engines' mean trails the top's
-by 55.2 ps at SS (target 25 ps) and the branch means spread 70.6 ps at SS and 65.5 ps at FF (target 40 ps);
-both are open (README, Open).
+Every row comes from the routed slice of release 1.0 (``3de542e``) with its engine, whose views carry the
+engine's wires. The scan clock rows are in ps after each clock's own rising edge at its port, and skew is the
+latest less the earliest arrival. On this layout the engines' mean trails the top's by 46.9 ps at SS (target
+25 ps), and the branch means spread 69.7 ps at SS and 64.5 ps at FF (target 40 ps). Both are open (README,
+Open). The balance on the extracted wires that follows the release (``1e4d7aa``) meets both on the seventh
+run's database, with the top's insertion at 534.4 ps at SS and 335.2 ps at FF. It has not been in a full run.
 
 Port budgets
 ------------
@@ -521,7 +524,10 @@ The memories have typical-only Liberty and abstracts without layout, so the figu
 Open items
 ----------
 
-The slice is not signed off. Each open miss stands in ``signoff/pending`` under its key (``denc_slice:slack``,
-``denc_slice:electrical``, ``denc_slice:clocks``, ``denc_slice:ir``, ``denc_slice:drc``, ``clock_tree`` and
-``flat_timing``) with its figure, and the README's Open list gives their state and cause. The engine is
-signed off at the outline of RTL freeze (``39d652e``).
+The slice of release 1.0 is not signed off. Each open miss stands in ``signoff/pending`` under its key
+(``denc_slice:slack``, ``denc_slice:electrical``, ``denc_slice:clocks``, ``denc_slice:drc``, ``clock_tree``,
+``stagger`` and ``flat_timing``) with its figure, and the README's Open list gives their state and cause.
+For integration this means: hold at the slice's fast corner is short by up to 33 ps in ``func`` and 71 ps in
+the test modes, two clock-tree pins are 12 ps over the slew limit, and the shift stagger inside the slice is
+1.477 ns where 1.5 ns is specified. The engine is signed off at the outline of RTL freeze, under the release
+bars in release 1.0.

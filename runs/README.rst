@@ -218,3 +218,33 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_tree.rst, slice_route_eco.rst
+   * - release 1.0, engine: rebuilt from a clean checkout
+     - ``3de542e``
+     - GDS, sign-off of every mode under the release bars (SIGNOFF PASS)
+     - +7.8
+     - 0
+     - +12.6 ps (``func`` and ``shift`` FF)
+     - 0
+     - 0 (router and deck)
+     - 108.76 x 137.16
+     - release_1_0.rst
+   * - release 1.0, slice: the seventh run's flow with chained slew buffers on the routed database
+     - ``3de542e``
+     - GDS with four engines, sign-off of every mode (recorded, then the release bars)
+     - -8.5 (one port path; -35.8 on the last global route)
+     - -8.5
+     - -33.1 ps (``func`` FF), -71.4 ps (``shift`` FF)
+     - 0
+     - 0 (router)
+     - 476.17 x 284.04
+     - release_1_0.rst
+   * - routed clock balance, tried on the seventh run's routed database (not a full run)
+     - ``1e4d7aa``
+     - routed repair and finish, sign-off of timing, clocks and electrical
+     - -9.4
+     - -9.4
+     - -23.2 ps (``func`` FF), -65.1 ps (``shift`` FF)
+     - 0
+     - not run
+     - 476.17 x 284.04
+     - slice_route_eco.rst
