@@ -20,7 +20,9 @@ checkout with the same figures as its sign-off on `39d652e` (28 checks then, 29 
 the lock and the record among them). The slice's release run reproduced the seventh run to the end of global
 route. Its routed repair puts chains of buffers on long nets, one per 120 um of routed path (`3de542e`), which
 took the pins over the slew limit from 10 to 2. The two left are inputs of the dispatch tree's leaf buffers on a
-clock net. Everything else is within a few ps of the seventh run. RTL is frozen at `d6aa459`, with one change
+clock net. Setup, hold and `axi_phase` moved by a few ps against the seventh run, and the worst clock-pin slew
+rose from 61.4 to 79.1 ps at TT, on a split driver's net that the repair's reroute left on other layers. RTL is
+frozen at `d6aa459`, with one change
 since: the eight flops of `u_emit.literal[27]`, which only ever loaded zero, went with the engine's rebuild
 (`39d652e`).
 
