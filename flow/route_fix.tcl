@@ -358,7 +358,7 @@ proc fix_signal_slew {limit corner master} {
 }
 
 # Clock balance on the extracted wires. The balance after global route judges the tree on global-route
-# parasitics, which on the seventh run read the top's registers 60 to 80 ps later than extraction of the
+# parasitics, which on the seventh run read the top's registers 72 to 80 ps later than extraction of the
 # same tree, branch by branch, and the engines' 25 ps later, so routed the branch means lay 70.6 ps apart at
 # SS, the south free branch (with the staging memories' clocks and axi_phase) the latest, and the engines'
 # registers arrived 59 ps after the top's. Buffers go one at a time beside the clock pin at the head of each
@@ -447,19 +447,6 @@ proc unpad_clock_pin {buffer} {
   odb::dbNet_destroy $output
 }
 
-# the head of a register clock pin's branch: the gate above it, else the free branch's buffer
-proc clock_branch {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return "" }
-    set inst [[$net getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return $inst }
-    if {![string match BUF* $master]} { return "" }
-    if {[string match clkcore_free* [$inst getName]]} { return $inst }
-    set iterm [$inst findITerm A]
-  }
-}
 # mean arrival (ps) of each branch's registers and memories at the session's corner
 proc branch_means {} {
   set block [ord::get_db_block]
@@ -483,16 +470,6 @@ proc branch_means {} {
   }
   return $means
 }
-# mean arrival (ps) at the registers inside the blocks: clock pin and the view's insertion
-proc block_register_latency {engines} {
-  set sum 0.0
-  foreach inst $engines {
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set sum [expr {$sum + $arrival + [block_insertion [[$inst getMaster] getName]]}]
-  }
-  return [expr {$sum / [llength $engines]}]
-}
-
 # each branch earlier than the latest by more than the tolerance gets a buffer a round; a branch stops within
 # the tolerance, when it comes closer than half its last buffer's step, or when that buffer took it further
 # past the latest than it was before, in which case the buffer comes out again

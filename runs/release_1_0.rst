@@ -25,9 +25,11 @@ What ran
 
    Both levels' whole sign-off runs stopped at once with SIGNOFF ERROR ("CI and releases compare figures
    with the record; write it in a run of your own"). The script passed ``--record`` and ``--release``
-   together, and the command refuses that. The project's own checks that read those runs' outputs
-   therefore failed for missing inputs. The others passed (four-state reset, scan flush of both levels),
-   and the hand-off views were built and read back.
+   together, and the command refuses that. The project's own checks started at 04:32, while the slice's
+   recorded run of step 2 was writing the outputs they read. The DRC marker check found no marker file,
+   and the idle ratio no workload power. Flat timing, the clock tree and the stagger failed as they did
+   when run again after it (below). The four-state reset, the scan flush of both levels, the SLVT share,
+   the level figures and the IR maps passed, and the hand-off views were built and read back.
 
 2. In the same checkout, by hand, in the order that ``d754ec6`` now gives ``scripts/signoff.sh``:
 
@@ -53,6 +55,19 @@ Each check's verdict in the four runs of the sign-off command, as their ``report
 release run). A recorded run writes ``runs/signoff.csv`` and does not compare it (``record`` N/A); the
 runs under the release bars compare it and fail every open item. The shift-mode drop was judged in runs of
 its own: engine 0.135% VDD and 0.120% VSS, slice 1.313% and 1.388% (pass).
+
+The command's last lines, in the order the runs ended, and the end of ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS denc_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS denc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN denc_slice (not signed off): 25 passed; open: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL denc_slice (not signed off): 26 passed; failed: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+   make signoff: 13 passed, 7 failed, 224 minutes
+   (failed: engine_signoff and slice_signoff with SIGNOFF ERROR; idle_ratio, flat_timing, clock_tree,
+   stagger and drc_markers, started while the slice's recorded run was still writing)
 
 .. list-table::
    :header-rows: 1

@@ -8,16 +8,18 @@ set route_eco_steps {
   {swap func slow}
 }
 
-# what a fix step repairs at its corner: the engines' clock against the top's on the extracted wires
-# (balance), port registers against their clock's mean (ports), slew on the extracted wires (signal),
-# clock-pin slew, and slew, load and fanout on placement estimates (design). Hold is left to the repairs
+# what a fix step repairs at its corner, in this order whatever the list's: clock-pin slew and the tree's own
+# slew (clock), the top's branches against each other and the engines against the top on the extracted
+# wires (balance), port registers against their clock's mean (ports), slew on the extracted wires (signal),
+# and slew, load and fanout on placement estimates (design). Hold is left to the repairs
 # before routing: on the seventh routed slice the step's hold repair put 109 BUFx2 on the fabric inputs,
 # whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
 set fix_actions {
-  slow {balance ports signal clock design}
+  slow {clock balance ports signal design}
 }
-# the engines' registers against the top's (ps) within which the routed balance adds no buffer, and its
-# buffer, whose delay each round measures
+# how far (ps) a branch may stay before the latest, and the engines from the top, without a buffer of the
+# routed balance, and its buffer, whose delay each round measures (24 to 29 ps at SS on the seventh run's
+# database)
 set fix_balance_tolerance 10
 set fix_balance_buffer BUFx4_ASAP7_75t_L
 # the port registers' window (ps at SS) and reach (um) of the routed alignment: on the seventh routed slice
