@@ -120,7 +120,7 @@ $(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
 FINISH_denc_engine := $(OPENROAD) flow/finish.tcl
 FINISH_denc_slice := flow/route_eco.sh "$(OPENROAD)"
 ROUTE_ECO_denc_engine :=
-ROUTE_ECO_denc_slice := flow/route_eco.sh flow/route_eco.tcl flow/route_fix.tcl flow/sdc/denc_slice.sdc flow/settings/denc_slice/route_eco.tcl
+ROUTE_ECO_denc_slice := flow/route_eco.sh flow/route_eco.tcl flow/route_fix.tcl flow/clock_walk.tcl flow/sdc/denc_slice.sdc flow/settings/denc_slice/route_eco.tcl
 $(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/route.odb $$(GDS_$$*) $$(ROUTE_ECO_$$*) FORCE
 	$(stamp)
 $(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp

@@ -77,27 +77,21 @@ proc own_register_latency {} {
   return [expr {$sum / $count * 1e12}]
 }
 
-# mean arrival (ps) at the registers inside the blocks: clock pin and the view's insertion
-proc block_register_latency {engines} {
-  set sum 0.0
-  foreach inst $engines {
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    set sum [expr {$sum + $arrival + [block_insertion [[$inst getMaster] getName]]}]
-  }
-  return [expr {$sum / [llength $engines]}]
-}
-
 # chains at the blocks' clock pins, or ahead of this level's root mux and its copies, so that the registers
 # inside the blocks see the same latency as this level's own; in rounds, since each chain loads the port
 proc balance_blocks {{apply 1} {spef ""}} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 3} {incr round} {
     set own [own_register_latency]
+    set sum 0.0
     set insts {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] in $::hard_blocks} { lappend insts $inst }
+      if {[[$inst getMaster] getName] ni $::hard_blocks} continue
+      lappend insts $inst
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      set sum [expr {$sum + $arrival + [block_insertion [[$inst getMaster] getName]]}]
     }
-    set inside [block_register_latency $insts]
+    set inside [expr {$sum / [llength $insts]}]
     puts "clock balance: own registers [format %.1f $own] ps, block registers [format %.1f $inside] ps"
     set missing [expr {$own - $inside}]
     if {!$apply || abs($missing) < 15} { return }
@@ -125,19 +119,6 @@ proc balance_blocks {{apply 1} {spef ""}} {
   }
 }
 
-# the head of a register clock pin's branch: the gate above it, else the free branch's buffer
-proc clock_branch {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return "" }
-    set inst [[$net getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return $inst }
-    if {![string match BUF* $master]} { return "" }
-    if {[string match clkcore_free* [$inst getName]]} { return $inst }
-    set iterm [$inst findITerm A]
-  }
-}
 # the gate or mux at the top of the buffers above a register clock pin
 proc clock_source {pin} {
   while {1} {

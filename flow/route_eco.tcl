@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/clock.tcl
+source flow/clock_walk.tcl
 source flow/settings/$level/route_eco.tcl
 
 # setup repair on the routed database by threshold flavor alone, one step of route_eco_steps at a time,
