@@ -27,6 +27,10 @@ read_db $input
 # corners loaded a clock generated at a gate gets the slow latency up to its gate at the fast corner too
 # ('signoff help closing'), which showed a fix session hold misses of -400 ps that sign-off does not have
 set corners [expr {$phase eq "edit" && $kind eq "swap" ? [lsort -unique [concat $corner [dict keys $swap_hold_guard]]] : $corner}]
+# a fix step whose repairs include hold at the endpoints also loads the corner whose setup slack guards it
+if {$phase eq "edit" && $kind eq "fix" && "pin_hold" in [dict get $fix_actions $corner]} {
+  set corners [lsort -unique [list $corner $fix_pin_hold_setup_corner]]
+}
 read_libraries $corners
 set_dont_use_cells
 set ::clock_tree_built 1

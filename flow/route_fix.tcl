@@ -418,13 +418,13 @@ proc read_balance_spef {} {
 }
 
 # a buffer beside a clock pin, which takes the pin over
-proc pad_clock_pin {pin master stem} {
+proc pad_clock_pin {pin master stem {type CLOCK}} {
   set inst [$pin getInst]
   set fixed [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set net [$pin getNet]
   lappend ::pin_renames [list [$inst getName] [[$pin getMTerm] getName] $stem A $master [$net getName]]
-  buffer_loads $net $master $stem CLOCK [list $pin] {*}[lrange [$pin getAvgXY] 1 2]
+  buffer_loads $net $master $stem $type [list $pin] {*}[lrange [$pin getAvgXY] 1 2]
   $inst setDoNotTouch $fixed
   return [[ord::get_db_block] findInst $stem]
 }
@@ -564,6 +564,82 @@ proc fix_block_balance {tolerance master} {
   return $count
 }
 
+# hold at the endpoints on the extracted wires: an endpoint whose hold slack at the hold corner is under the
+# margin gets a delay cell beside its pin, in rounds, one cell a round, each the smallest of fix_hold_cells
+# that covers what is missing times the cover factor (else the largest), and only where the endpoint's setup slack at the setup
+# corner keeps the guard after that cell's delay there. The wire ahead of the pin keeps its extraction (the
+# pin is renamed in the SPEF copy, as for the balance), so the cell lengthens no routed path. Paths of a
+# clock generated at a gate are left out: with two corners loaded, such a clock gets the slow corner's
+# latency up to its gate at the fast one too ('signoff help closing'). A cell whose endpoint ends the
+# rounds under the guard at the setup corner comes out again
+proc endpoint_setup_slack {pin corner} {
+  set worst [find_timing_paths -to $pin -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $worst]} { return 1e6 }
+  return [get_property [lindex $worst 0] slack]
+}
+proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover} {
+  set count 0
+  set pads {}
+  set end_pins {}
+  set limited {}
+  for {set round 0} {$round < 4} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner $hold_corner -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      set skip 0
+      foreach end {startpoint_clock endpoint_clock} {
+        set clock [get_property $path $end]
+        if {$clock ne "" && [get_property $clock name] in $skip_clocks} { set skip 1 }
+      }
+      if {$skip} continue
+      set pin [get_property $path endpoint]
+      dict set ends [get_full_name $pin] [list $pin [get_property $path slack]]
+      dict set end_pins [get_full_name $pin] $pin
+    }
+    set padded 0
+    dict for {name info} $ends {
+      lassign $info pin slack
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set need [expr {($margin - $slack) * $cover}]
+      set setup [endpoint_setup_slack $pin $setup_corner]
+      set choice ""
+      foreach cell $cells {
+        lassign $cell master hold_delay setup_delay
+        if {$setup - $setup_delay < $guard} break
+        set choice $cell
+        if {$hold_delay >= $need} break
+      }
+      if {$choice eq ""} {
+        dict set limited $name [list $slack $setup]
+        continue
+      }
+      set stem holdpad_[incr count]_[string map {/ _ [ _ ] _} $name]
+      dict lappend pads $name [pad_clock_pin $iterm [lindex $choice 0] $stem SIGNAL]
+      incr padded
+    }
+    puts "route fix: pin hold round $round, [dict size $ends] endpoints under [format %.1f $margin] ps at\
+      $hold_corner, $padded cells, [dict size $limited] kept by setup at $setup_corner"
+    if {!$padded} break
+    read_balance_spef
+  }
+  # the setup corner's guard after the rounds: the last cell at an endpoint under it comes out
+  set undone 0
+  dict for {name buffers} $pads {
+    if {[endpoint_setup_slack [dict get $end_pins $name] $setup_corner] >= $guard} continue
+    unpad_clock_pin [lindex $buffers end]
+    incr count -1
+    incr undone
+  }
+  if {$undone} { read_balance_spef }
+  dict for {name figures} $limited {
+    puts "route fix: pin hold left $name, hold [format %.1f [lindex $figures 0]] ps, setup\
+      [format %.1f [lindex $figures 1]] ps at $setup_corner"
+  }
+  puts "route fix: pin hold, $count cells at [dict size $pads] endpoints, $undone out again for setup"
+  return $count
+}
+
 # the clock's slew, the balance, the port registers and the signals' slew, each judged on the extracted
 # wires with the nets that the ones before changed estimated; the signals' slew changes no net that the
 # others read, and its new nets are estimated after it
@@ -599,6 +675,11 @@ if {$signal_fixes || $clock_fixes || $balance_buffers} {
 if {"design" in $actions} {
   set_max_fanout $max_fanout [current_design]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+set hold_cells 0
+if {"pin_hold" in $actions} {
+  set hold_cells [fix_pin_hold $corner $fix_pin_hold_setup_corner $fix_hold_margin $fix_pin_hold_guard \
+    $fix_hold_cells $fix_pin_hold_skip_clocks $fix_pin_hold_cover]
 }
 if {"hold" in $actions} {
   repair_timing -hold -hold_margin $fix_hold_margin -max_passes $repair_passes
@@ -643,7 +724,8 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-puts "route fix: $balance_buffers balance buffers, $clock_fixes clock buffers, $signal_fixes slew buffers; cells added by master: $added; $resized resized;\
+puts "route fix: $balance_buffers balance buffers, $clock_fixes clock buffers, $signal_fixes slew buffers, $hold_cells hold cells;\
+  cells added by master: $added; $resized resized;\
   [dict size $changed] nets to route again"
 # pins on which an earlier session of this step found no access point (DRT-1231): their nets lose their
 # wires too

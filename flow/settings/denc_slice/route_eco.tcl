@@ -6,6 +6,7 @@
 set route_eco_steps {
   {fix merged slow}
   {swap func slow}
+  {fix merged fast}
 }
 
 # what a fix step repairs at its corner, in this order whatever the list's: clock-pin slew and the tree's own
@@ -16,6 +17,7 @@ set route_eco_steps {
 # whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
 set fix_actions {
   slow {clock balance ports signal design}
+  fast {pin_hold}
 }
 # how far (ps) a branch may stay before the latest, and the engines from the top, without a buffer of the
 # routed balance, and its buffer, whose delay each round measures (24 to 29 ps at SS on the seventh run's
@@ -40,6 +42,26 @@ set fix_signal_buffer BUFx12f_ASAP7_75t_L
 # hold margin (ps) of the fix steps' repair, as after the tree, so that the swap step's guard below still
 # finds room
 set fix_hold_margin 10
+# hold at the endpoints (pin_hold): the cells, each with its delay (ps) at FF and at SS as the kit's RVT Liberty
+# gives it at 10 ps of input slew and its smallest load, smallest first; the corner whose setup slack guards
+# the repair, and the setup slack (ps) that an endpoint keeps there after its cell. On release 1.0 the hold
+# misses at FF were write data of the staging and output SRAMs (120 endpoints, 580 to 670 ps of setup slack
+# at SS), fabric inputs in shift and capture (134, 150 to 195 ps) and scan inputs (no func setup), whose
+# clocks the global-route parasitics had read 72 to 80 ps late (runs/rc_calibration.rst). The generated
+# clocks are left out, since the step loads two corners
+set fix_hold_cells {
+  {HB1xp67_ASAP7_75t_R 15 29}
+  {HB2xp67_ASAP7_75t_R 23 47}
+  {HB3xp67_ASAP7_75t_R 32 66}
+  {HB4xp67_ASAP7_75t_R 41 87}
+}
+set fix_pin_hold_setup_corner slow
+set fix_pin_hold_guard 20
+set fix_pin_hold_skip_clocks {clk_axi scan_clk_top_axi}
+# what a cell covers, as a multiple of the endpoint's missing hold: a trial without routing on release 1.0's
+# database found 682 endpoints under the margin at FF in the merged mode, and with each cell's table delay
+# taken as it stands 223 of them still missed after the first round (973 cells in four rounds)
+set fix_pin_hold_cover 1.3
 # clock pins' slew (ps) at SS above which the fix step gives the far loads a buffer of their own: the clock
 # pins over 55 ps at TT on the sixth routed slice read 3 to 7% more at SS, where the wire sets the slew, so
 # 57 ps at SS keeps them under the specification's 60 ps at TT
