@@ -32,6 +32,22 @@ proc constrain_flat_design {mode {propagate 0}} {
   if {$::with_parasitics} { set ::clock_tree_built 1 }
   read_sdc $::env(SDC)
 
+  # OpenSTA passes no rising edge through an ICG whose test enable is held at 1 ('signoff help closing'), so
+  # in shift the registers behind every clock gate would have no clock. The scan enable is held at the scan
+  # flops' SE pins instead of the port: the flops shift as in the SDC, and each gate's SE is left free, so
+  # the clock reaches its registers through it, as the gate holds its output clock open in the circuit
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set flops {}
+    foreach pin [get_pins -hierarchical */SE] {
+      if {[get_property $pin is_hierarchical]} continue
+      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      lappend flops $pin
+    }
+    if {![llength $flops]} { error "shift: no scan flop SE pin found" }
+    set_case_analysis 1 $flops
+  }
+
   # the engines' banks have a typical view only; the slice's SDC derates only its own macros, since it
   # sees each engine as a block
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]

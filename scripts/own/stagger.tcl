@@ -21,11 +21,20 @@ foreach group {top eng0 eng1 eng2 eng3} {
   set fall [sta::time_sta_ui [$clock time fall]]
   set early {}
   set late {}
+  set unclocked {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    lappend early [get_property $pin arrival_min_rise]
-    lappend late [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    # a clock pin that the clock does not reach has no arrival (INF); it is counted, and fails the check
+    if {![string is double -strict $min] || ![string is double -strict $max] || abs($min) > 1e9 || abs($max) > 1e9} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    lappend early $min
+    lappend late $max
   }
+  result unclocked $group [llength $unclocked] [join [lrange $unclocked 0 2] " "]
   if {![llength $early]} { error "no register is clocked by scan_clk_$group" }
   result group $group scan_clk_$group $period $rise $fall [llength $early] \
     [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]

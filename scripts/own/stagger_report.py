@@ -13,10 +13,16 @@ class Unreadable(Exception):
 
 def read_groups(path):
     groups = {}
+    unclocked = {}
     done = False
     with open(path) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
+            if fields[0] == "unclocked":
+                try:
+                    unclocked[fields[1]] = (int(fields[2]), fields[3] if len(fields) > 3 else "")
+                except (IndexError, ValueError):
+                    raise Unreadable(f"{path}: cannot read {line.strip()}")
             if fields[0] == "group":
                 try:
                     name, clock = fields[1], fields[2]
@@ -26,8 +32,11 @@ def read_groups(path):
                 groups[name] = {"clock": clock, "period": period / 1e3, "rise": rise / 1e3, "fall": fall / 1e3,
                                 "registers": int(registers), "early": early / 1e3, "late": late / 1e3}
             done |= fields[0] == "done"
-    if not done or sorted(groups) != sorted(GROUPS):
+    if not done or sorted(groups) != sorted(GROUPS) or sorted(unclocked) != sorted(GROUPS):
         raise Unreadable(f"{path}: the session did not measure all of {', '.join(GROUPS)}")
+    missed = [f"{name}: {count} (first {first})" for name, (count, first) in unclocked.items() if count]
+    if missed:
+        raise Unreadable(f"{path}: register clock pins that their scan clock does not reach: {'; '.join(missed)}")
     return groups
 
 
