@@ -564,6 +564,66 @@ proc fix_block_balance {tolerance master} {
   return $count
 }
 
+# lockup latches of the engines' shift groups with their group's registers: a latch on an engine's scan clock
+# stands at this level on that clock's net to the engine, so it takes the clock at the engine's pin, while
+# the engine's registers take it the engine's scan-clock insertion later (the view's min_clock_tree_path
+# of scan_clk); the latches are then their group's earliest edge, which sets the gap to the group before.
+# Each latch gets delay cells ahead of its clock pin, one a round, until it is within the tolerance of the
+# engine's pin arrival plus that insertion, at the slowest loaded corner
+proc block_scan_insertion {block} {
+  set stream [open $::env(FLOW_DIR)/$block/views/${block}_slow.lib]
+  set text [read $stream]
+  close $stream
+  set start [string first {pin("scan_clk")} $text]
+  set end [string first {pin("} $text [expr {$start + 1}]]
+  set pattern {timing_type : min_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  if {$start < 0 || ![regexp $pattern [string range $text $start $end] -> value]} {
+    error "no min_clock_tree_path for scan_clk in the $block view"
+  }
+  return $value
+}
+proc fix_latch_stagger {tolerance master} {
+  set block [ord::get_db_block]
+  set latches {}
+  set stream [open $::out/reports/scan_chains.tsv]
+  set table [string trim [read $stream]]
+  close $stream
+  foreach chain [split $table \n] {
+    foreach item [lrange [split $chain \t] 5 end] {
+      foreach latch [split $item " "] {
+        if {![regexp {^(\S+)@scan_clk_eng([0-9])$} $latch -> name group]} continue
+        dict set latches $name u_engine$group
+      }
+    }
+  }
+  if {![dict size $latches]} { error "latches: no lockup latch on an engine's scan clock in the chain table" }
+  set count 0
+  set done {}
+  for {set round 0} {$round < 6} {incr round} {
+    set padded 0
+    dict for {name engine} $latches {
+      if {[dict exists $done $name]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "latches: no instance $name" }
+      set engine_inst [$block findInst $engine]
+      set target [expr {[get_property [get_pins $engine/scan_clk] arrival_max_rise] + \
+        [block_scan_insertion [[$engine_inst getMaster] getName]]}]
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      set missing [expr {$target - $arrival}]
+      if {$round == 0 || $missing <= $tolerance} {
+        puts "route fix: latch round $round, $name [format %.1f $arrival] ps, target [format %.1f $target] ps"
+      }
+      if {$missing <= $tolerance} { dict set done $name 1; continue }
+      pad_clock_pin [$inst findITerm CLK] $master clklatch_[incr count]_$name
+      incr padded
+    }
+    if {!$padded} break
+    read_balance_spef
+  }
+  puts "route fix: latches, $count delay cells at [dict size $latches] lockup latches"
+  return $count
+}
+
 # hold at the endpoints on the extracted wires: an endpoint whose hold slack at the hold corner is under the
 # margin gets a delay cell beside its pin, in rounds, one cell a round, each the smallest of fix_hold_cells
 # that covers what is missing times the cover factor (else the largest), and only where the endpoint's setup slack at the setup
@@ -676,6 +736,10 @@ if {"design" in $actions} {
   set_max_fanout $max_fanout [current_design]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
+set latch_cells 0
+if {"latches" in $actions} {
+  set latch_cells [fix_latch_stagger $fix_latch_tolerance $fix_latch_cell]
+}
 set hold_cells 0
 if {"pin_hold" in $actions} {
   set hold_cells [fix_pin_hold $corner $fix_pin_hold_setup_corner $fix_hold_margin $fix_pin_hold_guard \
@@ -724,7 +788,7 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-puts "route fix: $balance_buffers balance buffers, $clock_fixes clock buffers, $signal_fixes slew buffers, $hold_cells hold cells;\
+puts "route fix: $balance_buffers balance buffers, $clock_fixes clock buffers, $signal_fixes slew buffers, $latch_cells latch clock cells, $hold_cells hold cells;\
   cells added by master: $added; $resized resized;\
   [dict size $changed] nets to route again"
 # pins on which an earlier session of this step found no access point (DRT-1231): their nets lose their

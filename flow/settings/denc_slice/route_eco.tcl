@@ -17,7 +17,7 @@ set route_eco_steps {
 # whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
 set fix_actions {
   slow {clock balance ports signal design}
-  fast {pin_hold}
+  fast {latches pin_hold}
 }
 # how far (ps) a branch may stay before the latest, and the engines from the top, without a buffer of the
 # routed balance, and its buffer, whose delay each round measures (24 to 29 ps at SS on the seventh run's
@@ -42,6 +42,14 @@ set fix_signal_buffer BUFx12f_ASAP7_75t_L
 # hold margin (ps) of the fix steps' repair, as after the tree, so that the swap step's guard below still
 # finds room
 set fix_hold_margin 10
+# lockup latches on the engines' scan clocks (latches): how far (ps at SS) a latch may stay ahead of its
+# engine's scan clock pin plus the engine's scan-clock insertion, and the delay cell (87 ps at SS, see below).
+# On release 1.0 the 24 latches of each of eng0 to eng2 took their clock 310 to 330 ps before the engine's
+# registers and were their groups' earliest edges: 0.591 ns after the edge for eng0, where the top's latest
+# is 1.137 ns, a gap of 1.454 ns against the specification's 1.5 ns (scripts/stagger.sh, every register
+# clocked); a tolerance of 60 ps leaves each latch at least 0.8 ns after its group's edge
+set fix_latch_tolerance 60
+set fix_latch_cell HB4xp67_ASAP7_75t_R
 # hold at the endpoints (pin_hold): the cells, each with its delay (ps) at FF and at SS as the kit's RVT Liberty
 # gives it at 10 ps of input slew and its smallest load, smallest first; the corner whose setup slack guards
 # the repair, and the setup slack (ps) that an endpoint keeps there after its cell. On release 1.0 the hold
