@@ -60,8 +60,8 @@ fix_report "before the edits"
 set actions [dict get $fix_actions $corner]
 puts "route fix: $step_mode at $corner: $actions"
 
-# clock pins over the limit at the step's corner, register and memory clock pins over one limit and the inputs
-# of the tree's own buffers over another: the loads of the net nearer the centroid of those pins than the
+# clock pins over the limit at SS where the session loads it, else at the step's corner, register and memory
+# clock pins over one limit and the inputs of the tree's own buffers over another: the loads of the net nearer the centroid of those pins than the
 # net's driver move to a new buffer at that centroid, fed by the net. The buffer stands beside the far loads,
 # so its own input is the one long wire left on the net. The copy of the SPEF that the balance reads leaves
 # the net out, so that it is estimated as its new wires will run, not read as its old ones ran
@@ -142,7 +142,7 @@ proc fix_clock_slew {limit tree_limit corner} {
       if {$near < $far || $iterm in $over} { lappend moved $iterm }
     }
     set master [expr {[llength $moved] > 8 ? $::fix_clock_buffers(large) : $::fix_clock_buffers(small)}]
-    set stem clkfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
+    set stem clkfix${::index}_[incr count]_[string map {/ _} [[$driver getInst] getName]]
     lappend ::pin_renames [list "" "" "" "" "" $name]
     buffer_loads $net $master $stem CLOCK $moved $cx $cy
     puts "route fix: clock net $name, [llength $over] pins over the limit at $corner, [llength $moved] loads to $stem\
@@ -345,7 +345,7 @@ proc fix_signal_slew {limit corner master} {
       foreach iterm $loads {
         if {$beyond in [dict get $through $iterm] || $iterm eq $slowest} { lappend moved $iterm }
       }
-      set stem slewfix_[incr count]_[string map {/ _} [[$driver getInst] getName]]
+      set stem slewfix${::index}_[incr count]_[string map {/ _} [[$driver getInst] getName]]
       buffer_loads $input $master $stem SIGNAL $moved {*}$xy
       set input [$block findNet ${stem}_net]
       lappend placed "$stem ([llength $moved] loads) at [format {%.1f %.1f} {*}[lmap v $xy {expr {$v / 1000.0}}]]"
@@ -432,6 +432,10 @@ proc pad_clock_pin {pin master stem {type CLOCK}} {
 proc unpad_clock_pin {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $input
+  }
   foreach iterm [$output getITerms] {
     if {$iterm eq [$buffer findITerm Y]} continue
     set inst [$iterm getInst]
@@ -508,7 +512,7 @@ proc fix_branch_balance {tolerance master} {
       dict set last $name $missing
       set inst [$block findInst $name]
       set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-      dict set pads $name [pad_clock_pin $pin $master clkbranch_[incr count]_[string map {/ _} $name]]
+      dict set pads $name [pad_clock_pin $pin $master clkbranch${::index}_[incr count]_[string map {/ _} $name]]
       incr padded
     }
     if {$padded || $undone} { read_balance_spef }
@@ -557,7 +561,7 @@ proc fix_block_balance {tolerance master} {
     }
     set pads {}
     foreach pin $pins {
-      lappend pads [pad_clock_pin $pin $master clkbal_[incr count]_[string map {/ _} [[$pin getInst] getName]]]
+      lappend pads [pad_clock_pin $pin $master clkbal${::index}_[incr count]_[string map {/ _} [[$pin getInst] getName]]]
     }
     read_balance_spef
   }
@@ -614,7 +618,7 @@ proc fix_latch_stagger {tolerance master} {
         puts "route fix: latch round $round, $name [format %.1f $arrival] ps, target [format %.1f $target] ps"
       }
       if {$missing <= $tolerance} { dict set done $name 1; continue }
-      pad_clock_pin [$inst findITerm CLK] $master clklatch_[incr count]_$name
+      pad_clock_pin [$inst findITerm CLK] $master clklatch${::index}_[incr count]_$name
       incr padded
     }
     if {!$padded} break
@@ -636,6 +640,23 @@ proc endpoint_setup_slack {pin corner} {
   set worst [find_timing_paths -to $pin -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1]
   if {![llength $worst]} { return 1e6 }
   return [get_property [lindex $worst 0] slack]
+}
+# a delay cell ahead of an output port, at the port's pin, which takes the port over; the net ahead is left to
+# the estimate, since its extraction names the port as its end
+proc pad_output_port {bterm master stem} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  lappend ::pin_renames [list "" "" "" "" "" [$net getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $stem]
+  set output [odb::dbNet_create $block ${stem}_net]
+  $output setSigType SIGNAL
+  [$buffer findITerm A] connect $net
+  $bterm disconnect
+  $bterm connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover} {
   set count 0
@@ -660,7 +681,17 @@ proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover
     dict for {name info} $ends {
       lassign $info pin slack
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set bterm "NULL"
+      if {$iterm eq "NULL"} {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+          puts "route fix: pin hold cannot pad $name ([format %.1f $slack] ps)"
+          continue
+        }
+      } elseif {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        puts "route fix: pin hold cannot pad $name ([format %.1f $slack] ps), a pin on a clock net"
+        continue
+      }
       set need [expr {($margin - $slack) * $cover}]
       set setup [endpoint_setup_slack $pin $setup_corner]
       set choice ""
@@ -674,8 +705,12 @@ proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover
         dict set limited $name [list $slack $setup]
         continue
       }
-      set stem holdpad_[incr count]_[string map {/ _ [ _ ] _} $name]
-      dict lappend pads $name [pad_clock_pin $iterm [lindex $choice 0] $stem SIGNAL]
+      set stem holdpad${::index}_[incr count]_[string map {/ _ [ _ ] _} $name]
+      if {$bterm ne "NULL"} {
+        dict lappend pads $name [pad_output_port $bterm [lindex $choice 0] $stem]
+      } else {
+        dict lappend pads $name [pad_clock_pin $iterm [lindex $choice 0] $stem SIGNAL]
+      }
       incr padded
     }
     puts "route fix: pin hold round $round, [dict size $ends] endpoints under [format %.1f $margin] ps at\
@@ -711,7 +746,8 @@ set pin_renames {}
 set balance_spef $eco_dir/route_eco_${index}_balance.spef
 # the clock's slew first, so that the balance measures the tree as it will be routed
 if {"clock" in $actions} {
-  set clock_fixes [fix_clock_slew $fix_clock_slew_limit $fix_clock_tree_slew_limit $corner]
+  set clock_fixes [fix_clock_slew $fix_clock_slew_limit $fix_clock_tree_slew_limit \
+    [expr {"slow" in $corners ? "slow" : $corner}]]
   if {$clock_fixes} { read_balance_spef }
 }
 if {"balance" in $actions} {

@@ -17,8 +17,11 @@ set route_eco_steps {
 # whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
 set fix_actions {
   slow {clock balance ports signal design}
-  fast {latches pin_hold}
+  fast {clock latches pin_hold}
 }
+# the fast step repairs clock-pin slew again, at SS, since the slow step's reroute moves nets beside the ones
+# it judged: on the eighth run's slow step u_stage_ctrl/queue[2] and queue[14] rose to 84.9 ps at TT, from
+# under the limit before it
 # how far (ps) a branch may stay before the latest, and the engines from the top, without a buffer of the
 # routed balance, and its buffer, whose delay each round measures (24 to 29 ps at SS on the seventh run's
 # database)
