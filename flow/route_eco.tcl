@@ -33,9 +33,6 @@ if {$phase eq "edit" && $kind eq "fix" && "pin_hold" in [dict get $fix_actions $
 }
 read_libraries $corners
 set_dont_use_cells
-set ::clock_tree_built 1
-read_constraints $step_mode
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set spef $eco_dir/route_eco_${index}.spef
@@ -43,7 +40,22 @@ if {$phase eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+}
+# the extracted wires ahead of the constraints, as sign-off reads them: the port budgets count from the register
+# nearest the mean clock arrival, which the SDC chooses when it is read ('signoff help timing'), so a session
+# that read the SDC first chose it on clock arrivals without wires; the kit has one extraction model, so every
+# corner reads the same file, each with its own -corner. The file is read again after the SDC, whose loads are
+# timed wrongly until then
+foreach loaded $corners {
+  read_spef -corner $loaded $spef
+}
+set ::clock_tree_built 1
+read_constraints $step_mode
+set_propagated_clock [all_clocks]
+foreach loaded $corners {
+  read_spef -corner $loaded $spef
+}
+if {$phase eq "extract"} {
   set report $out/reports/route_eco_${index}_${kind}_${step_mode}_$corner.txt
   set file [open $report w]
   puts $file "extracted parasitics of $input"
@@ -66,11 +78,6 @@ if {$kind eq "fix"} {
   write_db $eco_dir/route_eco_$index.odb
   exit
 }
-# the kit has one extraction model, so every corner reads the same parasitics, each with its own -corner
-foreach loaded $corners {
-  read_spef -corner $loaded $spef
-}
-
 # the cells on each failing path, from the launching register on, move to the SLVT twin of their
 # footprint, in rounds; a cell whose pin has less hold slack at a corner than swap_hold_guard gives for it
 # keeps its flavor.
