@@ -9,8 +9,9 @@ a second review of the plan and the specification, and C1 to C11 from a review o
 (Specification, Clock tree), worked on a trial build of it with placement estimates through ``func``,
 ``shift`` and ``capture`` at SS and FF. C12 onward come from a review of the routed structure of the sixth
 routed run (flow of ``2c5e383``) with sign-off parasitics, worked through ``func``, ``shift`` and ``capture``
-at SS and FF, and the Fix cells of C6 and C8 to C11 carry that run's figures. A fix marked open has not been
-made.
+at SS and FF, and the Fix cells of C6 and C8 to C11 carry that run's figures. C18 to C20 were found on
+release 1.0's data and the eighth routed run, each with the failing case in its row. A fix marked open has
+not been made.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +301,41 @@ made.
        ``shift`` by 48 ps, which takes the smallest stagger gap from 1.477 to 1.429 ns (C6). Not yet run in
        a full run of the flow.
      - ``scripts/clock_tree.sh``, ``scripts/stagger.sh``
+   * - C18
+     - In ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose
+       test enable is held at 1. The stagger script's session therefore gave no clock arrival to any register
+       behind a clock gate and skipped those registers without a word. On release 1.0 it measured 468 of the
+       top's 2,127 registers and 302 of each engine's 5,426, and reported 1.477 ns top to eng0 at SS. The
+       flat timing script's ``shift`` sessions left the same registers untimed.
+     - serious
+     - The project's flat sessions hold the scan enable at the scan flops' SE pins in ``shift``, not at the
+       port, so the clock passes the gates (``scripts/own/flat_design.tcl``). The stagger session fails when
+       a register clock pin has no arrival. On release 1.0's data the check then fails with the old
+       constraint, and with the new one it measures every register: the top's latest edge moves from 1.114 to
+       1.137 ns, and top to eng0 is 1.454 ns at SS.
+     - ``scripts/stagger.sh``, ``scripts/flat_timing.sh``
+   * - C19
+     - A lockup latch on an engine's scan clock stands at this level on that clock's net to the engine. It
+       takes the clock at the engine's pin, while the engine's registers take it the view's scan-clock
+       insertion later (328 ps at SS). On release 1.0 the 24 latches of each of eng0, eng1 and eng2 were their
+       groups' earliest edges, 0.591 ns after eng0's edge against 0.909 ns for its earliest register. This
+       set the two gaps under 1.5 ns: top to eng0 at 1.454 ns and eng1 to eng2 at 1.498 ns.
+     - serious
+     - The routed repair's fast step puts delay cells ahead of each such latch's clock pin, one HB4 a round,
+       until the latch is within 60 ps of its engine's pin arrival plus that insertion (``latches`` in
+       ``flow/route_fix.tcl``). Without routing on release 1.0's database, this took 216 cells at 72 latches,
+       three each, and moved eng0's latches from 2,665 to 2,927 ps against a target of 2,969 ps.
+     - ``scripts/stagger.sh``, ``shift`` hold at the latches in sign-off
+   * - C20
+     - The flow's sessions read the SDC before any parasitics. The SDC chooses the port budgets' reference
+       register, the one nearest the mean clock arrival, when it is read, so the choice is made on clock
+       arrivals without wires. On the eighth run's routed database after its swap step, a session in that
+       order chose ``u_dispatch/load_data[34]``, which arrives at 676.5 ps with the extracted wires against a
+       mean of 548.8 ps. It read ``func`` setup at SS as -83.6 ps (TNS -4.3 ns), all on port paths. Read as
+       sign-off reads it, with the wires first, it chose ``u_slice_stats/finished[42]`` at 588.5 ps and found
+       no setup miss. The swap step had moved 985 cells to SLVT after the phantom misses.
+     - serious
+     - The routed repair's sessions read the extraction before the SDC and again after it (``9b3a1a1``). Open:
+       the sessions of the tree and global-route stages still read the SDC before any parasitics, and their
+       port-path repairs aim at a reference that sign-off does not use.
+     - the routed repair's reports against sign-off's

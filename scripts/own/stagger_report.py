@@ -118,7 +118,10 @@ def document(corners, chains, engine_chains, sources, development):
 
     lines += ["Edge windows at the registers", "-----------------------------", "",
               "The window is the earliest to the latest rising clock arrival over the group's registers, with "
-              "propagated clocks across both levels. The gap is from a group's latest edge to the next group's "
+              "propagated clocks across both levels, the early derate on the earliest and the late one on the "
+              "latest. Registers behind clock gates count too: the scan enable is held at the scan flops, not at "
+              "the gates, which hold their output clock open in shift. The gap is from a group's latest edge to "
+              "the next group's "
               f"earliest, and from the last group to the first group of the next period. It must be at least "
               f"{MIN_GAP_NS} ns at both corners.", ""]
     rows = []
