@@ -368,11 +368,12 @@ proc fix_signal_slew {limit corner master} {
 # buffer stands where the pin was; without that the timer drops the wire's delay to the buffer (STA-1651),
 # which on the seventh run hid a buffer's own delay on the dispatch gate. The new short nets are estimated.
 
+# a name as the SPEF writes it, with brackets and dollar signs escaped
+proc spef_name {name} {
+  return [string map {[ \\[ ] \\] $ \\$} $name]
+}
 # a copy of the SPEF with each pin of pin_renames (instance, pin, new instance, its pin, its master, net)
 # renamed on its net, or the net left out where no new instance is given, read for every loaded corner
-proc spef_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 proc read_balance_spef {} {
   set stream [open $::spef]
   set text [read $stream]
@@ -399,12 +400,16 @@ proc read_balance_spef {} {
       set text [string replace $text $start [expr {$end + 4}] ""]
       continue
     }
-    if {![dict exists $index [spef_name $inst]]} continue
+    if {![dict exists $index [spef_name $inst]]} { error "balance SPEF: $inst is not in $::spef" }
     set inst_index [dict get $index [spef_name $inst]]
     set section [string range $text $start $end]
-    set section [regsub -all -line "^(\\*I \\*$inst_index:$pin I \\*D) \\S+" $section "\\1 $new_master"]
-    set section [string map [list "*$inst_index:$pin " "$new_inst:$new_pin " "*$inst_index:$pin\n" \
-      "$new_inst:$new_pin\n"] $section]
+    set spin [spef_name $pin]
+    set snew [spef_name $new_inst]
+    # the pin's SPEF name as a regular expression, each special character taken literally
+    set rpin [regsub -all {[][\\$.*+?(){}|^]} $spin {\\&}]
+    set section [regsub -all -line "^(\\*I \\*$inst_index:$rpin I \\*D) \\S+" $section "\\1 $new_master"]
+    set section [string map [list "*$inst_index:$spin " "$snew:$new_pin " "*$inst_index:$spin\n" \
+      "$snew:$new_pin\n"] $section]
     set text [string replace $text $start $end $section]
   }
   set stream [open $::balance_spef w]
