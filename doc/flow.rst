@@ -463,37 +463,47 @@ extracted, repairs it and writes it. Two more sessions extract the last step's r
 in ``func`` at SS and in the merged mode at FF (``reports/route_eco_*``). The finish then runs on the last
 step's database.
 
-A ``fix`` step (``flow/route_fix.tcl``) adds and resizes cells; the flow runs one, ``fix merged slow``. A
-second at FF, ``fix merged fast``, added 998 hold buffers on the sixth routed slice, mostly on the fabric
-inputs, and the incremental global route of its 1,991 changed nets ended in congestion (GRT-0116); it is
-left out until its delay cells are fewer and spread; with congestion allowed, its first detailed pass left
-20,192 violations. A fix step loads its corner alone and the merged constraints: with several corners in one
-session, a clock generated at a gate gets the slow latency up to its gate at the fast corner too, and a
-first version of the step that loaded all three corners read hold misses of -400 ps that sign-off, one corner
-at a time, does not have, and its hold repair stopped after 54 buffers. A step gives every net a placement
-estimate with the wire figures fitted to extraction and reads the SPEF over it, so that only the nets it
-changes are estimated. After ``global_route -start_incremental`` it records every cell (master, place,
-orientation) and every net's pins, then, as ``fix_actions`` names for its corner:
+Every session reads the extracted wires before its constraints and again after them, as sign-off does. The
+SDC chooses the port budgets' reference register (the one nearest the mean clock arrival) when it is read,
+and a session that read the SDC first chose it on arrivals without wires: on the eighth run's database that
+register stood 128 ps after the mean, and the setup misses it showed on port paths were not real (design
+review C20).
 
-- at SS, judged on the extracted wires, gives each net with a pin over ``fix_signal_slew_limit`` (290 ps) a
-  BUFx12f at the middle of its routed path from the driver to its slowest pin (the path read from the
-  net's wires, each segment cut where another ends on it, the point moved along the path out of any
-  block), and the loads beyond that point move to it. The placement estimate misses these nets, since
-  the router takes them round the engines, and the slice's SDC sets the 320 ps limit on the engines' inputs
-  only from the routed database on (``FLOW_STAGE``), because with it from placement on the last global
-  route of the seventh run read -172 ps against -36 ps without;
-- at SS, gives the far loads of each clock net whose clock pins have more than ``fix_clock_slew_limit``
-  (57 ps) of slew a buffer of their own, placed at the centroid of the pins over the limit and fed by the
-  net: the loads nearer that centroid than the net's driver move to it. The nets over 55 ps at TT on the
-  sixth routed slice read 3 to 7% more at SS, where the wire sets the slew. These nets come from the
-  split drivers after global route, which stay beside the first driver; buffering them here delays their
-  registers and spread the branch means to 51.4 ps at SS, so the split itself is where they are to be
-  fixed;
-- at SS, repairs slew, load and fanout (``repair_design`` with the level's 10% margin);
-- at its corner, repairs hold in every mode (``repair_timing -hold``, margin ``fix_hold_margin``, 10 ps),
-  which keeps setup at the corner loaded. The flow's step leaves this out: on the seventh routed slice its
-  109 hold buffers on the fabric inputs, judged on placement estimates, routed long and took ``func`` setup
-  at SS to -379 ps;
+A ``fix`` step (``flow/route_fix.tcl``) adds and resizes cells. The flow runs ``fix merged slow``, then
+``swap func slow``, then ``fix merged fast``. A fix step loads its own corner and the merged constraints; the
+fast step also loads SS, whose setup slack guards its hold cells and at which it judges clock-pin slew. With
+several corners in one session a clock generated at a gate gets the slow latency up to its gate at the fast
+corner too, so the fast step leaves the paths of the generated clocks (``clk_axi``, ``scan_clk_top_axi``) out
+of its hold repair. A step gives every net a placement estimate with the wire figures fitted to extraction and
+reads the SPEF over it, so that only the nets it changes are estimated. A cell that takes over a pin is
+entered in a copy of the SPEF in place of that pin, so that the wire ahead keeps its extraction. After
+``global_route -start_incremental`` the step records every cell (master, place, orientation) and every net's
+pins, then makes the repairs that ``fix_actions`` names for its corner, in this order:
+
+- ``clock``: each clock net whose register or memory clock pins have more than ``fix_clock_slew_limit``
+  (57 ps at SS) of slew, or whose tree buffers' inputs have more than ``fix_clock_tree_slew_limit`` (150 ps),
+  gets a buffer at the centroid of the pins over the limit, fed by the net; the loads nearer that centroid
+  than the net's driver move to it. The fast step does this again, since the slow step's reroute moves the
+  nets beside the ones it judged;
+- ``balance``: on the extracted wires at SS, each branch head (a gate's clock pin, or the buffer of a free
+  branch) whose registers' mean arrival is more than ``fix_balance_tolerance`` (10 ps) ahead of the latest
+  branch gets a BUFx4 ahead of it, one a round, and comes out again when it overshoots; then the engines'
+  clock pins or the root mux's input, whichever side is early, the same way (design review C17);
+- ``ports``: registers on port paths whose leaf is far from their clock's mean move to a leaf of the same
+  branch near it (``fix_port_alignment``);
+- ``signal``: at SS, on the extracted wires, each net with a pin over ``fix_signal_slew_limit`` (290 ps)
+  gets a chain of BUFx12f along its routed path from the driver to its slowest pin, one every
+  ``fix_signal_slew_segment`` (120 um), each taking the loads beyond it. The placement estimate misses these
+  nets, since the router takes them round the engines;
+- ``design``: slew, load and fanout on placement estimates (``repair_design`` with the level's 10% margin);
+- ``latches``: each lockup latch on an engine's scan clock gets an HB4 delay cell ahead of its clock pin, one
+  a round, until it is within ``fix_latch_tolerance`` (60 ps) of its engine's scan clock pin plus the view's
+  scan-clock insertion, so that the latches are not their shift groups' earliest edges (design review C19);
+- ``pin_hold``: each endpoint under ``fix_hold_margin`` (10 ps) of hold at FF, in the merged mode, gets an
+  RVT HB delay cell beside its pin (or ahead of its output port), in rounds, each the smallest of
+  ``fix_hold_cells`` that covers 1.3 times what is missing, only where the endpoint's setup slack at SS keeps
+  ``fix_pin_hold_guard`` (20 ps) after the cell. The cells stand at the endpoints, where the repairer's own
+  hold buffers on the fabric inputs had routed long and cost 379 ps of setup (seventh run);
 
 and then:
 
@@ -508,7 +518,7 @@ and then:
   kept the stopped pass's partial wires: on the sixth routed slice 437 violations (342 of them shorts)
   stood through all 64 iterations.
 
-``swap func slow`` then moves every cell on a failing setup path, from the launching register on, to the
+``swap func slow`` moves every cell on a failing setup path, from the launching register on, to the
 SLVT twin of its footprint, in rounds until no failing path has a cell left to swap. A swap keeps every pin
 and wire in place, so nothing is routed again. The swap session loads the fast corner beside the slow one
 and reads the SPEF for each, and a cell whose worst hold path through it has less than 20 ps at SS or 8 ps at

@@ -248,3 +248,23 @@ from global routing on.
      - not run
      - 476.17 x 284.04
      - slice_route_eco.rst
+   * - slice eighth run A: routed balance, tree repair, latch delay and hold at the endpoints (stopped)
+     - ``a9dc08c`` (fast step ``77d944e``)
+     - routed repair, killed in the fast step's detailed route (out of memory beside other sessions)
+     - -106.3 read by the swap step, not real (reference chosen before the wires, C20)
+     - -11,203
+     - not measured
+     - not measured
+     - not measured
+     - 476.17 x 284.04
+     - slice_eighth_run.rst
+   * - slice eighth run B: as A, with the wires read before the SDC, clock slew again and output ports in the fast step
+     - ``9b3a1a1``
+     - GDS with four engines, sign-off of timing, clocks and electrical (not recorded)
+     - -1,102.7 (fabric inputs through hold cells)
+     - -13,510
+     - +6.7 ps (every mode at FF)
+     - congestion in the fast step's global route (GRT-0115)
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_eighth_run.rst

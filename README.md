@@ -26,22 +26,29 @@ frozen at `d6aa459`, with one change
 since: the eight flops of `u_emit.literal[27]`, which only ever loaded zero, went with the engine's rebuild
 (`39d652e`).
 
-**After the release.** `1e4d7aa` and `a6a5f96` add a clock balance on the extracted wires to the repair on the
-routed database. Global-route parasitics read the top's registers 72 to 80 ps later than extraction and the
-engines' only 25 ps later (runs/rc_calibration.rst), which is why the balance after global route leaves the
-engines late and the branches apart once routed. The new balance was tried on the seventh run's routed database
-(runs/slice_route_eco.rst), not in a full run:
+**After the release** (runs/slice_eighth_run.rst). The routed repair gained a clock balance on the extracted
+wires (`1e4d7aa`, design review C17), a repair of slow clock-tree nets (`a6a5f96`), delay cells ahead of the
+lockup latches on the engines' scan clocks (`77d944e`, C19), hold cells at the endpoints on the extracted wires
+(`21ca6b9`, `87ab647`), a second clock-pin slew repair after the slow step's reroute (`87ab647`), and sessions
+that read the extracted wires before the SDC, as sign-off does (`9b3a1a1`, C20). The eighth run B (`9b3a1a1`,
+the slice's routed repair and finish only, from release 1.0's routed database) gives:
 
-- `scripts/clock_tree.sh` passes at both corners: the engines 13.0 and 17.3 ps from the top, the branches 38.1
-  and 25.9 ps apart.
-- `func` hold at FF goes from -32.5 to -23.2 ps, and setup from -10.7 to -9.4 ps.
-- The slew left is the two clock-tree pins.
-- The shift stagger drops from 1.477 to 1.429 ns, since the pads also delay the top's scan clock.
-- `a6a5f96` also repairs the dispatch tree's first-level net ahead of the balance; it was tried only without
-  routing.
+- hold met in every mode at every corner (+6.7 ps at FF, against -33.1 and -71.4 ps in release 1.0);
+- clock-pin slew within 60 ps at TT at every pin (51.0 ps worst);
+- the shift stagger above 1.5 ns on every gap (smallest 1.603 ns at SS, top to eng0);
+- but `func` setup at -1,102.7 ps at SS and 54 pins over the slew limit. The hold cells at the 200 fabric data
+  registers sit in the slice's densest corner, and the nets through them were routed up to about 300 um long.
 
-The next `make` redoes the slice's routed repair with them. `make signoff` now runs the release bars after the
-recorded runs (`d754ec6`): the release run showed that the command refuses both in one run.
+Run B is therefore not a release. Release 1.0 stays the product, and its figures stand in the table below.
+The flow on main is run B's with one fix made since, which has not been in a run: the SPEF copy that keeps a
+padded pin's wire now escapes the names that the SPEF escapes (`d31adc8`); run B's hold rounds had timed the
+nets of its register and memory pins without that wire.
+The hold cells at the fabric inputs are to be given where the nets have room, or the test modes' input
+reference fixed at its cause (C16), before the next run. Two faults in the project's own checks and flow were
+found and fixed on the way: the stagger script measured only the registers that no clock gate feeds (C18), and
+every session of the routed repair chose the port budgets' reference register before reading any wires, which
+made the swap step chase setup misses that were not there (C20). The sessions of the tree and global-route
+stages still read the SDC first (C20, open).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,33 +75,37 @@ recorded runs (`d754ec6`): the release run showed that the command refuses both 
 | SLVT share | at most 35% | slice with four engines 0.2% of cells | `scripts/slvt_share.sh`, release 1.0 |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, release 1.0 |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, release 1.0 |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.477 ns (SS, top to eng0; eng1 to eng2 1.498 ns) and 1.640 ns (FF, top to eng0) | `scripts/stagger.sh`, doc/scan_chains.rst, release 1.0 |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.454 ns (SS, top to eng0; eng1 to eng2 1.498 ns) and 1.603 ns (FF, top to eng0), with every register counted (`175a7a3`; the release run's check, which left out the registers behind clock gates, read 1.477 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, release 1.0's data |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, release 1.0 |
 | Idle ratio | at most 15% | 8.10% | `scripts/idle_ratio.sh`, release 1.0 |
 | Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.315% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, release 1.0 |
 | Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20; slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants`, release 1.0 |
 
-The IR maps (runs/images/ir) and doc/scan_chains.rst with its tables are those of the release run.
+The IR maps (runs/images/ir) are those of the release run. doc/scan_chains.rst with its tables comes from the
+release run's data, measured again by the corrected stagger check (`175a7a3`, design review C18).
 
 ## Open
 
 - Slice hold (release 1.0): `func` -33.1 ps at FF (126 endpoints, worst the fabric data registers into the
   staging memories' write data), -21.5 ps at TT and -3.0 ps at SS; `shift` and `capture` -71.4 ps at FF (283
   endpoints), -56.0 ps at TT and -25.7 ps at SS (worst `u_fab_rx/slot_tag[22]` into the scan input of
-  `u_dispatch/slot[2]`). The staging memories' clocks hang on the south free branch, the latest (C12, C14),
-  and the dispatch tree's first-level net reaches its leaves at up to 331.9 ps of slew. The test modes' input
-  holds carry the derate of the top's longer scan clock path (design review C16). Repairing hold on the routed
-  database put 109 buffers on the fabric inputs and cost 379 ps of setup (seventh run). Three earlier attempts
-  missed this class: repair after global route, a merged FF step there, and a fix step at FF on the routed
-  database. The routed balance of `1e4d7aa` takes `func` FF to -23.2 ps on the seventh run's database.
+  `u_dispatch/slot[2]`). The test modes' input holds carry the derate of the top's longer scan clock path
+  (design review C16). Four attempts have missed this class: repair after global route, a merged FF step
+  there, a fix step at FF on the routed database (109 buffers on the fabric inputs, setup -379 ps), and the
+  hold cells at the endpoints of the eighth run B, which met hold everywhere (+6.7 ps at FF) but whose
+  rerouted fabric nets took `func` setup at SS to -1,102.7 ps (runs/slice_eighth_run.rst).
 - Slice setup: -8.5 ps at SS on one port path (`fab_in_data[192]` into `u_fab_rx/data_q[192]`).
-- Slice slew: the inputs of two dispatch leaf buffers on the dispatch tree's first-level net, at 331.9 ps at
-  SS. Every signal pin is within the limit. `a6a5f96` repairs that net (not yet routed).
-- Slice clocks: `axi_phase` stands 57.4 ps from `clk`'s mean at SS (46.85 ps allowed), on the late south free
-  branch. Two clock pins read 79.1 ps at TT, on a split driver's 90 um net. `scripts/clock_tree.sh`: the
-  engines' registers arrive 46.9 ps after the top's at SS (25 ps allowed), and the branch means spread 69.7
-  ps at SS and 64.5 ps at FF (40 ps allowed). The cause is global-route parasitics against extraction (design
-  review C17), with the split drivers and late lockup latches of C12 and C14.
+- Slice slew (release 1.0): the inputs of two dispatch leaf buffers on the dispatch tree's first-level net, at
+  331.9 ps at SS. Every signal pin is within the limit. The eighth run B repairs that net, but the nets through
+  its hold cells at the fabric inputs put 54 pins over the limit (1,593 ps worst) and 11 loads over theirs.
+- Slice clocks (release 1.0): `axi_phase` stands 57.4 ps from `clk`'s mean at SS (46.85 ps allowed), on the
+  late south free branch. Two clock pins read 79.1 ps at TT, on a split driver's 90 um net.
+  `scripts/clock_tree.sh`: the engines' registers arrive 46.9 ps after the top's at SS (25 ps allowed), and the
+  branch means spread 69.7 ps at SS and 64.5 ps at FF (40 ps allowed); the cause is global-route parasitics
+  against extraction (design review C17), with the split drivers and late lockup latches of C12 and C14. In
+  the eighth run B the clock pins are within the limit (51.0 ps worst), but the balance overshot the dispatch
+  branch by 67 ps, since it measured that branch with its just-rewired first-level net estimated: top against
+  engines 26.7 ps, branch means 65.7 ps apart at SS, and `u_stage_ctrl/slot_free[1]` 72.9 ps early at SS.
 - DRC, a `tool:` row: 3,126 M4.W.3 markers on the release run. The slice's deck draws the slice's own
   black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines, and
   `scripts/drc_markers.py` places every marker inside a pin stripe of those memories
@@ -103,9 +114,14 @@ The IR maps (runs/images/ir) and doc/scan_chains.rst with its tables are those o
 - Flat timing across both levels (`scripts/flat_timing.sh`, release 1.0): `func` setup -52 ps at SS on the
   port path that sign-off reads at -8.5 ps, since the flat session takes the port's reference register from
   the mean over the engines' registers too. Every path through the engine ports meets setup (worst +8 ps into
-  `u_merge`). The hold misses are the slice's own.
-- Shift stagger (`scripts/stagger.sh`): the smallest gap at SS is 1.477 ns (top to eng0). The spreads of the
-  top's and the engines' scan clock arrivals take more than 0.5 ns of the 2 ns between edges.
+  `u_merge`). The hold misses are the slice's own. Its `shift` sessions then left the registers behind clock
+  gates untimed (design review C18); they time them from `b589c2a` on, and have not been run again since.
+- Shift stagger (`scripts/stagger.sh`): with every register counted, the smallest gap at SS on release 1.0's
+  data is 1.454 ns (top to eng0), and eng1 to eng2 is 1.498 ns. The lockup latches on the engines' scan
+  clocks are their groups' earliest edges (C19); the eighth run B delays them and passes every gap.
+- The flow's sessions of the tree and global-route stages read the SDC before any parasitics, so their
+  port-path repairs aim at a reference register that sign-off does not choose (design review C20). The routed
+  repair reads the wires first from `9b3a1a1`.
 - Slice mutant 8 (bit 2 of `queue_count - 1` in engine 3's `u_index` stuck at 0) survives, and
   `scripts/index_queue_proof.sh` proves it unobservable: the index queue never holds more than three
   entries (runs/slice_mutant8.rst). Mutant 20 (`core_reset_n` stuck in the stage gate's enable) only keeps
