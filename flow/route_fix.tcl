@@ -639,7 +639,8 @@ proc fix_latch_stagger {tolerance master} {
 # corner keeps the guard after that cell's delay there. The wire ahead of the pin keeps its extraction (the
 # pin is renamed in the SPEF copy, as for the balance), so the cell lengthens no routed path. Paths of a
 # clock generated at a gate are left out: with two corners loaded, such a clock gets the slow corner's
-# latency up to its gate at the fast one too ('signoff help closing'). A cell whose endpoint ends the
+# latency up to its gate at the fast one too ('signoff help closing'). Where the level says so, endpoints
+# whose worst hold path starts at an input port are left out and counted. A cell whose endpoint ends the
 # rounds under the guard at the setup corner comes out again
 proc endpoint_setup_slack {pin corner} {
   set worst [find_timing_paths -to $pin -path_delay max -corner $corner -group_path_count 1 -endpoint_path_count 1]
@@ -663,11 +664,12 @@ proc pad_output_port {bterm master stem} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
-proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover} {
+proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover skip_inputs} {
   set count 0
   set pads {}
   set end_pins {}
   set limited {}
+  set from_inputs {}
   for {set round 0} {$round < 4} {incr round} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -corner $hold_corner -group_path_count 5000 \
@@ -679,6 +681,10 @@ proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover
       }
       if {$skip} continue
       set pin [get_property $path endpoint]
+      if {$skip_inputs && [[get_property $path startpoint] is_top_level_port]} {
+        dict set from_inputs [get_full_name $pin] [get_property $path slack]
+        continue
+      }
       dict set ends [get_full_name $pin] [list $pin [get_property $path slack]]
       dict set end_pins [get_full_name $pin] $pin
     }
@@ -736,6 +742,11 @@ proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover
     puts "route fix: pin hold left $name, hold [format %.1f [lindex $figures 0]] ps, setup\
       [format %.1f [lindex $figures 1]] ps at $setup_corner"
   }
+  if {[dict size $from_inputs]} {
+    set worst [tcl::mathfunc::min {*}[dict values $from_inputs]]
+    puts "route fix: pin hold left [dict size $from_inputs] endpoints whose worst hold path starts at an input\
+      port (worst [format %.1f $worst] ps)"
+  }
   puts "route fix: pin hold, $count cells at [dict size $pads] endpoints, $undone out again for setup"
   return $count
 }
@@ -784,7 +795,7 @@ if {"latches" in $actions} {
 set hold_cells 0
 if {"pin_hold" in $actions} {
   set hold_cells [fix_pin_hold $corner $fix_pin_hold_setup_corner $fix_hold_margin $fix_pin_hold_guard \
-    $fix_hold_cells $fix_pin_hold_skip_clocks $fix_pin_hold_cover]
+    $fix_hold_cells $fix_pin_hold_skip_clocks $fix_pin_hold_cover $fix_pin_hold_skip_inputs]
 }
 if {"hold" in $actions} {
   repair_timing -hold -hold_margin $fix_hold_margin -max_passes $repair_passes
