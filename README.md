@@ -40,9 +40,10 @@ the slice's routed repair and finish only, from release 1.0's routed database) g
   registers sit in the slice's densest corner, and the nets through them were routed up to about 300 um long.
 
 Run B is therefore not a release. Release 1.0 stays the product, and its figures stand in the table below.
-The flow on main is run B's with one fix made since, which has not been in a run: the SPEF copy that keeps a
-padded pin's wire now escapes the names that the SPEF escapes (`d31adc8`); run B's hold rounds had timed the
-nets of its register and memory pins without that wire.
+The flow on main is run B's with two changes made since, neither of them in a run yet: the SPEF copy that
+keeps a padded pin's wire now escapes the names that the SPEF escapes (`d31adc8`; run B's hold rounds had
+timed the nets of its register and memory pins without that wire), and the hold at the endpoints leaves the
+paths that start at an input port to C16 (`d37338d`).
 The hold cells at the fabric inputs are to be given where the nets have room, or the test modes' input
 reference fixed at its cause (C16), before the next run. Two faults in the project's own checks and flow were
 found and fixed on the way: the stagger script measured only the registers that no clock gate feeds (C18), and
