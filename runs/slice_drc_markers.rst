@@ -89,3 +89,25 @@ levels places every one on a ``fakeram7_128x64`` pin shape (1,544 on VDD, 1,582 
 The sign-off of the seventh routed slice (signoff 1.6d) gives 3,126 markers of M4.W.3 again, and
 ``scripts/drc_markers.py`` places every one inside a ``fakeram7_128x64`` pin stripe of an engine (1,544 on VDD,
 1,582 on VSS), none off them. The engine's layout is the same as in the sixth run, so the markers are too.
+
+Release 1.0, tried again
+------------------------
+
+On 2026-12-27 the drc group ran once more on release 1.0's slice, from its clean checkout
+(``signoff run signoff/denc_slice.toml --only drc``, signoff 1.6d, 2,180 s, the same 279 windows):
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2180 s
+           fail rule/M4.W.3: 3126 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...; stock blocks have none
+
+``scripts/drc_markers.py`` on that run's ``drc/violations.txt`` with release 1.0's final DEFs:
+
+.. code-block:: text
+
+   pin             markers
+   VDD                1544
+   VSS                1582
+   PASS every marker of M4.W.3 lies on a fakeram7_128x64 pin shape
+
+The command gives the same markers as before, so the row stays ``tool:``.

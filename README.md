@@ -111,7 +111,7 @@ release run's data, measured again by the corrected stagger check (`175a7a3`, de
   black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines, and
   `scripts/drc_markers.py` places every marker inside a pin stripe of those memories
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a
-  memory.
+  memory. A second run of the deck on release 1.0's slice (2026-12-27, signoff 1.6d) gave the same markers.
 - Flat timing across both levels (`scripts/flat_timing.sh`, release 1.0): `func` setup -52 ps at SS on the
   port path that sign-off reads at -8.5 ps, since the flat session takes the port's reference register from
   the mean over the engines' registers too. Every path through the engine ports meets setup (worst +8 ps into
