@@ -27,10 +27,12 @@ Step 0 (``fix merged slow``), from the routed database of release 1.0:
 Step 1 (``swap func slow``) read ``func`` setup at SS on the extraction of step 0's database as -106.32 ps
 (TNS -11,203 ps), and moved 985 cells to SLVT in its eight rounds. Step 2 (``fix merged fast``) put 216 delay
 cells ahead of 72 lockup latches and 254 hold cells at 242 endpoints. It left 56 endpoints under the margin
-that it could not pad, all of them output ports (``fab_out_data`` in ``func``, ``scan_out`` in the test
-modes). Its session was killed by the kernel's out-of-memory killer at the end of detailed routing
-(27.7 GB resident). Four other sessions were reading the same database at the time. The run therefore has no
-final database. From here on, no other session runs beside a detailed route.
+that it could not pad, since it padded instance pins only. A separate session on the database that the step
+started from found 61 output ports among the endpoints under the margin, all ``fab_out_data`` (56 in
+``func`` and 5 in the test modes); the worst read -1.08 ps, with the SDC read first, as the step read it.
+The step's session was killed by the kernel's out-of-memory killer at the end of its detailed route
+(27.7 GB resident), while run B's first sessions and the analysis sessions below ran beside it. The run
+therefore has no final database. From then on, no other large session ran beside a detailed route.
 
 Two findings came from run A's databases:
 
@@ -46,7 +48,7 @@ Two findings came from run A's databases:
      SDC first:   chosen clk,u_dispatch/load_data[34]$_DFF_P_/CLK 676.465515   wns max -83.57   tns max -4337.89
      wires first: chosen clk,u_slice_stats/finished[42]$_SDFF_PN0_/CLK 588.527466   wns max 0.00   tns max 0.00
 
-  (design review C20).
+  The 0.00 is the top group's lockup latches, which borrow time; no endpoint misses (design review C20).
 
 Run B: the same repair with the wires read first
 ------------------------------------------------
@@ -72,7 +74,7 @@ SLVT in one round; no failing path had a cell left to swap after it. The fast st
 The hold cells stand at 200 fabric data registers (``u_fab_rx/data_q``, the test modes' input hold), 190
 write data pins of the output memories, and 68 other endpoints. The staging memories' write data needed none:
 the balance puts the stage branch that launches it as late as the branch that clocks the memories. The
-detailed route of the fast step took 23 iterations to reach 0 violations (3,803 after the first). The run
+detailed route of the fast step reached 0 violations (3,803 after its first pass). The run
 finished at 10:08 UTC.
 
 Sign-off of run B, ``signoff run signoff/denc_slice.toml --only parasitics,slack,clocks,electrical`` into a
@@ -111,8 +113,8 @@ Diagnosis of the setup and slew misses. The hold cells at the fabric data regist
 pin they drive (674 new cells, 3.5 um on average, none moved more than 20 um). The nets around them were
 routed far longer than that: the net from ``holdpad2_317`` to ``u_fab_rx/data_q[88]/D`` extracts at 58.3 fF,
 about 300 um of wire, and the fabric input nets ahead of the cells at 500 to 1,000 ps of slew. The cells went
-into the densest part of the slice, where the 256 fabric data registers meet the staging memories' write
-data, and every net through them was routed again there. The cells fixed hold in every mode at every corner;
+among the fabric data registers, and every net through them was routed again; the step's global route ended
+with congestion (GRT-0115), which the flow allows so that the detailed router can resolve local overflow. The cells fixed hold in every mode at every corner;
 their wires cost 1.1 ns of setup. The step is therefore not usable as it stands: the fabric inputs' hold is to
 be given with fewer cells where the nets have room, or at its cause, the test modes' input reference (design
 review C16).
