@@ -503,7 +503,10 @@ pins, then makes the repairs that ``fix_actions`` names for its corner, in this 
   RVT HB delay cell beside its pin (or ahead of its output port), in rounds, each the smallest of
   ``fix_hold_cells`` that covers 1.3 times what is missing, only where the endpoint's setup slack at SS keeps
   ``fix_pin_hold_guard`` (20 ps) after the cell. The cells stand at the endpoints, where the repairer's own
-  hold buffers on the fabric inputs had routed long and cost 379 ps of setup (seventh run);
+  hold buffers on the fabric inputs had routed long and cost 379 ps of setup (seventh run). Endpoints whose
+  worst hold path starts at an input port are left out and counted (``fix_pin_hold_skip_inputs``): in the
+  eighth run B the step's 200 cells at the fabric data registers made the nets through them route up to
+  about 300 um long, and those holds are left to the test modes' input reference (design review C16);
 
 and then:
 

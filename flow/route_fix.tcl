@@ -61,8 +61,9 @@ set actions [dict get $fix_actions $corner]
 puts "route fix: $step_mode at $corner: $actions"
 
 # clock pins over the limit at SS where the session loads it, else at the step's corner, register and memory
-# clock pins over one limit and the inputs of the tree's own buffers over another: the loads of the net nearer the centroid of those pins than the
-# net's driver move to a new buffer at that centroid, fed by the net. The buffer stands beside the far loads,
+# clock pins over one limit and the inputs of the tree's own buffers over another: the loads of the net
+# nearer the centroid of those pins than the net's driver move to a new buffer at that centroid, fed by the
+# net. The buffer stands beside the far loads,
 # so its own input is the one long wire left on the net. The copy of the SPEF that the balance reads leaves
 # the net out, so that it is estimated as its new wires will run, not read as its old ones ran
 proc pin_slew {pin corner} {
@@ -368,9 +369,10 @@ proc fix_signal_slew {limit corner master} {
 # buffer stands where the pin was; without that the timer drops the wire's delay to the buffer (STA-1651),
 # which on the seventh run hid a buffer's own delay on the dispatch gate. The new short nets are estimated.
 
-# a name as the SPEF writes it, with brackets and dollar signs escaped
+# an instance or net name as the SPEF writes it, with brackets and dollar signs escaped; the database gives
+# instance names with their brackets escaped already, so escapes are taken off first
 proc spef_name {name} {
-  return [string map {[ \\[ ] \\] $ \\$} $name]
+  return [string map {[ \\[ ] \\] $ \\$} [string map {\\ ""} $name]]
 }
 # a copy of the SPEF with each pin of pin_renames (instance, pin, new instance, its pin, its master, net)
 # renamed on its net, or the net left out where no new instance is given, read for every loaded corner
@@ -403,9 +405,10 @@ proc read_balance_spef {} {
     if {![dict exists $index [spef_name $inst]]} { error "balance SPEF: $inst is not in $::spef" }
     set inst_index [dict get $index [spef_name $inst]]
     set section [string range $text $start $end]
-    set spin [spef_name $pin]
+    # the SPEF escapes instance names, not pin names
+    set spin $pin
     set snew [spef_name $new_inst]
-    # the pin's SPEF name as a regular expression, each special character taken literally
+    # the pin's name as a regular expression, each special character taken literally
     set rpin [regsub -all {[][\\$.*+?(){}|^]} $spin {\\&}]
     set section [regsub -all -line "^(\\*I \\*$inst_index:$rpin I \\*D) \\S+" $section "\\1 $new_master"]
     set section [string map [list "*$inst_index:$spin " "$snew:$new_pin " "*$inst_index:$spin\n" \
@@ -594,6 +597,7 @@ proc block_scan_insertion {block} {
 proc fix_latch_stagger {tolerance master} {
   set block [ord::get_db_block]
   set latches {}
+  set behind {}
   set stream [open $::out/reports/scan_chains.tsv]
   set table [string trim [read $stream]]
   close $stream
@@ -606,6 +610,13 @@ proc fix_latch_stagger {tolerance master} {
     }
   }
   if {![dict size $latches]} { error "latches: no lockup latch on an engine's scan clock in the chain table" }
+  # each engine's scan clock pin and the insertion behind it, from its master's view, read once
+  set insertions {}
+  foreach engine [lsort -unique [dict values $latches]] {
+    set view [[[$block findInst $engine] getMaster] getName]
+    if {![dict exists $insertions $view]} { dict set insertions $view [block_scan_insertion $view] }
+    dict set behind $engine [dict get $insertions $view]
+  }
   set count 0
   set done {}
   for {set round 0} {$round < 6} {incr round} {
@@ -614,9 +625,7 @@ proc fix_latch_stagger {tolerance master} {
       if {[dict exists $done $name]} continue
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "latches: no instance $name" }
-      set engine_inst [$block findInst $engine]
-      set target [expr {[get_property [get_pins $engine/scan_clk] arrival_max_rise] + \
-        [block_scan_insertion [[$engine_inst getMaster] getName]]}]
+      set target [expr {[get_property [get_pins $engine/scan_clk] arrival_max_rise] + [dict get $behind $engine]}]
       set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
       set missing [expr {$target - $arrival}]
       if {$round == 0 || $missing <= $tolerance} {
@@ -635,8 +644,8 @@ proc fix_latch_stagger {tolerance master} {
 
 # hold at the endpoints on the extracted wires: an endpoint whose hold slack at the hold corner is under the
 # margin gets a delay cell beside its pin, in rounds, one cell a round, each the smallest of fix_hold_cells
-# that covers what is missing times the cover factor (else the largest), and only where the endpoint's setup slack at the setup
-# corner keeps the guard after that cell's delay there. The wire ahead of the pin keeps its extraction (the
+# that covers what is missing times the cover factor (else the largest), and only where the endpoint's setup
+# slack at the setup corner keeps the guard after that cell's delay there. The wire ahead of the pin keeps its extraction (the
 # pin is renamed in the SPEF copy, as for the balance), so the cell lengthens no routed path. Paths of a
 # clock generated at a gate are left out: with two corners loaded, such a clock gets the slow corner's
 # latency up to its gate at the fast one too ('signoff help closing'). Where the level says so, endpoints

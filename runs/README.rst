@@ -268,3 +268,13 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_eighth_run.rst
+   * - slice eighth run C: as B, with the hold cells left off paths from input ports (stopped)
+     - ``d37338d``
+     - routed repair, stopped in the fast step by the SPEF copy's new check (instance names escaped twice)
+     - as run B up to its fast step
+     -
+     - not measured
+     - not measured
+     - not measured
+     - 476.17 x 284.04
+     - slice_eighth_run.rst

@@ -125,12 +125,29 @@ A second fault showed in the fast step's log: 2,000 warnings (the limit) of the 
 
    [WARNING STA-1651] build/flow/denc_slice/eco/route_eco_2_balance.spef line 1054573, u_fab_rx/data_q\[214\]$_DFF_P_ not connected to net net10871.
 
-The SPEF copy that keeps a padded pin's wire renames the pin on its net, but looked the instance up without
+The SPEF copy that keeps a padded pin's wire renames the pin on its net. It looked the instance up without
 escaping the dollar sign that the SPEF writes (``u_fab_rx/data_q\[214\]\$_DFF_P_``), and the pin without
 escaping its brackets (``wd_in\[5\]``). Every rename at a register or memory pin was skipped without a word,
 so the hold rounds timed those nets with the pin that had left them; the clock pads of the balance, at gate
-and buffer pins, were renamed. The copy now escapes both, matches the pin literally, and stops when an
-instance it is to rename is not in the SPEF (after run B; tried on a SPEF excerpt only).
+and buffer pins, were renamed. ``d31adc8`` escaped both and made the copy stop when an instance it is to
+rename is not in the SPEF.
+
+Run C (``d37338d``, hold cells left off the paths from input ports) stopped on that new check in its fast
+step, after the same step 0 and swap as run B:
+
+.. code-block:: text
+
+   route fix: latches, 216 delay cells at 72 lockup latches
+   route fix: pin hold round 0, 240 endpoints under 10.0 ps at fast, 240 cells, 0 kept by setup at slow
+   Error: route_eco.tcl, 80 balance SPEF: u_fab_rx/pair_slot\[3\]$_SDFFE_PN0P_ is not in build/flow/denc_slice/eco/route_eco_2.spef
+
+The database gives instance names with their brackets already escaped (``u_fab_rx/pair_slot\[0\]$_SDFFE_PN0P_``),
+so ``d31adc8`` escaped them twice; and the SPEF writes pin names as they are (``*27042:wd_in[30]``), so its
+escaping of the pin broke the memory pins' renames, which had worked in run B. The copy now takes escapes
+off an instance name before it escapes brackets and dollar signs, and leaves pin names as they are. The fast
+step's latches and hold rounds were run again without routing on run C's database (a session that read
+the SDC first, so its endpoint counts differ from the flow's): 216 latch cells, then 297, 14 and 3 hold
+cells in three rounds, and no STA-1651 warning, where run B's log had reached the 2,000 limit.
 
 ``scripts/clock_tree.sh`` on run B (the sign-off subset's parasitics):
 

@@ -74,8 +74,8 @@ set fix_pin_hold_skip_clocks {clk_axi scan_clk_top_axi}
 # taken as it stands 223 of them still missed after the first round (973 cells in four rounds)
 set fix_pin_hold_cover 1.3
 # endpoints whose worst hold path starts at an input port are left to the test modes' input reference (design
-# review C16): in the eighth run B the step put 200 cells at the fabric data registers, in the slice's densest
-# corner, and the nets through them were routed up to about 300 um long (func setup -1,102.7 ps at SS)
+# review C16): in the eighth run B the step put 200 cells at the fabric data registers, its global route ended
+# with congestion, and the nets through them were routed up to about 300 um long (func setup -1,102.7 ps at SS)
 set fix_pin_hold_skip_inputs 1
 # clock pins' slew (ps) at SS above which the fix step gives the far loads a buffer of their own: the clock
 # pins over 55 ps at TT on the sixth routed slice read 3 to 7% more at SS, where the wire sets the slew, so

@@ -40,10 +40,12 @@ the slice's routed repair and finish only, from release 1.0's routed database) g
   registers sit in the slice's densest corner, and the nets through them were routed up to about 300 um long.
 
 Run B is therefore not a release. Release 1.0 stays the product, and its figures stand in the table below.
-The flow on main is run B's with two changes made since, neither of them in a run yet: the SPEF copy that
-keeps a padded pin's wire now escapes the names that the SPEF escapes (`d31adc8`; run B's hold rounds had
-timed the nets of its register and memory pins without that wire), and the hold at the endpoints leaves the
-paths that start at an input port to C16 (`d37338d`).
+The flow on main is run B's with two changes made since: the SPEF copy that keeps a padded pin's wire now
+names register pins as the SPEF does (run B's hold rounds had timed those nets without that wire), and the
+hold at the endpoints leaves the paths that start at an input port to C16 (`d37338d`). A run C at `d37338d`
+stopped in its fast step on the copy's new check, which found the names still wrong; the mended copy was tried
+on run C's database without routing only (runs/slice_eighth_run.rst). Neither change has been through a
+whole run.
 The hold cells at the fabric inputs are to be given where the nets have room, or the test modes' input
 reference fixed at its cause (C16), before the next run. Two faults in the project's own checks and flow were
 found and fixed on the way: the stagger script measured only the registers that no clock gate feeds (C18), and
