@@ -66,3 +66,33 @@ proc place_plan_macros {} {
   $west setPlacementStatus FIRM
   $east setPlacementStatus FIRM
 }
+
+# The fabric input pins stand one by one on the south edge between the two staging channels, from the west
+# pair's write pins to the east pair's, in bus order. Placed as one group, place_pins packed the 267 pins at
+# two M5 tracks into 25 um, and the fabric data registers, the hold buffers of their input paths and the
+# cells added at them crowded into that corner of the band, where the routed repair's nets detoured about
+# 300 um (runs/slice_eighth_run.rst). The other groups stay as place_level_pins places them.
+set spread_pins {fab_in_*}
+set last_pair [expr {[llength $staging_insts] - 1}]
+set spread_span [list [expr {$core_x + $slot_width}] \
+  [expr {$core_x + $last_pair * (2 * $slot_width + $staging_channel) + $slot_width + $staging_channel}]]
+rename place_level_pins place_level_pins_grouped
+proc place_level_pins {} {
+  place_level_pins_grouped
+  set names {}
+  foreach pattern $::spread_pins {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  set names [lsort -dictionary -unique $names]
+  lassign $::spread_span start end
+  # M5 tracks lie at 0.012 + k * 0.048 um; each pin is 0.024 by 0.084 um at the edge, as place_pins draws it
+  set pitch [expr {($end - $start) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set track [expr {round(($start + ($index + 0.5) * $pitch - 0.012) / 0.048)}]
+    set x [format %.3f [expr {0.012 + $track * 0.048}]]
+    place_pin -pin_name $name -layer M5 -location [list $x 0.042] -pin_size {0.024 0.084}
+    incr index
+  }
+  puts "floorplan: [llength $names] pins of $::spread_pins spread over [format %.1f $start] to [format %.1f $end] um, [format %.2f $pitch] um apart"
+}
