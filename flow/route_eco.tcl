@@ -14,8 +14,18 @@ set index $::env(STEP)
 set phase $::env(PHASE)
 set sessions [concat $route_eco_steps {{report func slow} {report merged fast}}]
 if {$index >= [llength $sessions]} { exit 3 }
-lassign [lindex $sessions $index] kind step_mode corner
+lassign [lindex $sessions $index] kind step_mode corner step_actions
 if {$kind ni {fix swap report}} { error "unknown step $kind in route_eco_steps" }
+# a fix step names its repairs as its fourth field, else fix_actions names them for its corner
+if {$kind eq "fix"} {
+  if {[llength $step_actions]} {
+    set actions $step_actions
+  } elseif {[dict exists $fix_actions $corner]} {
+    set actions [dict get $fix_actions $corner]
+  } else {
+    error "fix step $index names no repairs, and fix_actions none for $corner"
+  }
+}
 
 set eco_dir $out/eco
 file mkdir $eco_dir
@@ -28,7 +38,7 @@ read_db $input
 # ('signoff help closing'), which showed a fix session hold misses of -400 ps that sign-off does not have
 set corners [expr {$phase eq "edit" && $kind eq "swap" ? [lsort -unique [concat $corner [dict keys $swap_hold_guard]]] : $corner}]
 # a fix step whose repairs include hold at the endpoints also loads the corner whose setup slack guards it
-if {$phase eq "edit" && $kind eq "fix" && "pin_hold" in [dict get $fix_actions $corner]} {
+if {$phase eq "edit" && $kind eq "fix" && "pin_hold" in $actions} {
   set corners [lsort -unique [list $corner $fix_pin_hold_setup_corner]]
 }
 read_libraries $corners

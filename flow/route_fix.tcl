@@ -1,8 +1,8 @@
 # repair with new and resized cells on the routed database, sourced by flow/route_eco.tcl for a fix step:
-# the repairs that fix_actions names for the step's corner (the top's clock branches against each other and
-# the engines' against the top's, port registers against their clock's mean, clock-pin slew, slew and load,
-# hold), then the nets that the edits changed are routed again, globally by the incremental router and in
-# detail, while every other net keeps its wires. The session has read the database, which was never
+# the repairs that the step names (actions, set by flow/route_eco.tcl: the top's clock branches against each
+# other and the engines' against the top's, port registers against their clock's mean, clock-pin slew, slew
+# and load, hold), then the nets that the edits changed are routed again, globally by the incremental router
+# and in detail, while every other net keeps its wires. The session has read the database, which was never
 # extracted, the libraries of the step's corner alone and the step's constraints, and it reads the extracted
 # parasitics itself.
 
@@ -57,7 +57,6 @@ foreach net [$block getNets] {
 }
 
 fix_report "before the edits"
-set actions [dict get $fix_actions $corner]
 puts "route fix: $step_mode at $corner: $actions"
 
 # clock pins over the limit at SS where the session loads it, else at the step's corner, register and memory

@@ -1,20 +1,27 @@
-# repair on the routed database: a fix step with new and resized cells (flow/route_fix.tcl) at SS, then setup
-# by threshold flavor in func at the slow corner. A second fix step, {fix merged fast}, ran on the sixth
-# routed slice: its hold repair added 998 buffers, mostly on the fabric inputs, and the incremental global
-# route of its 1,991 changed nets ended in congestion (GRT-0116), so it is left out until its delay cells
-# are fewer and spread (runs/slice_route_eco.rst, sixth run)
+# repair on the routed database: two fix steps with new and resized cells (flow/route_fix.tcl) at SS, setup
+# by threshold flavor in func at the slow corner, then a fix step at FF. On the sixth routed slice a fix step
+# at FF added 998 buffers by the resizer's hold repair, mostly on the fabric inputs, and the incremental
+# global route of its 1,991 changed nets ended in congestion (GRT-0116) (runs/slice_route_eco.rst, sixth
+# run); the FF step now puts its own delay cells at the endpoints (pin_hold below)
 set route_eco_steps {
-  {fix merged slow}
+  {fix merged slow {clock}}
+  {fix merged slow {balance ports signal design}}
   {swap func slow}
   {fix merged fast}
 }
+# The clock's slew is repaired and routed a step ahead of the balance, so that the balance measures every
+# net of the tree on its extracted wires: in the eighth run B a BUFx8 that the same step put on the dispatch
+# branch's first-level net left that net to its estimate, the balance brought the branch to 529.0 ps on it,
+# and routed it read 596.2 ps, 67 ps past the others (design review C17)
 
-# what a fix step repairs at its corner, in this order whatever the list's: clock-pin slew and the tree's own
-# slew (clock), the top's branches against each other and the engines against the top on the extracted
-# wires (balance), port registers against their clock's mean (ports), slew on the extracted wires (signal),
-# and slew, load and fanout on placement estimates (design). Hold is left to the repairs
-# before routing: on the seventh routed slice the step's hold repair put 109 BUFx2 on the fabric inputs,
-# whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run)
+# what a fix step repairs at its corner, where the step names no repairs itself, in this order whatever the
+# list's: clock-pin slew and the tree's own slew (clock), the top's branches against each other and the
+# engines against the top on the extracted wires (balance), port registers against their clock's mean
+# (ports), slew on the extracted wires (signal), slew, load and fanout on placement estimates (design), the
+# engines' lockup latches against their engine's registers (latches) and hold at the endpoints (pin_hold).
+# On the seventh routed slice the resizer's hold repair in this step put 109 BUFx2 on the fabric inputs,
+# whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run), so hold here
+# is the step's own delay cells
 set fix_actions {
   slow {clock balance ports signal design}
   fast {clock latches pin_hold}
