@@ -9,7 +9,7 @@ a second review of the plan and the specification, and C1 to C11 from a review o
 (Specification, Clock tree), worked on a trial build of it with placement estimates through ``func``,
 ``shift`` and ``capture`` at SS and FF. C12 onward come from a review of the routed structure of the sixth
 routed run (flow of ``2c5e383``) with sign-off parasitics, worked through ``func``, ``shift`` and ``capture``
-at SS and FF, and the Fix cells of C6 and C8 to C11 carry that run's figures. C18 to C20 were found on
+at SS and FF, and the Fix cells of C6 and C8 to C11 carry that run's figures. C18 to C21 were found on
 release 1.0's data and the eighth routed run, each with the failing case in its row. A fix marked open has
 not been made.
 
@@ -339,3 +339,14 @@ not been made.
        the sessions of the tree and global-route stages still read the SDC before any parasitics, and their
        port-path repairs aim at a reference that sign-off does not use.
      - the routed repair's reports against sign-off's
+   * - C21
+     - The placer packs each pin group two M5 tracks apart, so the slice's 267 fabric input pins stand in
+       25 um of the south edge (104.0 to 129.6 um). Release 1.0's hold repairs before routing put six BUFx2 on
+       each of the 256 fabric data paths, and with the 256 ``u_fab_rx/data_q`` registers and their input
+       buffers they crowd a box of about 35 by 10 um at the pins. In the eighth run B the routed repair's
+       200 delay cells went there too, its global route ended with congestion, and the nets through them
+       were routed up to about 300 um (``func`` setup -1,102.7 ps at SS).
+     - serious
+     - The slice's plan places the fabric input pins one by one, 0.57 um apart, from the first staging slot's
+       write pins to the last slot's (``2326504``). Not yet in a completed run.
+     - ``func`` setup and hold in sign-off, the routed repair's log

@@ -110,7 +110,12 @@ channel for the logic that writes and reads them, and the output FIFO's halves f
 route overflowed by 1,904, mostly on M2 between the facing pins; at these widths it had none.
 
 Pins are placed by side in groups, each group on its own span of the edge in bus order, with spans in
-proportion to the groups' pin counts.
+proportion to the groups' pin counts. The placer packs a group's pins two tracks apart, so at the slice the
+267 fabric input pins stood in 25 um of the south edge, and the fabric data registers, the hold buffers of
+their input paths and the routed repair's cells crowded into that corner of the band (eighth run,
+runs/slice_eighth_run.rst). The slice's plan therefore places those pins one by one afterwards, in bus
+order and evenly spaced (0.57 um), from the first staging slot's write pins to the last slot's, the span
+where the registers they feed and the memory pins those registers write stand.
 
 .. list-table::
    :header-rows: 1
