@@ -80,10 +80,12 @@ set fix_pin_hold_skip_clocks {clk_axi scan_clk_top_axi}
 # database found 682 endpoints under the margin at FF in the merged mode, and with each cell's table delay
 # taken as it stands 223 of them still missed after the first round (973 cells in four rounds)
 set fix_pin_hold_cover 1.3
-# endpoints whose worst hold path starts at an input port are left to the test modes' input reference (design
-# review C16): in the eighth run B the step put 200 cells at the fabric data registers, its global route ended
-# with congestion, and the nets through them were routed up to about 300 um long (func setup -1,102.7 ps at SS)
-set fix_pin_hold_skip_inputs 1
+# whether endpoints whose worst hold path starts at an input port are left out: in the eighth run B the step
+# put 200 cells at the fabric data registers, packed with their pins into 25 um of the edge, its global route
+# ended with congestion, and the nets through them were routed up to about 300 um long (func setup -1,102.7
+# ps at SS). With the pins spread over the staging span (design review C21) the cells have room, and the test
+# modes' input hold, which the port reference's clock path sets (C16), gets them again
+set fix_pin_hold_skip_inputs 0
 # clock pins' slew (ps) at SS above which the fix step gives the far loads a buffer of their own: the clock
 # pins over 55 ps at TT on the sixth routed slice read 3 to 7% more at SS, where the wire sets the slew, so
 # 57 ps at SS keeps them under the specification's 60 ps at TT
