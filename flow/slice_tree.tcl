@@ -191,8 +191,17 @@ dict for {name branch} $branches {
 }
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
+# the builder clones the driver of a net whose loads lie in clusters far apart, unless it is fixed; with the
+# fabric input pins spread over the staging span it split the south free branch's buffer in two, and the
+# copy hung on the trunk beside the branches. The gates and free buffers are fixed while it runs
+set branch_heads [lmap name [dict keys $branches] { $block findInst $name }]
+foreach inst $branch_heads { $inst setPlacementStatus FIRM }
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable {*}$leaf_args \
   -dont_use_dummy_load -no_insertion_delay -clk_nets $branch_nets
+foreach inst $branch_heads { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} { error "clock structure: the builder cloned [$inst getName]" }
+}
 
 # the top's trunk beside the mux, then to every branch the same number of buffers, spaced evenly on its
 # way, so that each branch's entry sees the same stages
