@@ -118,7 +118,8 @@ release run's data, measured again by the corrected stagger check (`175a7a3`, de
   port path that sign-off reads at -8.5 ps, since the flat session takes the port's reference register from
   the mean over the engines' registers too. Every path through the engine ports meets setup (worst +8 ps into
   `u_merge`). The hold misses are the slice's own. Its `shift` sessions then left the registers behind clock
-  gates untimed (design review C18); they time them from `b589c2a` on, and have not been run again since.
+  gates untimed (design review C18); they time them from `b589c2a` on. Run again on release 1.0's data with
+  every register timed (at `1160daa`), `shift` hold reads -26 ps at SS and -71 ps at FF, as `capture` does.
 - Shift stagger (`scripts/stagger.sh`): with every register counted, the smallest gap at SS on release 1.0's
   data is 1.454 ns (top to eng0), and eng1 to eng2 is 1.498 ns. The lockup latches on the engines' scan
   clocks are their groups' earliest edges (C19); the eighth run B delays them and passes every gap.
