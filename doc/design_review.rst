@@ -298,8 +298,10 @@ not been made.
        ``flow/route_fix.tcl``). Tried on the seventh run's database (runs/slice_route_eco.rst), it gave
        13 buffers at four branch heads. The engines then stand 13.0 ps before the top at SS and 17.3 ps at
        FF, and the branch means 38.1 and 25.9 ps apart. The pads also delay the top's latest register in
-       ``shift`` by 48 ps, which takes the smallest stagger gap from 1.477 to 1.429 ns (C6). Not yet run in
-       a full run of the flow.
+       ``shift`` by 48 ps, which takes the smallest stagger gap from 1.477 to 1.429 ns (C6). In the eighth
+       run B the balance measured the dispatch branch with its first-level net, rewired by the clock repair
+       of the same step, still estimated, and routed that branch stood 67 ps past the others. From
+       ``9b8a343`` the clock repair is a routed step of its own ahead of the balance.
      - ``scripts/clock_tree.sh``, ``scripts/stagger.sh``
    * - C18
      - In ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose
