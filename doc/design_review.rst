@@ -301,7 +301,9 @@ not been made.
        ``shift`` by 48 ps, which takes the smallest stagger gap from 1.477 to 1.429 ns (C6). In the eighth
        run B the balance measured the dispatch branch with its first-level net, rewired by the clock repair
        of the same step, still estimated, and routed that branch stood 67 ps past the others. From
-       ``9b8a343`` the clock repair is a routed step of its own ahead of the balance.
+       ``9b8a343`` the clock repair is a routed step of its own ahead of the balance; in the ninth run
+       (``9b52820``) the branch means lie 26.5 ps apart at SS and the engines 11.0 ps from the top, but the
+       late south free branch sets a mean insertion of 599.2 ps.
      - ``scripts/clock_tree.sh``, ``scripts/stagger.sh``
    * - C18
      - In ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose
@@ -350,5 +352,7 @@ not been made.
        were routed up to about 300 um (``func`` setup -1,102.7 ps at SS).
      - serious
      - The slice's plan places the fabric input pins one by one, 0.57 um apart, from the first staging slot's
-       write pins to the last slot's (``2326504``). Not yet in a completed run.
+       write pins to the last slot's (``2326504``). In the ninth run (``9b52820``) the routed repair's hold cells
+       at the fabric inputs routed without overflow, setup is met in every mode and no pin is over its slew
+       limit; the fabric data registers, now spread, stand up to 70.2 ps late against ``clk``'s mean at SS.
      - ``func`` setup and hold in sign-off, the routed repair's log

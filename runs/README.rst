@@ -278,3 +278,13 @@ from global routing on.
      - not measured
      - 476.17 x 284.04
      - slice_eighth_run.rst
+   * - slice ninth run: rebuilt from the floorplan with the fabric input pins spread, clock repair routed ahead of the balance
+     - ``9b52820`` (sign-off recorded at ``f64dede``)
+     - GDS with four engines, whole sign-off recorded (SIGNOFF OPEN: slack, clocks, DRC ``tool:``)
+     - met (every mode and corner)
+     - 0
+     - ``func`` met; ``shift`` and ``capture`` -31.1 ps at FF (65 endpoints)
+     - 0 at global route
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_ninth_run.rst

@@ -6,14 +6,15 @@ hardened copy/add encoder engines (`denc_engine`, nine 128x64 SRAMs each) sit on
 (`denc_slice`: staging in four 256x256 SRAMs, dispatch, merge through two 256x128 SRAMs, AXI4-Lite
 registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip holds four slices.
 
-<img src="runs/images/slice_floorplan.png" width="640" alt="routed slice: four engines with their nine memories each in a row over the staging and output memories">
+<img src="runs/images/slice_ninth_run.png" width="640" alt="routed slice of the ninth run: four engines with their nine memories each in a row over the staging and output memories">
 
 **Release 1.0 is commit `3de542e`** (runs/release_1_0.rst: a clean checkout, 8 threads). `denc_engine` is
 signed off: its run under the sign-off command's release bars ends SIGNOFF PASS. **`denc_slice` is not signed
 off**: its recorded run ends SIGNOFF OPEN and its release run SIGNOFF FAIL (26 checks passed), every miss being an item of
 `signoff/pending`: setup at one port path, hold at every corner, slew on two clock-tree pins, clock-pin slew and
 `axi_phase` (`clocks`), and the DRC `tool:` row. The release goes out from that run's routed slice with
-`signoff/pending` as it stands. The figures below come from the release run unless the row names another run.
+`signoff/pending` as it stands. The table below holds the ninth run's figures where it measured them (see
+below) and the release run's elsewhere, each row naming its run.
 
 **Status.** The engine is signed off at the outline of RTL freeze. The release run rebuilt it from a clean
 checkout with the same figures as its sign-off on `39d652e` (28 checks then, 29 under the release bars now,
@@ -26,38 +27,39 @@ frozen at `d6aa459`, with one change
 since: the eight flops of `u_emit.literal[27]`, which only ever loaded zero, went with the engine's rebuild
 (`39d652e`).
 
-**After the release** (runs/slice_eighth_run.rst). The routed repair gained a clock balance on the extracted
-wires (`1e4d7aa`, design review C17), a repair of slow clock-tree nets (`a6a5f96`), delay cells ahead of the
-lockup latches on the engines' scan clocks (`77d944e`, C19), hold cells at the endpoints on the extracted wires
-(`21ca6b9`, `87ab647`), a second clock-pin slew repair after the slow step's reroute (`87ab647`), and sessions
-that read the extracted wires before the SDC, as sign-off does (`9b3a1a1`, C20). The eighth run B (`9b3a1a1`,
-the slice's routed repair and finish only, from release 1.0's routed database) gives:
+**After the release: the ninth run** (runs/slice_ninth_run.rst). The latest full run of the slice rebuilt it
+from its floorplan with the flow of `9b52820` (engine and synthesis release 1.0's, unchanged), and its
+sign-off was recorded at `f64dede` (flow files identical): **SIGNOFF OPEN, 26 checks passed, open: `slack`,
+`clocks` and the DRC `tool:` row**. It is not a release; release 1.0 stays the tagged product. Against
+release 1.0:
 
-- hold met in every mode at every corner (+6.7 ps at FF, against -33.1 and -71.4 ps in release 1.0);
-- clock-pin slew within 60 ps at TT at every pin (51.0 ps worst);
-- the shift stagger above 1.5 ns on every gap (smallest 1.603 ns at SS, top to eng0);
-- but `func` setup at -1,102.7 ps at SS and 54 pins over the slew limit. The hold cells at the 200 fabric data
-  registers sit in the slice's densest corner, and the nets through them were routed up to about 300 um long.
+- setup met in every mode at every corner (release 1.0: -8.5 ps), `func` hold met at SS, TT and FF (-3.0,
+  -21.5, -33.1 ps), `shift` and `capture` hold -0.3, -15.0 and -31.1 ps (-25.7, -56.0, -71.4 ps);
+- no pin over the slew limit and no load over its own (2 clock-net pins over before): the `electrical`
+  row is gone from `signoff/pending`;
+- the shift stagger passes on every gap (smallest 1.615 ns at SS), and the clock tree's balance holds (top
+  against engines 11.0 ps, branch means 26.5 ps apart at SS);
+- but the top's mean insertion is 599.2 ps at SS (550 allowed), 92 port registers stand outside `clk`'s
+  window at SS (the fabric data registers, up to 70.2 ps late), and two clock pins read 100.6 ps at TT.
 
-Run B is therefore not a release. Release 1.0 stays the product, and its figures stand in the table below.
-The flow on main is run B's with two changes made since: the SPEF copy that keeps a padded pin's wire now
-names register pins as the SPEF does (run B's hold rounds had timed those nets without that wire), and the
-hold at the endpoints leaves the paths that start at an input port to C16 (`d37338d`). A run C at `d37338d`
-stopped in its fast step on the copy's new check, which found the names still wrong; the mended copy was tried
-on run C's database without routing only (runs/slice_eighth_run.rst). Neither change has been through a
-whole run.
-The hold cells at the fabric inputs are to be given where the nets have room, or the test modes' input
-reference fixed at its cause (C16), before the next run. Two faults in the project's own checks and flow were
-found and fixed on the way: the stagger script measured only the registers that no clock gate feeds (C18), and
-every session of the routed repair chose the port budgets' reference register before reading any wires, which
-made the swap step chase setup misses that were not there (C20). The sessions of the tree and global-route
-stages still read the SDC first (C20, open).
+What changed since the release: the 267 fabric input pins stand one by one over the staging span, where the
+placer had packed them into 25 um of the edge with their registers and hold cells (`2326504`, design review
+C21); the routed repair balances the clock on extracted wires (`1e4d7aa`, C17), repairs clock-pin slew in a
+routed step of its own ahead of that balance (`9b8a343`), delays the lockup latches on the engines' scan
+clocks (`77d944e`, C19), puts hold cells at the endpoints on the extracted wires (`21ca6b9`, `87ab647`), and
+reads the wires before the SDC, as sign-off does (`9b3a1a1`, C20); the tree builder may no longer clone a
+branch head (`9b52820`). The eighth run B (runs/slice_eighth_run.rst), from release 1.0's routed database,
+had met hold everywhere but took `func` setup to -1,102.7 ps through its hold cells in the packed corner, which
+is what the spread pins answer. Two faults of the project's own checks and flow were found and fixed on the
+way: the stagger script measured only the registers that no clock gate feeds (C18), and the routed repair
+chose the port budgets' reference register before reading any wires (C20). The sessions of the tree and
+global-route stages still read the SDC first (C20, open).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| No-match throughput | over 3.2 target bytes a cycle | 3.407 | bench `nomatch`, release 1.0 |
-| No-match pair from dispatch | at most 5,000 cycles | 4,803 | bench `nomatch` (`PAIR_CYCLES_MAX`), release 1.0 |
-| All four engines extending | asserted through the workload window | 416 cycles | bench `workload`, release 1.0 |
+| No-match throughput | over 3.2 target bytes a cycle | 3.407 | bench `nomatch`, release 1.0 and ninth run |
+| No-match pair from dispatch | at most 5,000 cycles | 4,803 | bench `nomatch` (`PAIR_CYCLES_MAX`), release 1.0 and ninth run |
+| All four engines extending | asserted through the workload window | 416 cycles | bench `workload`, release 1.0 and ninth run |
 | Cells after synthesis | engine about 30,000, top logic about 8,600 (planned after the first synthesis) | engine 29,733 at `EXTEND_BYTES` 8, top logic 8,596 | synthesis, release 1.0 |
 | Engine die | at most 15,455 um2 (outline at RTL freeze) | 110.92 x 139.32 um, 15,453 um2 | signoff `denc_engine`, release 1.0 |
 | Engine timing, three modes, SS and FF | no violation | setup +7.8 ps (`func` SS), hold +12.6 ps (`func` and `shift` FF) | signoff `denc_engine`, release 1.0 |
@@ -66,63 +68,57 @@ stages still read the SDC first (C20, open).
 | Engine static IR drop | 0.4% | `func` 0.334% VDD, 0.372% VSS; `shift` 0.135%, 0.120% | signoff `denc_engine`, release 1.0 |
 | Engine power | | `func` 61.62 mW | signoff `denc_engine`, release 1.0 |
 | Engine utilization | 54% at freeze | 56.4% (cells and macros over the core, after the tree and repair; `39d652e`) | signoff `denc_engine`, `39d652e` |
-| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, release 1.0 |
-| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, release 1.0 |
-| Slice timing, SS and FF | no violation | setup -8.5 ps at one endpoint (`func` SS, `fab_in_data[192]`), met elsewhere; hold `func` -3.0 ps SS, -21.5 ps TT, -33.1 ps FF (126 endpoints); `shift` and `capture` -25.7 ps SS, -56.0 ps TT, -71.4 ps FF (283 endpoints) | signoff `denc_slice`, release 1.0 |
-| Slice slew and load | 320 ps at every pin, the engines' inputs included | 2 pins over at every corner, the inputs of two dispatch leaf buffers on a clock net (331.9 ps at SS); every signal pin within; no load over its limit | signoff `denc_slice`, release 1.0 |
-| Clock-pin slew | 60 ps at TT | 2 pins over (worst 79.1 ps, `u_stage_ctrl/queue[14]`) | signoff `denc_slice`, release 1.0 (`clocks`) |
-| Port registers against their clock's mean | 46.85 ps | `axi_phase` 57.4 ps at SS, 52.0 ps at TT, 47.8 ps at FF; every other within | signoff `denc_slice`, release 1.0 (`clocks`) |
-| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | 474.4 and 300.4 ps; engines 46.9 ps (SS) and 17.5 ps (FF) after the top; branches 69.7 and 64.5 ps apart | `scripts/clock_tree.sh`, release 1.0 |
-| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, release 1.0 |
-| Slice DRC | no class beyond a stock block's | 3,126 M4.W.3 markers, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, release 1.0 |
-| SLVT share | at most 35% | slice with four engines 0.2% of cells | `scripts/slvt_share.sh`, release 1.0 |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, release 1.0 |
-| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, release 1.0 |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.454 ns (SS, top to eng0; eng1 to eng2 1.498 ns) and 1.603 ns (FF, top to eng0), with every register counted (`175a7a3`; the release run's check, which left out the registers behind clock gates, read 1.477 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, release 1.0's data |
-| Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, release 1.0 |
+| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, ninth run |
+| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, ninth run |
+| Slice timing, SS and FF | no violation | setup met in every mode and corner; hold `func` met at SS, TT and FF; `shift` and `capture` -0.3 ps SS (1 endpoint), -15.0 ps TT (8), -31.1 ps FF (65 of 6,844, worst `fab_in_data[194]` into `u_fab_rx/data_q[194]`) | signoff `denc_slice`, ninth run |
+| Slice slew and load | 320 ps at every pin, the engines' inputs included | every pin within, no load over its limit | signoff `denc_slice`, ninth run |
+| Clock-pin slew | 60 ps at TT | 2 pins over (100.6 ps, `u_fab_rx/data_q[194]`, 98 um from its clock buffer) | signoff `denc_slice`, ninth run (`clocks`) |
+| Port registers against their clock's mean | 46.85 ps | 92 of 545 over at SS, 80 at TT, 21 at FF, all fabric data registers (worst `u_fab_rx/data_q[85]` 70.2 ps late at SS); `axi_phase` within | signoff `denc_slice`, ninth run (`clocks`) |
+| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | insertion 599.2 and 362.4 ps (over); top and engines 11.0 and 12.8 ps apart; branches 26.5 and 24.8 ps apart | `scripts/clock_tree.sh`, ninth run |
+| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, ninth run |
+| Slice DRC | no class beyond a stock block's | 2,430 M4.W.3 markers in the deck's 279 windows, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, ninth run |
+| SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.4%) | `scripts/slvt_share.sh`, ninth run |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, ninth run |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops (release 1.0), slice 24 chains of 987 to 992 (ninth run), lengths and polarity exact | `scripts/scan_flush.sh` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.615 ns (SS) and 1.728 ns (FF), both top to eng0, every register counted (release 1.0 measured the same way: 1.454 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, ninth run |
+| Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, release 1.0 and at `f64dede` |
 | Idle ratio | at most 15% | 8.10% | `scripts/idle_ratio.sh`, release 1.0 |
-| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.315% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, release 1.0 |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20; slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants`, release 1.0 |
+| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, ninth run |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (release 1.0); slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable; release 1.0 and ninth run) | signoff `mutants` |
 
-The IR maps (runs/images/ir) are those of the release run. doc/scan_chains.rst with its tables comes from the
-release run's data, measured again by the corrected stagger check (`175a7a3`, design review C18).
+The slice's IR maps (runs/images/ir) and doc/scan_chains.rst with its tables come from the ninth run's data;
+the engine's IR maps are those of the release run.
 
 ## Open
 
-- Slice hold (release 1.0): `func` -33.1 ps at FF (126 endpoints, worst the fabric data registers into the
-  staging memories' write data), -21.5 ps at TT and -3.0 ps at SS; `shift` and `capture` -71.4 ps at FF (283
-  endpoints), -56.0 ps at TT and -25.7 ps at SS (worst `u_fab_rx/slot_tag[22]` into the scan input of
-  `u_dispatch/slot[2]`). The test modes' input holds carry the derate of the top's longer scan clock path
-  (design review C16). Four attempts have missed this class: repair after global route, a merged FF step
-  there, a fix step at FF on the routed database (109 buffers on the fabric inputs, setup -379 ps), and the
-  hold cells at the endpoints of the eighth run B, which met hold everywhere (+6.7 ps at FF) but whose
-  rerouted fabric nets took `func` setup at SS to -1,102.7 ps (runs/slice_eighth_run.rst).
-- Slice setup: -8.5 ps at SS on one port path (`fab_in_data[192]` into `u_fab_rx/data_q[192]`).
-- Slice slew (release 1.0): the inputs of two dispatch leaf buffers on the dispatch tree's first-level net, at
-  331.9 ps at SS. Every signal pin is within the limit. The eighth run B repairs that net, but the nets through
-  its hold cells at the fabric inputs put 54 pins over the limit (1,593 ps worst) and 11 loads over theirs.
-- Slice clocks (release 1.0): `axi_phase` stands 57.4 ps from `clk`'s mean at SS (46.85 ps allowed), on the
-  late south free branch. Two clock pins read 79.1 ps at TT, on a split driver's 90 um net.
-  `scripts/clock_tree.sh`: the engines' registers arrive 46.9 ps after the top's at SS (25 ps allowed), and the
-  branch means spread 69.7 ps at SS and 64.5 ps at FF (40 ps allowed); the cause is global-route parasitics
-  against extraction (design review C17), with the split drivers and late lockup latches of C12 and C14. In
-  the eighth run B the clock pins are within the limit (51.0 ps worst), but the balance overshot the dispatch
-  branch by 67 ps, since it measured that branch with its just-rewired first-level net estimated: top against
-  engines 26.7 ps, branch means 65.7 ps apart at SS, and `u_stage_ctrl/slot_free[1]` 72.9 ps early at SS.
-- DRC, a `tool:` row: 3,126 M4.W.3 markers on the release run. The slice's deck draws the slice's own
-  black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines, and
-  `scripts/drc_markers.py` places every marker inside a pin stripe of those memories
+- Slice hold in the test modes (ninth run): `shift` and `capture` -31.1 ps at FF (65 of 6,844 endpoints),
+  -15.0 ps at TT (8) and -0.3 ps at SS (1). The worst are fabric input paths (`fab_in_data[194]` into
+  `u_fab_rx/data_q[194]`), whose reference register's clock path carries the scan clock's 250 ps lag and its
+  line from the west edge without common path credit (design review C16), and whose capturing register sits
+  on a clock pin at 100.6 ps of slew. `func` hold and setup are met everywhere. Five attempts have missed
+  this class (signoff/pending): repair after global route, a merged FF step there, a fix step at FF on the
+  routed database, hold cells at the endpoints with the fabric pins packed (eighth run B: hold met, setup
+  -1,102.7 ps), and the same with the pins spread (ninth run).
+- Slice clocks (ninth run): 92 port registers outside `clk`'s window at SS, 80 at TT and 21 at FF, all
+  fabric data registers (worst `u_fab_rx/data_q[85]` 70.2 ps late at SS): spread along their pins, they hang
+  on the staging branch's leaves, whose nets run 40 to 100 um, and the routed alignment found no leaf in reach
+  for 218 of them. Two clock pins read 100.6 ps at TT, 98 um from the buffer that the FF step's clock repair
+  put at the centroid of a leaf's far loads. `axi_phase` is within its window.
+- Slice clock tree (`scripts/clock_tree.sh`, ninth run): the balance holds (top against engines 11.0 ps at SS
+  and 12.8 ps at FF, branch means 26.5 and 24.8 ps apart), but the top's mean insertion is 599.2 ps at SS and
+  362.4 ps at FF against 550 and 350 ps. The south free branch, one buffer for 69 loads over 375 by 115 um,
+  arrives last, and the routed balance pads every other branch up to it; splitting that branch by region is
+  the next step.
+- DRC, a `tool:` row: 2,430 M4.W.3 markers in the ninth run's 279 windows (3,126 on release 1.0). The
+  slice's deck draws the slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside
+  the engines, and `scripts/drc_markers.py` places every marker on a pin stripe of those memories
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a
-  memory. A second run of the deck on release 1.0's slice (2026-12-27, signoff 1.6d) gave the same markers.
-- Flat timing across both levels (`scripts/flat_timing.sh`, release 1.0): `func` setup -52 ps at SS on the
-  port path that sign-off reads at -8.5 ps, since the flat session takes the port's reference register from
-  the mean over the engines' registers too. Every path through the engine ports meets setup (worst +8 ps into
-  `u_merge`). The hold misses are the slice's own. Its `shift` sessions then left the registers behind clock
-  gates untimed (design review C18); they time them from `b589c2a` on. Run again on release 1.0's data with
-  every register timed (at `1160daa`), `shift` hold reads -26 ps at SS and -71 ps at FF, as `capture` does.
-- Shift stagger (`scripts/stagger.sh`): with every register counted, the smallest gap at SS on release 1.0's
-  data is 1.454 ns (top to eng0), and eng1 to eng2 is 1.498 ns. The lockup latches on the engines' scan
-  clocks are their groups' earliest edges (C19); the eighth run B delays them and passes every gap.
+  memory.
+- Flat timing across both levels (`scripts/flat_timing.sh`, ninth run): `func` setup -25 ps at SS (TNS
+  -0.75 ns) on `u_merge/inst_ready[0]` into engine 0's `u_emit/inst_data` registers, a boundary path that the
+  slice's sign-off, timing the engine by its Liberty view, finds met; `func` hold -8 ps at FF (fabric
+  inputs), `shift` -29 ps and `capture` -31 ps at FF, the slice's own test-mode misses. Release 1.0 read -52 ps
+  setup, -33 ps `func` hold and -71 ps test-mode hold at FF.
 - The flow's sessions of the tree and global-route stages read the SDC before any parasitics, so their
   port-path repairs aim at a reference register that sign-off does not choose (design review C20). The routed
   repair reads the wires first from `9b3a1a1`.
