@@ -238,6 +238,8 @@ slack -31.1 ps (was -71.4 ps), cell area 2,376.2 um2 (2,427.9), wire 534,146 um 
      - PASS
    * - ``scripts/ir_maps.sh`` (slice)
      - worst 9.200 mV VDD and 9.719 mV VSS in ``func`` against 14.0 mV; maps in runs/images/ir
+   * - ``scripts/idle_ratio.sh``
+     - PASS, 8.40% (release 1.0: 8.10%)
    * - ``scripts/flat_timing.sh``
      - FAIL: ``func`` setup -25 ps at SS (TNS -0.75 ns) on ``u_merge/inst_ready[0]`` into engine 0's
        ``u_emit/inst_data`` registers, which the slice's sign-off (the engine by its Liberty view) finds met;
@@ -260,3 +262,15 @@ The layout, with mesh and fill hidden:
 
 .. image:: images/slice_ninth_run.png
    :width: 600
+
+A trial after the run: the south free branch split by region
+------------------------------------------------------------
+
+The tree stage was run once more on the ninth run's placement with ``free_group_width`` at 160 um instead
+of 480 um, in a scratch folder and without routing (judged on placement estimates, as the stage itself
+reports). The free registers then form 11 branches (4 to 202 registers each), and the distribution from
+the trunk needs 3 buffers to each of 15 branch heads (ninth run: 2 to each of 6). Every branch entry comes
+25 to 75 ps later, the dispatch branch stays the latest (590.3 ps, against 555.3 ps), and the top's mean on
+placement estimates rises from 508.1 to 555.4 ps at SS. Splitting the free branch alone therefore does not
+bring the insertion under 550 ps; the dispatch branch's 280 ps from its gate to its registers and the
+distribution's depth set it. The setting stays at 480 um.

@@ -82,7 +82,7 @@ global-route stages still read the SDC first (C20, open).
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops (release 1.0), slice 24 chains of 987 to 992 (ninth run), lengths and polarity exact | `scripts/scan_flush.sh` |
 | Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.615 ns (SS) and 1.728 ns (FF), both top to eng0, every register counted (release 1.0 measured the same way: 1.454 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, ninth run |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, release 1.0 and at `f64dede` |
-| Idle ratio | at most 15% | 8.10% | `scripts/idle_ratio.sh`, release 1.0 |
+| Idle ratio | at most 15% | 8.40% (release 1.0: 8.10%) | `scripts/idle_ratio.sh`, ninth run |
 | Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, ninth run |
 | Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (release 1.0); slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable; release 1.0 and ninth run) | signoff `mutants` |
 
