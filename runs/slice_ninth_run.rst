@@ -245,6 +245,13 @@ slack -31.1 ps (was -71.4 ps), cell area 2,376.2 um2 (2,427.9), wire 534,146 um 
        ``u_emit/inst_data`` registers, which the slice's sign-off (the engine by its Liberty view) finds met;
        ``func`` hold -8 ps at FF (fabric inputs); ``shift`` -29 ps and ``capture`` -31 ps at FF
 
+The flat session's worst setup path leaves ``u_merge/inst_ready[0]`` at 639.8 ps, runs through a fanout
+buffer of 20 loads (171 ps of slew) and ``place5577`` (BUFx3), whose 30.6 fF net reaches engine 0's input
+hold buffer at 140 ps of slew after 100 ps, and inside the engine fans out to 46 enables of
+``u_emit/inst_data`` (1,480.9 ps at the register). The slice's sign-off times the same pin against the
+engine's Liberty view and finds it met; the view's setup at that pin was characterized at the engine's own
+input slew, so the 140 ps edge at the pin is where the two part. Not fixed in this run.
+
 What the run decided
 --------------------
 
