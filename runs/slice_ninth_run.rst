@@ -249,8 +249,9 @@ The flat session's worst setup path leaves ``u_merge/inst_ready[0]`` at 639.8 ps
 buffer of 20 loads (171 ps of slew) and ``place5577`` (BUFx3), whose 30.6 fF net reaches engine 0's input
 hold buffer at 140 ps of slew after 100 ps, and inside the engine fans out to 46 enables of
 ``u_emit/inst_data`` (1,480.9 ps at the register). The slice's sign-off times the same pin against the
-engine's Liberty view and finds it met; the view's setup at that pin was characterized at the engine's own
-input slew, so the 140 ps edge at the pin is where the two part. Not fixed in this run.
+engine's Liberty view and finds it met. Where the two part (the view's tables at a 140 ps input edge, or
+the clock latency the view gives the engine's registers) was not traced in this session, and the path is not
+fixed.
 
 What the run decided
 --------------------
