@@ -253,6 +253,18 @@ engine's Liberty view and finds it met. Where the two part (the view's tables at
 the clock latency the view gives the engine's registers) was not traced in this session, and the path is not
 fixed.
 
+The 65 endpoints that miss hold in ``shift`` at FF, listed by a session on the sign-off's netlist and FF
+extraction with the shift constraints: 58 are ``u_fab_rx/data_q`` pins (``D`` from the fabric inputs and
+``SI`` from the chains), 6 ``u_slice_stats/count`` and 1 ``u_stage_ctrl/queue``. The fabric data registers
+are the same ones that stand late against ``clk``'s mean in the ``clocks`` check: a capture clock 50 to 70 ps
+late adds that much to every hold requirement into them. The FF step's hold cells could not cover it at
+these registers, since a delay cell costs about twice its FF delay at SS (``fix_hold_cells``) and their setup
+slack at SS was 31 to 44 ps, under the guard once padded (24 endpoints left at 1.7 to 5.7 ps in the step's
+own measure, before its reroute). So the late leaves of the fabric data registers are the common cause of
+the test-mode hold misses and of the port-register misses; the next step is to clock those registers from
+leaves at ``clk``'s mean, which the routed alignment could not reach (218 port registers with no leaf in
+reach).
+
 What the run decided
 --------------------
 
