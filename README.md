@@ -93,9 +93,10 @@ the engine's IR maps are those of the release run.
 
 - Slice hold in the test modes (ninth run): `shift` and `capture` -31.1 ps at FF (65 of 6,844 endpoints),
   -15.0 ps at TT (8) and -0.3 ps at SS (1). The worst are fabric input paths (`fab_in_data[194]` into
-  `u_fab_rx/data_q[194]`), whose reference register's clock path carries the scan clock's 250 ps lag and its
-  line from the west edge without common path credit (design review C16), and whose capturing register sits
-  on a clock pin at 100.6 ps of slew. `func` hold and setup are met everywhere. Five attempts have missed
+  `u_fab_rx/data_q[194]`): 58 of the 65 misses at FF are fabric data register pins, whose leaves stand 50 to
+  70 ps after `clk`'s mean (see the clocks item) on top of the reference path's derate without common path
+  credit (design review C16), and whose setup slack at SS leaves no room for delay cells. `func` hold and
+  setup are met everywhere. Five attempts have missed
   this class (signoff/pending): repair after global route, a merged FF step there, a fix step at FF on the
   routed database, hold cells at the endpoints with the fabric pins packed (eighth run B: hold met, setup
   -1,102.7 ps), and the same with the pins spread (ninth run).
