@@ -60,9 +60,10 @@ fix_report "before the edits"
 puts "route fix: $step_mode at $corner: $actions"
 
 # clock pins over the limit at SS where the session loads it, else at the step's corner, register and memory
-# clock pins over one limit and the inputs of the tree's own buffers over another: the loads of the net
-# nearer the centroid of those pins than the net's driver move to a new buffer at that centroid, fed by the
-# net. The buffer stands beside the far loads,
+# clock pins over one limit and the inputs of the tree's own buffers over another: those pins form clusters
+# of at most fix_clock_cluster_reach um around their centroids, and the loads of the net nearer a cluster's
+# centroid than the net's driver move to a new buffer at that centroid, fed by the net. The buffer stands
+# beside the far loads,
 # so its own input is the one long wire left on the net. The copy of the SPEF that the balance reads leaves
 # the net out, so that it is estimated as its new wires will run, not read as its old ones ran
 proc pin_slew {pin corner} {
@@ -125,28 +126,50 @@ proc fix_clock_slew {limit tree_limit corner} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { error "clock net $name has no driver" }
     set dxy [lrange [$driver getAvgXY] 1 2]
-    set over [dict get $nets $name]
-    set cx 0.0
-    set cy 0.0
-    foreach iterm $over {
+    # the pins over the limit in clusters of at most the reach around their centroid, each with a buffer of
+    # its own: one buffer at the centroid of scattered pins left a register 98 um from it in the ninth run
+    set clusters {}
+    foreach iterm [dict get $nets $name] {
       lassign [lrange [$iterm getAvgXY] 1 2] x y
-      set cx [expr {$cx + $x / double([llength $over])}]
-      set cy [expr {$cy + $y / double([llength $over])}]
+      set found -1
+      for {set k 0} {$k < [llength $clusters]} {incr k} {
+        lassign [lindex $clusters $k] cx cy members
+        if {abs($x - $cx) + abs($y - $cy) <= $::fix_clock_cluster_reach * 1000} { set found $k; break }
+      }
+      if {$found < 0} {
+        lappend clusters [list $x $y [list $iterm]]
+        continue
+      }
+      lassign [lindex $clusters $found] cx cy members
+      lappend members $iterm
+      set n [llength $members]
+      lset clusters $found [list [expr {$cx + ($x - $cx) / double($n)}] [expr {$cy + ($y - $cy) / double($n)}] $members]
     }
+    # every other load goes to the nearest cluster where that is nearer than the net's driver
     set moved {}
+    foreach cluster $clusters { lappend moved [lindex $cluster 2] }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || $iterm eq $driver || [[$iterm getInst] isDoNotTouch]} continue
+      if {[lsearch -exact [concat {*}$moved] $iterm] >= 0} continue
       lassign [lrange [$iterm getAvgXY] 1 2] x y
-      set near [expr {abs($x - $cx) + abs($y - $cy)}]
-      set far [expr {abs($x - [lindex $dxy 0]) + abs($y - [lindex $dxy 1])}]
-      if {$near < $far || $iterm in $over} { lappend moved $iterm }
+      set best -1
+      set nearest [expr {abs($x - [lindex $dxy 0]) + abs($y - [lindex $dxy 1])}]
+      for {set k 0} {$k < [llength $clusters]} {incr k} {
+        lassign [lindex $clusters $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $nearest} { set best $k; set nearest $distance }
+      }
+      if {$best >= 0} { lset moved $best [concat [lindex $moved $best] [list $iterm]] }
     }
-    set master [expr {[llength $moved] > 8 ? $::fix_clock_buffers(large) : $::fix_clock_buffers(small)}]
-    set stem clkfix${::index}_[incr count]_[string map {/ _} [[$driver getInst] getName]]
     lappend ::pin_renames [list "" "" "" "" "" $name]
-    buffer_loads $net $master $stem CLOCK $moved $cx $cy
-    puts "route fix: clock net $name, [llength $over] pins over the limit at $corner, [llength $moved] loads to $stem\
-      ($master)"
+    foreach cluster $clusters loads $moved {
+      lassign $cluster cx cy members
+      set master [expr {[llength $loads] > 8 ? $::fix_clock_buffers(large) : $::fix_clock_buffers(small)}]
+      set stem clkfix${::index}_[incr count]_[string map {/ _} [[$driver getInst] getName]]
+      buffer_loads $net $master $stem CLOCK $loads $cx $cy
+      puts "route fix: clock net $name, [llength $members] pins over the limit at $corner within\
+        [format %.1f [expr {$::fix_clock_cluster_reach}]] um, [llength $loads] loads to $stem ($master)"
+    }
   }
   return $count
 }

@@ -97,6 +97,10 @@ set fix_clock_slew_limit 57
 # other tree pin read under 140 ps
 set fix_clock_tree_slew_limit 150
 array set fix_clock_buffers {small BUFx4_ASAP7_75t_L large BUFx8_ASAP7_75t_L}
+# reach (um, Manhattan) of a cluster of clock pins over the limit that one new buffer takes: in the ninth run
+# the FF step gave the ten pins over the limit on a staging leaf one BUFx8 at their centroid, 98 um from
+# u_fab_rx/data_q[194], whose clock pin then read 100.6 ps at TT; the reach is the builder's own leaf diameter
+set fix_clock_cluster_reach 30
 
 # hold slack (ps) at each corner below which a cell keeps its flavor, in func; on the routed slice of
 # 166e6a2 swaps without a guard took hold at the slow corner from -2.3 to -10.2 ps. The fast corner is
