@@ -294,3 +294,15 @@ the trunk needs 3 buffers to each of 15 branch heads (ninth run: 2 to each of 6)
 placement estimates rises from 508.1 to 555.4 ps at SS. Splitting the free branch alone therefore does not
 bring the insertion under 550 ps; the dispatch branch's 280 ps from its gate to its registers and the
 distribution's depth set it. The setting stays at 480 um.
+
+After the run: the clock-slew repair by clusters
+------------------------------------------------
+
+The FF step's clock repair gave all pins over the limit on a net one buffer at their centroid, which put
+``u_fab_rx/data_q[194]`` 98 um from its new buffer. From ``aba24f2`` the pins over the limit form clusters of
+at most ``fix_clock_cluster_reach`` (30 um) around their centroids, each with a buffer of its own. Tried
+without legalizing or routing on the database and extraction that the ninth run's FF step started from
+(``route_eco_2.odb``, ``route_eco_3.spef``), the repair alone gives 10 buffers where the run gave 6; the
+staging leaf ``clknet_leaf_16_clk_stage``, whose ten pins went to one BUFx8, now gets three buffers (for 1, 1
+and 8 pins). A tenth run of the routed repair and finish alone, on the ninth run's routed database, was
+started with it.

@@ -55,6 +55,11 @@ way: the stagger script measured only the registers that no clock gate feeds (C1
 chose the port budgets' reference register before reading any wires (C20). The sessions of the tree and
 global-route stages still read the SDC first (C20, open).
 
+Main's flow differs from the ninth run by one change, tried without routing only: the routed repair's
+clock-slew repair gives each cluster of pins over the limit a buffer of its own (`aba24f2`), where one buffer
+at the centroid of scattered pins left `u_fab_rx/data_q[194]` 98 um from it. A tenth run, the routed repair
+and finish alone on the ninth run's routed database, was started on it and had not ended at this commit.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | No-match throughput | over 3.2 target bytes a cycle | 3.407 | bench `nomatch`, release 1.0 and ninth run |
