@@ -249,9 +249,13 @@ The flat session's worst setup path leaves ``u_merge/inst_ready[0]`` at 639.8 ps
 buffer of 20 loads (171 ps of slew) and ``place5577`` (BUFx3), whose 30.6 fF net reaches engine 0's input
 hold buffer at 140 ps of slew after 100 ps, and inside the engine fans out to 46 enables of
 ``u_emit/inst_data`` (1,480.9 ps at the register). The slice's sign-off times the same pin against the
-engine's Liberty view and finds it met. Where the two part (the view's tables at a 140 ps input edge, or
-the clock latency the view gives the engine's registers) was not traced in this session, and the path is not
-fixed.
+engine's Liberty view and finds it met. The same path in a ``func`` session at SS on the sign-off's netlist
+and extraction ends at the pin ``u_engine0/inst_ready`` at 1,087.9 ps with 174.5 ps of slew; the view's
+setup there is 72.1 ps against the engine's ``clk`` pin at 1,224.7 ps, for a slack of +47.2 ps. Flat, the
+path runs 393.0 ps further inside the engine and misses by 25 ps, so the view reads this pin 72 ps more
+kindly than the engine's own netlist does. Whether that comes from the view's tables at a 174.5 ps edge or
+from the derates, which the view's single arcs do not carry over the engine's internal paths, was not
+traced in this session, and the path is not fixed.
 
 The 65 endpoints that miss hold in ``shift`` at FF, listed by a session on the sign-off's netlist and FF
 extraction with the shift constraints: 58 are ``u_fab_rx/data_q`` pins (``D`` from the fabric inputs and
