@@ -122,7 +122,8 @@ the engine's IR maps are those of the release run.
   memory.
 - Flat timing across both levels (`scripts/flat_timing.sh`, ninth run): `func` setup -25 ps at SS (TNS
   -0.75 ns) on `u_merge/inst_ready[0]` into engine 0's `u_emit/inst_data` registers, a boundary path that the
-  slice's sign-off, timing the engine by its Liberty view, finds met; `func` hold -8 ps at FF (fabric
+  slice's sign-off, timing the engine by its Liberty view, finds met (+47.2 ps: the view reads that pin 72 ps
+  more kindly than the engine's netlist, for a cause not yet traced); `func` hold -8 ps at FF (fabric
   inputs), `shift` -29 ps and `capture` -31 ps at FF, the slice's own test-mode misses. Release 1.0 read -52 ps
   setup, -33 ps `func` hold and -71 ps test-mode hold at FF.
 - The flow's sessions of the tree and global-route stages read the SDC before any parasitics, so their
