@@ -147,10 +147,14 @@ proc fix_clock_slew {limit tree_limit corner} {
     }
     # every other load goes to the nearest cluster where that is nearer than the net's driver
     set moved {}
-    foreach cluster $clusters { lappend moved [lindex $cluster 2] }
+    set taken {}
+    foreach cluster $clusters {
+      lappend moved [lindex $cluster 2]
+      foreach iterm [lindex $cluster 2] { dict set taken $iterm 1 }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || $iterm eq $driver || [[$iterm getInst] isDoNotTouch]} continue
-      if {[lsearch -exact [concat {*}$moved] $iterm] >= 0} continue
+      if {[dict exists $taken $iterm]} continue
       lassign [lrange [$iterm getAvgXY] 1 2] x y
       set best -1
       set nearest [expr {abs($x - [lindex $dxy 0]) + abs($y - [lindex $dxy 1])}]
@@ -168,7 +172,7 @@ proc fix_clock_slew {limit tree_limit corner} {
       set stem clkfix${::index}_[incr count]_[string map {/ _} [[$driver getInst] getName]]
       buffer_loads $net $master $stem CLOCK $loads $cx $cy
       puts "route fix: clock net $name, [llength $members] pins over the limit at $corner within\
-        [format %.1f [expr {$::fix_clock_cluster_reach}]] um, [llength $loads] loads to $stem ($master)"
+        $::fix_clock_cluster_reach um, [llength $loads] loads to $stem ($master)"
     }
   }
   return $count
