@@ -475,7 +475,7 @@ register stood 128 ps after the mean, and the setup misses it showed on port pat
 review C20).
 
 A ``fix`` step (``flow/route_fix.tcl``) adds and resizes cells. The flow runs ``fix merged slow {clock}``,
-``fix merged slow {balance ports signal design}``, then ``swap func slow``, then ``fix merged fast``: the
+``fix merged slow {balance ports signal design}``, then ``swap func slow``, then ``fix merged fast {clock latches pin_hold}``: the
 clock's slew is repaired and routed a step ahead of the balance, so that the balance reads every tree net on
 extracted wires (in the eighth run B a net rewired in the same step was still estimated, and the balance
 overshot that branch by 67 ps). A fix step loads its own corner and the merged constraints; the
@@ -486,14 +486,14 @@ of its hold repair. A step gives every net a placement estimate with the wire fi
 reads the SPEF over it, so that only the nets it changes are estimated. A cell that takes over a pin is
 entered in a copy of the SPEF in place of that pin, so that the wire ahead keeps its extraction. After
 ``global_route -start_incremental`` the step records every cell (master, place, orientation) and every net's
-pins, then makes the repairs that the step names, or else that ``fix_actions`` names for its corner, in this
-order:
+pins, then makes the repairs that the step names, in this order:
 
 - ``clock``: each clock net whose register or memory clock pins have more than ``fix_clock_slew_limit``
   (57 ps at SS) of slew, or whose tree buffers' inputs have more than ``fix_clock_tree_slew_limit`` (150 ps),
   gets a buffer at the centroid of each cluster of the pins over the limit (at most
   ``fix_clock_cluster_reach``, 30 um, around it; from ``aba24f2``, where the ninth run had one buffer for all
-  of them), fed by the net; the loads nearer a cluster's centroid than the net's driver move to its buffer. The fast step does this again, since the slow step's reroute moves the
+  of them), fed by the net; the loads nearer a cluster's centroid than the net's driver move to its buffer.
+  The fast step does this again, since the slow step's reroute moves the
   nets beside the ones it judged;
 - ``balance``: on the extracted wires at SS, each branch head (a gate's clock pin, or the buffer of a free
   branch) whose registers' mean arrival is more than ``fix_balance_tolerance`` (10 ps) ahead of the latest

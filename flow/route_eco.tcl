@@ -16,16 +16,9 @@ set sessions [concat $route_eco_steps {{report func slow} {report merged fast}}]
 if {$index >= [llength $sessions]} { exit 3 }
 lassign [lindex $sessions $index] kind step_mode corner step_actions
 if {$kind ni {fix swap report}} { error "unknown step $kind in route_eco_steps" }
-# a fix step names its repairs as its fourth field, else fix_actions names them for its corner
-if {$kind eq "fix"} {
-  if {[llength $step_actions]} {
-    set actions $step_actions
-  } elseif {[dict exists $fix_actions $corner]} {
-    set actions [dict get $fix_actions $corner]
-  } else {
-    error "fix step $index names no repairs, and fix_actions none for $corner"
-  }
-}
+# a fix step names its repairs as its fourth field
+set actions $step_actions
+if {$kind eq "fix" && ![llength $actions]} { error "fix step $index names no repairs" }
 
 set eco_dir $out/eco
 file mkdir $eco_dir

@@ -7,25 +7,21 @@ set route_eco_steps {
   {fix merged slow {clock}}
   {fix merged slow {balance ports signal design}}
   {swap func slow}
-  {fix merged fast}
+  {fix merged fast {clock latches pin_hold}}
 }
 # The clock's slew is repaired and routed a step ahead of the balance, so that the balance measures every
 # net of the tree on its extracted wires: in the eighth run B a BUFx8 that the same step put on the dispatch
 # branch's first-level net left that net to its estimate, the balance brought the branch to 529.0 ps on it,
 # and routed it read 596.2 ps, 67 ps past the others (design review C17)
 
-# what a fix step repairs at its corner, where the step names no repairs itself, in this order whatever the
-# list's: clock-pin slew and the tree's own slew (clock), the top's branches against each other and the
-# engines against the top on the extracted wires (balance), port registers against their clock's mean
-# (ports), slew on the extracted wires (signal), slew, load and fanout on placement estimates (design), the
-# engines' lockup latches against their engine's registers (latches) and hold at the endpoints (pin_hold).
-# On the seventh routed slice the resizer's hold repair in this step put 109 BUFx2 on the fabric inputs,
-# whose routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run), so hold here
-# is the step's own delay cells
-set fix_actions {
-  slow {clock balance ports signal design}
-  fast {clock latches pin_hold}
-}
+# what a fix step can repair, named as its fourth field and made in this order whatever the list's:
+# clock-pin slew and the tree's own slew (clock), the top's branches against each other and the engines
+# against the top on the extracted wires (balance), port registers against their clock's mean (ports), slew
+# on the extracted wires (signal), slew, load and fanout on placement estimates (design), the engines'
+# lockup latches against their engine's registers (latches) and hold at the endpoints (pin_hold). On the
+# seventh routed slice the resizer's hold repair in a fix step put 109 BUFx2 on the fabric inputs, whose
+# routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run), so hold here is the
+# step's own delay cells
 # the fast step repairs clock-pin slew again, at SS, since the slow step's reroute moves nets beside the ones
 # it judged: on the eighth run's slow step u_stage_ctrl/queue[2] and queue[14] rose to 84.9 ps at TT, from
 # under the limit before it
