@@ -57,8 +57,9 @@ global-route stages still read the SDC first (C20, open).
 
 Main's flow differs from the ninth run by one change, tried without routing only: the routed repair's
 clock-slew repair gives each cluster of pins over the limit a buffer of its own (`aba24f2`), where one buffer
-at the centroid of scattered pins left `u_fab_rx/data_q[194]` 98 um from it. A tenth run, the routed repair
-and finish alone on the ninth run's routed database, was started on it and had not ended at this commit.
+at the centroid of scattered pins left `u_fab_rx/data_q[194]` 98 um from it. `9d91558` and `a3ca7a5` then
+simplify that code and the steps' settings without changing what runs. A tenth run, the routed repair and
+finish alone on the ninth run's routed database at `aba24f2`, was started and had not ended at this commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -113,8 +114,9 @@ the engine's IR maps are those of the release run.
 - Slice clock tree (`scripts/clock_tree.sh`, ninth run): the balance holds (top against engines 11.0 ps at SS
   and 12.8 ps at FF, branch means 26.5 and 24.8 ps apart), but the top's mean insertion is 599.2 ps at SS and
   362.4 ps at FF against 550 and 350 ps. The south free branch, one buffer for 69 loads over 375 by 115 um,
-  arrives last, and the routed balance pads every other branch up to it; splitting that branch by region is
-  the next step.
+  arrives last, and the routed balance pads every other branch up to it. Splitting that branch by region,
+  tried at the tree stage, left the dispatch branch latest and raised the mean (runs/slice_ninth_run.rst), so
+  the dispatch branch's 280 ps from gate to registers is what to shorten next.
 - DRC, a `tool:` row: 2,430 M4.W.3 markers in the ninth run's 279 windows (3,126 on release 1.0). The
   slice's deck draws the slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside
   the engines, and `scripts/drc_markers.py` places every marker on a pin stripe of those memories
