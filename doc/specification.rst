@@ -389,7 +389,10 @@ functional input of the root mux. The root mux is a single cell at the centre of
 its select inverter and scan clock gate beside it. Below it a trunk buffer drives six branches through the
 same number of buffers: one branch for each clock gate (staging, dispatch, merge and AXI), each gate at the
 centre of its registers, and two for the free-running registers, below the engines' top edge and in the
-north strip. Only the leaves below each branch's gate or buffer are left to the tree builder. The top's scan
+north strip. Only the leaves below each branch's gate or buffer are left to the tree builder, and its
+buffers are then moved to the centroid of their loads, deepest level first, with its first level beside
+the branch's gate or buffer, so that no buffer drives its loads from a point of the builder's H-tree or from
+the edge of a memory it was legalized to. The top's scan
 clock reaches the scan clock gate through a buffered line from its port, so ``shift`` and ``capture`` see
 the same tree below the mux as ``func``.
 

@@ -20,9 +20,6 @@ read_libraries $corner
 set_dont_use_cells
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set ::clock_tree_built 1
-read_constraints $step_mode
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 foreach {layers adjustment} $layer_adjustments {
@@ -31,6 +28,13 @@ foreach {layers adjustment} $layer_adjustments {
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out/reports/eco_${index}_congestion.rpt
 set spef $out/eco_${index}.spef
 estimate_parasitics -global_routing -spef_file $spef
+# the SDC chooses the port budgets' reference register, the one nearest the mean clock arrival, when it is
+# read, so it comes after these wires, and the wires again after it, whose loads it sets; OpenSTA cannot
+# replace an input delay with a reference pin, so the SDC is read once (design review C20)
+set ::clock_tree_built 1
+read_constraints $step_mode
+set_propagated_clock [all_clocks]
+read_spef $spef
 set report $out/reports/eco_${index}_${kind}_${step_mode}_$corner.txt
 report_tns > $report
 report_wns >> $report
@@ -71,12 +75,15 @@ if {$kind eq "balance"} {
     }
   }
   puts "clock balance: target [format %.1f $target] ps"
-  # padding the branches to the latest raises the top's mean (by 32.4 ps over the engines' at SS on the
-  # routed slice of c6201f2), so the engines' clock pins follow it as they did after the tree; the new
+  # global-route wires read the top's registers 72 to 80 ps later than extraction and the engines' 25 ps
+  # later (design review C17), so a balance of the engines against the top here delays the engines by some
+  # 50 ps more than the routed layout needs (the ninth run: three BUFx4, 100 ps routed, at each engine's
+  # clock pin, under the routed balance's own), and the routed balance can only add to it. The engines are
+  # measured here and balanced on the extracted wires of the routed layout (flow/route_fix.tcl); the new
   # chains get placement estimates, every other net keeps its global-route parasitics
   estimate_parasitics -placement
   read_spef $spef
-  balance_blocks 1 $spef
+  balance_blocks 0 $spef
 }
 
 # clock nets whose far registers see too much slew get a second driver beside the first, fed like it, and

@@ -203,6 +203,53 @@ foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]]} { error "clock structure: the builder cloned [$inst getName]" }
 }
 
+# the builder puts its buffers on the points of an H-tree over each branch's box, and legalizing moves those
+# that land on a memory to the memory's edge: on the ninth run's tree stage they stood up to 86 um from the
+# centroid of their loads (a third-level buffer of the south free branch at x 80 um for 14 lockup latches at
+# x 3 um, the stage branch's west half driven from x 146 um, the edge of staging slot 2), and the routed
+# clock-slew repair then put 25 buffers beside such far loads, 40 to 110 ps each, which the balance padded
+# every branch to. Each of the builder's buffers moves to the centroid of its loads, the deepest level first,
+# so that each level follows the one below it; the first level stands beside its gate or free buffer, since
+# the dispatch gate (ICGx1) then drove 72 um of wire to it, 112 ps from the branch's entry to its output
+proc builder_levels {net depth} {
+  foreach pin [loads $net] {
+    set inst [$pin getInst]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    dict set ::builder_depth $inst $depth
+    builder_levels [[$inst findITerm Y] getNet] [expr {$depth + 1}]
+  }
+}
+proc move_builder_buffers {branch_nets} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set ::builder_depth {}
+  foreach name $branch_nets { builder_levels [$block findNet $name] 0 }
+  set moved 0
+  set farthest 0.0
+  foreach entry [lsort -integer -decreasing -index 1 [lmap {inst depth} $::builder_depth { list $inst $depth }]] {
+    lassign $entry inst depth
+    set master [$inst getMaster]
+    if {$depth == 0} {
+      set head [[[$inst findITerm A] getNet] getFirstOutput]
+      lassign [[$head getInst] getLocation] x y
+      set x [expr {$x + [[[$head getInst] getMaster] getWidth]}]
+    } else {
+      lassign [centroid [loads [[$inst findITerm Y] getNet]]] x y
+      set x [expr {$x - [$master getWidth] / 2}]
+      set y [expr {$y - [$master getHeight] / 2}]
+    }
+    lassign [$inst getLocation] x0 y0
+    set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $units}]
+    if {$distance < 2} continue
+    set farthest [expr {max($farthest, $distance)}]
+    place_at $inst $x $y
+    incr moved
+  }
+  detailed_placement
+  puts "clock structure: [dict size $::builder_depth] builder buffers, $moved moved to their loads' centroid, farthest [format %.1f $farthest] um"
+}
+move_builder_buffers $branch_nets
+
 # the top's trunk beside the mux, then to every branch the same number of buffers, spaced evenly on its
 # way, so that each branch's entry sees the same stages
 set trunk_net [tap $core_net [loads $core_net] clkcore_trunk [expr {$mux_x + 2 * $units}] $mux_y]
@@ -356,8 +403,11 @@ set stray [stray_loads $trunk_net]
 if {[llength $stray]} { error "clock structure: [llength $stray] loads on the trunk: [lrange $stray 0 9]" }
 detailed_placement
 
-# port budgets follow the built tree
+# port budgets follow the built tree; the SDC chooses their reference register, the one nearest the mean
+# clock arrival, when it is read, so the wires are estimated before it (design review C20)
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_constraints $timing_mode
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
