@@ -10,7 +10,8 @@ a second review of the plan and the specification, and C1 to C11 from a review o
 ``shift`` and ``capture`` at SS and FF. C12 onward come from a review of the routed structure of the sixth
 routed run (flow of ``2c5e383``) with sign-off parasitics, worked through ``func``, ``shift`` and ``capture``
 at SS and FF, and the Fix cells of C6 and C8 to C11 carry that run's figures. C18 to C21 were found on
-release 1.0's data and the eighth routed run, each with the failing case in its row. A fix marked open has
+release 1.0's data and the eighth routed run, C22 and C23 on the ninth run's, each with the failing case in
+its row. A fix marked open has
 not been made.
 
 .. list-table::
@@ -303,7 +304,10 @@ not been made.
        of the same step, still estimated, and routed that branch stood 67 ps past the others. From
        ``9b8a343`` the clock repair is a routed step of its own ahead of the balance; in the ninth run
        (``9b52820``) the branch means lie 26.5 ps apart at SS and the engines 11.0 ps from the top, but the
-       late south free branch sets a mean insertion of 599.2 ps.
+       late south free branch sets a mean insertion of 599.2 ps. From ``5defee5`` the repair after global
+       route no longer pads the engines' clock pins against the top, which the ninth run did by 72 ps on
+       global-route wires (three BUFx4 at each pin, 100 ps routed), and the routed balance alone sets the two;
+       in the eleventh run the engines stand 18.0 ps from the top at SS and the mean insertion is 544.0 ps.
      - ``scripts/clock_tree.sh``, ``scripts/stagger.sh``
    * - C18
      - In ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no rising edge through an ICG whose
@@ -341,7 +345,12 @@ not been made.
      - serious
      - The routed repair's sessions read the extraction before the SDC and again after it (``9b3a1a1``). Open:
        the sessions of the tree and global-route stages still read the SDC before any parasitics, and their
-       port-path repairs aim at a reference that sign-off does not use.
+       port-path repairs aim at a reference that sign-off does not use. From ``5defee5`` the tree stage
+       estimates the wires before it reads the SDC with the tree built, and each session of the repair after
+       global route reads the SDC once, after its wires. Open: the global-route stage's own session and the
+       hold sessions, which the engine shares, still read it first; in the eleventh run the first chose a
+       reference register at 601.7 ps against a capture register at 497.9 ps and reported -226.4 ps, where the
+       repair's first session read -192.9 ps and its last -8.9 ps.
      - the routed repair's reports against sign-off's
    * - C21
      - The placer packs each pin group two M5 tracks apart, so the slice's 267 fabric input pins stand in
@@ -356,3 +365,35 @@ not been made.
        at the fabric inputs routed without overflow, setup is met in every mode and no pin is over its slew
        limit; the fabric data registers, now spread, stand up to 70.2 ps late against ``clk``'s mean at SS.
      - ``func`` setup and hold in sign-off, the routed repair's log
+   * - C22
+     - The tree builder puts its buffers on the points of an H-tree over each branch's box, and legalizing
+       moves those that land on a memory to the memory's edge. On the ninth run's tree stage 23 of them stood
+       20 to 86 um from the centroid of their loads: a third-level buffer of the south free branch at x 80 um
+       drove 14 lockup latches at x 3 um, the stage branch's west half was driven from x 146 um (the edge of
+       staging slot 2) with its registers at x 35 to 92 um, and the dispatch gate (ICGx1) drove 72 um of wire
+       to the builder's first buffer, 112 ps from the branch's entry to that buffer's output. The routed
+       clock-slew repair then put 25 BUFx4 beside such far loads, 40 to 110 ps each, the balance padded every
+       branch to the latest, and the fabric data registers stood up to 70 ps after ``clk``'s mean.
+     - serious
+     - After the builder, each of its buffers moves to the centroid of its loads, deepest level first, and its
+       first level beside the branch's gate or buffer (``flow/slice_tree.tcl``). On the eleventh run's tree
+       stage the dispatch branch's registers arrive at 458.8 ps before trimming (ninth: 550.2 ps), the top's
+       mean is 485.2 ps at SS (508.1 ps), and 1 port register has no leaf in reach (69). Routed, the clock-slew repair found 5 pins over its limit (ninth:
+       25), the top's mean insertion is 544.0 ps at SS and 342.1 ps at FF (599.2 and 362.4 ps), every port
+       register is within ``clk``'s window (92 out at SS; worst 40.3 ps against 46.85 ps), the worst clock pin
+       reads 43.2 ps at TT (100.6 ps), and hold is met in every mode at every corner (+10.0 ps at FF).
+     - ``scripts/clock_tree.sh``, ``clocks`` in sign-off
+   * - C23
+     - The engine's timing views are written with ideal input edges, since their SDC leaves out the driving
+       cell, which the view writer would count into every arc, and each input's setup and hold arc is a single
+       value. The slice drives ``u_engine0/inst_ready`` with a 174.5 ps edge on the ninth run at SS.
+       In an engine session on its final netlist and extraction at SS, the setup slack from ``inst_ready`` to
+       ``u_emit/inst_data[123]`` is +79.9 ps at a 0 ps input transition and +34.7 ps at 174.5 ps, so the view
+       reads that input 45 ps more kindly than the engine's netlist at the slice's edge; that is most of the
+       72 ps by which flat timing and the slice's sign-off disagree on the path (runs/slice_ninth_run.rst).
+       Hold is pessimistic the same way and safe.
+     - serious
+     - Open: write the views at the slowest input edge that the slice may deliver, and bound the slice's edges
+       at the engines' inputs to it in the slice's SDC. Both change the views, so the slice is rebuilt from its
+       floorplan.
+     - ``scripts/flat_timing.sh``

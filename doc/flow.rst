@@ -334,7 +334,11 @@ branches, those south of the engine row's middle and those north of it, each wit
 that a register in a channel between engines joins the nearer group.
 The builder makes the tree below each gate and each of those buffers, with its latency balancing off and
 leaves of at most 16 registers within 30 um (``leaf_args``), since a leaf of 10 registers spread over 60 by
-30 um gave 83.5 ps of clock slew at TT on ``166e6a2``, against 60 ps. A trunk
+30 um gave 83.5 ps of clock slew at TT on ``166e6a2``, against 60 ps. The builder puts its buffers on the
+points of an H-tree over each branch's box, and legalizing moves those that land on a memory to its edge, so
+each of them then moves to the centroid of its loads, deepest level first, and the first level to the side of
+its gate or free buffer (design review C22): on the ninth run's tree stage 23 of them stood 20 to 86 um from
+their loads, and the dispatch gate drove 72 um of wire to its first buffer. A trunk
 buffer beside the mux then drives every branch's entry through the same number of buffers, one for every
 120 um to the farthest entry (``distribution_step``), spaced evenly on the way. The ``clk`` port drives a
 root buffer 6 um below the centre of the engines' clock pins, and the root drives one buffer for each pair
@@ -362,7 +366,10 @@ From the tree on, the slice's estimates use wire figures fitted to the extractio
 29% low, since its long nets detour around the engine row and climb to M6.
 
 The constraints are then read again with the tree built, so that the port budgets follow it, and setup and
-hold are repaired with propagated clocks and a hold margin of 10 ps.
+hold are repaired with propagated clocks and a hold margin of 10 ps. At the slice the wires are estimated
+before that read, since the SDC chooses the budgets' reference register when it is read (design review C20);
+the global-route stage's own session (``flow/grt.tcl``, shared with the engine) and the hold sessions
+(``flow/hold.tcl``) still read the SDC first.
 
 At the slice the scan clocks are balanced next, in shift mode at the slow corner (``flow/scan_clocks.tcl``).
 The groups' edges must stay at least 1.5 ns apart at the registers, which needs every group at about the same
@@ -414,13 +421,16 @@ whole layout globally (about two and a half minutes) and writes the global-route
 
 - ``balance`` takes the mean arrival of each branch's registers below the root mux on global-route delays
   and gives every branch that is early by more than 15 ps a buffer chain at its entry, ahead of its gate or
-  of the free branches' buffers, for 90% of what it lacks. Padding raises the top's mean, so the engines'
-  clock pins then follow it when the top leads them by 15 ps or more (``balance_blocks``): the fourth routed
-  slice, without this, met the engines 32.4 ps late at SS. ``balance_blocks`` counts an engine's registers
-  at the mean of its view's shortest and longest clock tree path, as the tree stage and
-  ``scripts/clock_tree.sh`` do. On the fifth run it still counted the longest path alone, read 10.4 ps, padded
-  nothing, and the routed slice met the engines 28.3 ps late; on the sixth it read 38.7 ps and gave each
-  engine's clock pin about 31 ps.
+  of the free branches' buffers, for 90% of what it lacks. The step then measures the engines' registers
+  against the top's (``balance_blocks``, counting an engine's registers at the mean of its view's shortest and
+  longest clock tree path, as the tree stage and ``scripts/clock_tree.sh`` do) but pads neither: global-route
+  wires read the top's registers 72 to 80 ps later than extraction and the engines' 25 ps later (design
+  review C17), so the ninth run's padding here gave each engine's clock pin three BUFx4 (100 ps routed) that
+  the routed layout did not need, and the routed balance can only add to a pad. The engines and the top are
+  balanced on the extracted wires of the routed layout (``flow/route_fix.tcl``).
+- Every session reads the SDC after the global-route wires and reads the wires once more after it, so that the
+  port budgets count from the register that sign-off chooses (design review C20); it reads the SDC only once,
+  since OpenSTA cannot replace an input delay with a reference pin.
 - ``repair MODE CORNER`` repairs in that mode with that corner alone loaded. The resizer is given
   placement estimates for every net, and the global-route SPEF is then read over them, so that the nets it
   changes get estimates and every other net keeps its routed parasitics. The estimates are the platform's M3

@@ -288,3 +288,23 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_ninth_run.rst
+   * - slice tenth run: the routed repair and finish alone on the ninth run's routed database, clock-slew buffers by clusters (stopped)
+     - ``47a54f0``
+     - routed repair, stopped in its second step's detailed route when the eleventh run's route stage started
+     - not measured
+     -
+     - not measured
+     - as the ninth run
+     - not measured
+     - 476.17 x 284.04
+     - slice_eleventh_run.rst
+   * - slice eleventh run: from the tree, the builder's buffers at their loads, port budgets on wires, no engine padding at global route
+     - ``5defee5``
+     - GDS with four engines, whole sign-off recorded (SIGNOFF OPEN: DRC ``tool:`` only, 28 passed)
+     - met (every mode and corner)
+     - 0
+     - met in every mode at every corner (+10.0 ps at FF)
+     - 0 at global route
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_eleventh_run.rst
