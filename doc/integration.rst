@@ -271,9 +271,10 @@ budget counts from it.
 Every row comes from the routed slice of release 1.0 (``3de542e``) with its engine, whose views carry the
 engine's wires. The scan clock rows are in ps after each clock's own rising edge at its port, and skew is the
 latest less the earliest arrival. On this layout the engines' mean trails the top's by 46.9 ps at SS (target
-25 ps), and the branch means spread 69.7 ps at SS and 64.5 ps at FF (target 40 ps). Both are open (README,
-Open). The balance on the extracted wires that follows the release (``1e4d7aa``) meets both on the seventh
-run's database, with the top's insertion at 534.4 ps at SS and 335.2 ps at FF. It has not been in a full run.
+25 ps), and the branch means spread 69.7 ps at SS and 64.5 ps at FF (target 40 ps). The eleventh run after
+the release (``5defee5``, runs/slice_eleventh_run.rst), which is not a release, meets every target: the top's
+mean insertion is 544.0 ps at SS and 342.1 ps at FF, the engines stand 18.0 and 15.9 ps from the top, and the
+branch means lie 24.1 and 12.9 ps apart.
 
 Port budgets
 ------------

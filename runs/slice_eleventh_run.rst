@@ -247,7 +247,10 @@ on ``fakeram7_128x64`` pin shapes, none off them (engine 0: 490, engine 1: 489, 
    * - ``scripts/ir_maps.sh`` (slice)
      - worst 9.197 mV VDD and 9.718 mV VSS in ``func`` against 14.0 mV; maps in runs/images/ir
 
-The handoff views (``make handoff``) were not regenerated from this run.
+``make handoff`` (4 threads) then wrote both levels' views from this run's build and read each back: the
+slice's GDS with its four engines, its LEF (478.332 x 286.200 um, 690 signal pins), its netlists, Liberty
+and SPEF at SS, TT and FF (21,202 of 21,235 nets annotated, the 33 others without load or wire) and an SDC for
+each of ``func``, ``shift`` and ``capture``.
 
 The engine's views and the slice's edges
 ----------------------------------------

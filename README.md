@@ -51,7 +51,9 @@ alone sets them. The routed clock-slew repair gives each cluster of pins over it
 when the eleventh run's route began.
 
 Main's flow is the eleventh run's (`5defee5`); the commits after it add this run's record, documents and
-pending rows. The handoff views (`make handoff`) were not regenerated from the eleventh run.
+pending rows. `make handoff` on the eleventh run's build wrote both levels' views and read each back with
+the tool that consumes it (the slice: GDS and LEF of 478.332 x 286.200 um, 690 signal pins, Liberty and SPEF
+at three corners, an SDC for each mode); they are build results, not files of the repository.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
