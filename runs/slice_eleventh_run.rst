@@ -198,7 +198,7 @@ row went. ``scripts/stagger.sh`` (the subset's netlist and parasitics, every reg
 The whole sign-off of the slice was then recorded (``signoff run signoff/denc_slice.toml --record -j 11``),
 with the shift-mode power and drop run beside it. The first recorded run, from a work tree whose parent
 folder held no lock, ended SIGNOFF OPEN with ``lock`` not applicable; it was run again with the lock in
-place:
+place (the pending rows and flow files those of ``a9b94dc``):
 
 .. code-block:: text
 

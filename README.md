@@ -23,7 +23,8 @@ the lock and the record among them). RTL is frozen at `d6aa459`, with one change
 
 **After the release: the eleventh run** (runs/slice_eleventh_run.rst). The latest full run of the slice
 rebuilt it from its clock tree with the flow of `5defee5` (synthesis, floorplan, power grid and placement the
-ninth run's, engine release 1.0's), and its whole sign-off was recorded: **SIGNOFF OPEN, 28 checks passed,
+ninth run's, engine release 1.0's), and its whole sign-off was recorded at `a9b94dc` (flow files those of
+`5defee5`): **SIGNOFF OPEN, 28 checks passed,
 open only the DRC `tool:` row**. Every timing, clock, electrical, power, drop, routing and LVS check passes.
 It is not a release; release 1.0 stays the tagged product. Against the ninth run (runs/slice_ninth_run.rst)
 and release 1.0:
