@@ -273,3 +273,10 @@ At the 174.5 ps edge that the ninth run's slice delivered, the view reads this i
 the engine's netlist, most of the 72 ps between the two figures; the rest was not traced. Hold reads
 pessimistically the same way. The eleventh run meets the path flat (+37 ps), but the views do not bound it
 (design review C23, open).
+
+The layout, with mesh and fill hidden (``flow/floorplan_image.py`` on the run's ``final.def``):
+
+.. image:: images/slice_eleventh_run.png
+   :width: 600
+
+The run's row is in runs/README.rst (slice eleventh run).
