@@ -312,7 +312,13 @@ session per corner (slow, typical and fast), from an SDC without port drivers, s
 clock pin's driver into every arc. ``extract_parasitics`` annotates nothing by itself in this OpenROAD build,
 so the session writes the SPEF and reads it back before the model; views written straight after the
 extraction were the engine without wires (up to the sixth routed slice). The view carries arcs for both ``clk`` and ``scan_clk`` and the clock tree
-latency of each. The abstract obstructs M1 to M6 over the whole engine.
+latency of each. The abstract obstructs M1 to M6 over the whole engine. Each input's setup and hold is one
+value there, taken at an ideal input edge, which reads a slow edge too kindly for setup (design review
+C23); the hand-off's views (``make handoff``) carry tables over the input edge instead, written at seven
+edges and joined by ``flow/view_edges.py``. The slice's flow keeps the single values until the slice is
+rebuilt from its floorplan with the tables, since the views are an input of every slice stage.
+``scripts/engine_inputs.sh`` reads the worst setup and hold at the engines' inputs in the routed slice with
+either set of views.
 
 Clock trees
 -----------

@@ -51,7 +51,8 @@ its own. In the table, LEVEL is ``denc_engine`` or ``denc_slice``, CORNER is ``s
      - as the netlist
    * - Timing model (Liberty)
      - ``build/handoff/LEVEL/LEVEL_CORNER.lib``
-     - ``write_timing_model`` in the corner's session, with the parasitics extracted there
+     - ``write_timing_model`` in the corner's session, with the parasitics extracted there, once at
+       each input edge of 5, 10, 20, 40, 80, 160 and 320 ps, joined by ``flow/view_edges.py``
      - OpenSTA: the cell, its pins and arcs at each corner, and mean cell delays that order slow,
        typical, fast
    * - Parasitics
@@ -87,9 +88,18 @@ paths false, which would leave the AXI and scan ports without arcs. Two things f
   constraints therefore stop the scan clocks in ``func`` and ``clk`` in the test modes, as the slice's own
   do.
 
+Each data input's setup and hold are tables over the input's own transition, from 5 to 320 ps (the
+transition limit of the specification): OpenSTA's ``write_timing_model`` gives each of them as one value,
+taken at the edge that the session sets on the input, so the session writes a model at each of those seven
+edges and ``flow/view_edges.py`` joins them, and stops if anything other than those values differs
+between them by over 0.05 ps. A single model at an ideal edge would read a slow edge too kindly for setup:
+at 320 ps the slice's inputs need 28 to 81 ps more setup than at an ideal edge, and 20 to 81 ps less hold,
+at SS on the eleventh run's routed slice (design review C23). The clock pins keep ideal edges, so a clock
+pin's arcs and insertion are those of an ideal edge there.
+
 Each clock pin carries its insertion delay as its minimum and maximum clock tree path. At the slice, the
 engines are timed from the engine views that the slice's own flow reads (``make views``), which come from
-the same routed engine.
+the same routed engine and still carry one value an input (design review C23).
 
 The three SPEF corners come from the kit's single extraction model (``rcx_patterns.rules``, one process
 corner), so their parasitics are the same and the corners differ in the cell libraries alone. In the views

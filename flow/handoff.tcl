@@ -35,7 +35,26 @@ foreach port [get_ports {clk scan_clk*}] {
 }
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${top}_$corners -cell_name $top $handoff/${top}_$corners.lib
+
+# a model gives each input's setup and hold as one value, at the edge that the session sets on the input
+# (design review C23), so one model is written at each edge of the kit's slew grid up to the 320 ps limit,
+# on every data input at once, and flow/view_edges.py joins them into tables over the input's transition;
+# the clock pins keep ideal edges
+set edges {5 10 20 40 80 160 320}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|scan_clk.*)$} [get_name $port]]} { lappend data_inputs $port }
+}
+file mkdir $handoff/edges
+set models {}
+foreach edge $edges {
+  set_input_transition $edge $data_inputs
+  set model $handoff/edges/${top}_${corners}_$edge.lib
+  write_timing_model -library_name ${top}_$corners -cell_name $top $model
+  lappend models $edge=$model
+}
+puts [exec python3 flow/view_edges.py $handoff/${top}_$corners.lib {*}$models]
+set_input_transition 0 $data_inputs
 
 if {$corners ne "typical"} { exit }
 

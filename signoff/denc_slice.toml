@@ -9,6 +9,9 @@ related_clocks = [["scan_clk_top", "scan_clk_eng0", "scan_clk_eng1", "scan_clk_e
 # the drop is judged in func on the workload window and in shift on the shift run (-D power_mode=shift
 # -D power_run=test=shift,seed=4 -D power_from=shift_start_ns -D power_to=shift_end_ns)
 [vars]
+# the engine's timing views: the flow's (one value an input), or with -D engine_views=build/handoff/denc_engine
+# the hand-off's, whose setup and hold follow the input edge (design review C23)
+engine_views = "build/flow/denc_engine/views"
 power_mode = "func"
 power_run = "test=workload,seed=1"
 power_from = "window_start_ns"
@@ -56,7 +59,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "denc_engine"
 lef = "build/flow/denc_engine/views/denc_engine.lef"
 gds = "build/flow/denc_engine/final.gds"
-lib = { slow = "build/flow/denc_engine/views/denc_engine_slow.lib", typical = "build/flow/denc_engine/views/denc_engine_typical.lib", fast = "build/flow/denc_engine/views/denc_engine_fast.lib" }
+lib = { slow = "$engine_views/denc_engine_slow.lib", typical = "$engine_views/denc_engine_typical.lib", fast = "$engine_views/denc_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_engine*/scan_in*" = 0 }
