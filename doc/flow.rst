@@ -313,9 +313,10 @@ clock pin's driver into every arc. ``extract_parasitics`` annotates nothing by i
 so the session writes the SPEF and reads it back before the model; views written straight after the
 extraction were the engine without wires (up to the sixth routed slice). The view carries arcs for both ``clk`` and ``scan_clk`` and the clock tree
 latency of each. The abstract obstructs M1 to M6 over the whole engine. Each input's setup and hold is one
-value there, taken at an ideal input edge, which reads a slow edge too kindly for setup (design review
-C23); the hand-off's views (``make handoff``) carry tables over the input edge instead, written at seven
-edges and joined by ``flow/view_edges.py``. The slice's flow keeps the single values until the slice is
+value there, taken at an ideal input edge and without the derates, which reads a slow edge too kindly for
+setup and leaves out 5% of the engine's paths behind the pin (design review C23); the hand-off's views
+(``make handoff``) carry tables over the input edge with the derates' difference added instead, written at
+seven edges and joined by ``flow/view_edges.py``. The slice's flow keeps the single values until the slice is
 rebuilt from its floorplan with the tables, since the views are an input of every slice stage.
 ``scripts/engine_inputs.sh`` reads the worst setup and hold at the engines' inputs in the routed slice with
 either set of views.

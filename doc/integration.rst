@@ -52,7 +52,8 @@ its own. In the table, LEVEL is ``denc_engine`` or ``denc_slice``, CORNER is ``s
    * - Timing model (Liberty)
      - ``build/handoff/LEVEL/LEVEL_CORNER.lib``
      - ``write_timing_model`` in the corner's session, with the parasitics extracted there, once at
-       each input edge of 5, 10, 20, 40, 80, 160 and 320 ps, joined by ``flow/view_edges.py``
+       each input edge of 5, 10, 20, 40, 80, 160 and 320 ps, with each input's worst slack with and
+       without the level's derates, joined by ``flow/view_edges.py``
      - OpenSTA: the cell, its pins and arcs at each corner, and mean cell delays that order slow,
        typical, fast
    * - Parasitics
@@ -89,17 +90,33 @@ paths false, which would leave the AXI and scan ports without arcs. Two things f
   do.
 
 Each data input's setup and hold are tables over the input's own transition, from 5 to 320 ps (the
-transition limit of the specification): OpenSTA's ``write_timing_model`` gives each of them as one value,
-taken at the edge that the session sets on the input, so the session writes a model at each of those seven
-edges and ``flow/view_edges.py`` joins them, and stops if anything other than those values differs
-between them by over 0.05 ps. A single model at an ideal edge would read a slow edge too kindly for setup:
-at 320 ps the slice's inputs need 28 to 81 ps more setup than at an ideal edge, and 20 to 81 ps less hold,
-at SS on the eleventh run's routed slice (design review C23). The clock pins keep ideal edges, so a clock
+transition limit of the specification), and carry the level's own derates (design review C23):
+
+- OpenSTA's ``write_timing_model`` gives each setup and hold as one value, taken at the edge that the
+  session sets on the input, so the session writes a model at each of the seven edges and
+  ``flow/view_edges.py`` joins them. It stops if anything other than those values differs between the
+  models by over 0.05 ps. At SS on the eleventh run's routed slice, the slice's inputs need 18.5 to 79.5
+  ps more setup at a 320 ps edge than at a 5 ps one, and 18.8 to 79.6 ps less hold.
+- ``write_timing_model`` also leaves out the derates (5% early and late on cells and nets, 10% on the
+  memories, as the level's SDC sets them), which the level's own sign-off puts on every path behind the pin, and
+  a level above does not derate a setup or hold value. At each edge the session therefore takes each
+  input's worst setup and hold slack to each clock, with an input delay of 0 on that clock alone, without
+  and with the SDC's ``set_timing_derate`` lines. Without them the slack must give the model's own value
+  within 1 ps, or the joiner stops; with them, the difference is added: at a 160 ps edge at SS, 18.3 to
+  37.6 ps of setup and 19.4 to 28.6 ps of hold at the engine, 31.3 to 89.4 ps and 33.9 to 76.8 ps at the
+  slice. ``test_mode`` keeps the model's values: it selects the clock at every root mux and is static in
+  every mode, and its arcs are the muxes' clock-gating checks, which its worst slack does not give.
+- The slice's sessions read the engine's hand-off views in place of the flow's. Every slice input reaches
+  a slice register before an engine, so the slice's arcs came out the same with either (eleventh run).
+
+The clock-to-output arcs and the insertion carry no derate: a level above derates them as the delays of a
+cell (at the slice, 5% on the engine's clock-to-output arcs). The clock pins keep ideal edges, so a clock
 pin's arcs and insertion are those of an ideal edge there.
 
 Each clock pin carries its insertion delay as its minimum and maximum clock tree path. At the slice, the
 engines are timed from the engine views that the slice's own flow reads (``make views``), which come from
-the same routed engine and still carry one value an input (design review C23).
+the same routed engine and still carry one value an input, at an ideal edge and without derates (design
+review C23).
 
 The three SPEF corners come from the kit's single extraction model (``rcx_patterns.rules``, one process
 corner), so their parasitics are the same and the corners differ in the cell libraries alone. In the views

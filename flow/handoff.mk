@@ -15,15 +15,22 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/readback.txt)
 define handoff_session
 	@echo "$(1) handoff $(2)"
 	@start=$$(date +%s); \
-	LEVEL=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) HANDOFF_DIR=$(@D) $(3) $(OPENROAD) flow/handoff.tcl > $(@D)/$(2).log 2>&1; status=$$?; \
+	LEVEL=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) HANDOFF_DIR=$(@D) $(if $(HANDOFF_BLOCKS_$(1)),FLOW_DIR=$(abspath $(HANDOFF_DIR)/$(1)/blocks)) \
+		$(3) $(OPENROAD) flow/handoff.tcl > $(@D)/$(2).log 2>&1; status=$$?; \
 	echo "$(2) $$(($$(date +%s) - start)) s status $$status" >> $(@D)/times.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(@D)/$(2).log; exit $$status; fi
 endef
 
 define handoff_level
-$(HANDOFF_DIR)/$(1)/inputs.stamp: flow/handoff.tcl flow/common.tcl flow/sdc/$(1).sdc $(wildcard flow/settings/$(1)/*.tcl) \
-		$(FLOW_DIR)/$(1)/final.odb $(VIEWS_$(1)) FORCE
+# the sessions read the hard blocks' hand-off views, whose setup and hold follow the input edge and carry
+# the blocks' derates, in place of the flow's (FLOW_DIR/BLOCK/views in the session is a link to them)
+$(HANDOFF_DIR)/$(1)/inputs.stamp: flow/handoff.tcl flow/view_edges.py flow/common.tcl flow/sdc/$(1).sdc \
+		$(wildcard flow/settings/$(1)/*.tcl) $(FLOW_DIR)/$(1)/final.odb $(VIEWS_$(1)) \
+		$(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF_DIR)/$(block)/$(block).lef \
+			$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(block)/$(block)_$(corner).lib)) FORCE
 	$$(stamp)
+	@$$(foreach block,$(HANDOFF_BLOCKS_$(1)),mkdir -p $$(@D)/blocks/$$(block) && \
+		ln -sfn $(abspath $(HANDOFF_DIR))/$$(block) $$(@D)/blocks/$$(block)/views &&) true
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(FLOW_DIR)/$(1)/final.gds
 	@echo "$(1) handoff gds"

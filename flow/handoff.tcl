@@ -41,19 +41,67 @@ set_propagated_clock [all_clocks]
 # on every data input at once, and flow/view_edges.py joins them into tables over the input's transition;
 # the clock pins keep ideal edges
 set edges {5 10 20 40 80 160 320}
+set clocks [all_clocks]
 set data_inputs {}
 foreach port [all_inputs] {
   if {![regexp {^(clk|scan_clk.*)$} [get_name $port]]} { lappend data_inputs $port }
 }
+# test_mode selects the clock at every root mux and is static in every mode: its arcs are the muxes'
+# clock-gating checks, which its worst slack does not give, and they keep the model's values
+set static_inputs {test_mode}
+
+# the model leaves out the derates, which the level's sign-off puts on every path behind an input pin: the
+# level SDC's set_timing_derate lines are read here, and at each edge each input's worst slack to each clock
+# is taken with and without them, the clocks apart; flow/view_edges.py adds the difference to the model's
+# setup and hold, once it has found that the slack without derates gives the model's own values
+set derates {}
+set file [open flow/sdc/$level.sdc]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*set_timing_derate\s} $line]} { lappend derates [string trim $line] }
+}
+close $file
+if {![llength $derates]} { error "flow/sdc/$level.sdc sets no derate" }
+
+proc port_slacks {path} {
+  global clocks data_inputs derates
+  set out [open $path w]
+  puts $out [join {port clock period derated max_rise max_fall min_rise min_fall} \t]
+  set_clock_groups -name edge_views -logically_exclusive {*}[concat {*}[lmap clock $clocks { list -group $clock }]]
+  foreach clock $clocks {
+    set_input_delay 0 -clock $clock $data_inputs
+    foreach derated {0 1} {
+      if {$derated} {
+        foreach line $derates { uplevel #0 $line }
+      }
+      foreach port $data_inputs {
+        set row [list [get_name $port] [get_name $clock] [get_property $clock period] $derated]
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+          lappend row [get_property $port $property]
+        }
+        puts $out [join $row \t]
+      }
+      unset_timing_derate
+    }
+    unset_input_delay -clock $clock $data_inputs
+  }
+  unset_clock_groups -logically_exclusive -name edge_views
+  close $out
+}
+
+# every model before any slack: after the slack passes' clock groups and input delays, the engine's model
+# lost the arcs of test_mode, the root mux's select
 file mkdir $handoff/edges
 set models {}
 foreach edge $edges {
   set_input_transition $edge $data_inputs
-  set model $handoff/edges/${top}_${corners}_$edge.lib
-  write_timing_model -library_name ${top}_$corners -cell_name $top $model
-  lappend models $edge=$model
+  write_timing_model -library_name ${top}_$corners -cell_name $top $handoff/edges/${top}_${corners}_$edge.lib
 }
-puts [exec python3 flow/view_edges.py $handoff/${top}_$corners.lib {*}$models]
+foreach edge $edges {
+  set_input_transition $edge $data_inputs
+  port_slacks $handoff/edges/${top}_${corners}_$edge.tsv
+  lappend models $edge=$handoff/edges/${top}_${corners}_$edge.lib,$handoff/edges/${top}_${corners}_$edge.tsv
+}
+puts [exec python3 flow/view_edges.py --keep [join $static_inputs ,] $handoff/${top}_$corners.lib {*}$models]
 set_input_transition 0 $data_inputs
 
 if {$corners ne "typical"} { exit }

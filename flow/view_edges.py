@@ -1,15 +1,24 @@
 #!/usr/bin/env python3
-"""Join a block's timing models, written in one session at several input edges, into one view.
+"""Join a level's timing models, written in one session at several input edges, into one view.
 
-usage: view_edges.py OUT EDGE=MODEL [EDGE=MODEL ...]
+usage: view_edges.py [--keep PIN,...] OUT EDGE=MODEL[,SLACKS] [EDGE=MODEL[,SLACKS] ...]
 
 OpenSTA's write_timing_model gives each input's setup and hold as one value, taken at the input
 transition that the session sets. Each MODEL here was written at the edge EDGE (ps) on every data input.
 The view OUT is the first model with each of those values replaced by a table over the constrained
 pin's transition, one entry an edge, so that the level above reads each input at the edge it delivers
 (design review C23). Every other group must be the same in all models, within PLAY, and so must every line
-outside the timing groups; if one is not, or a model lacks an arc that another has, this stops with an
-error and writes nothing.
+outside the timing groups.
+
+The models leave out the SDC's derates. SLACKS (flow/handoff.tcl) gives, at the model's edge, each data
+input's worst setup and hold slack to each clock, with an input delay of 0 on that clock alone, without
+and with the derates. Without them, the period less the setup slack and the negated hold slack are the
+model's setup and hold; where that fails by over AGREE for any arc on a rising clock edge, this stops. Each
+such arc then gets the difference that the derates make. The arcs on a falling edge, and those of the pins
+named by --keep (static mode pins, such as the root muxes' select, whose arcs are clock-gating checks that
+a pin's worst slack does not give), keep the model's values.
+
+On any mismatch, or a model that lacks an arc that another has, this stops with an error and writes nothing.
 """
 import re
 import sys
@@ -18,6 +27,7 @@ TIMING = "      timing() {\n"
 END = "      }\n"
 TEMPLATE = "edge_template"
 PLAY = 0.05  # ps
+AGREE = 1.0  # ps
 
 
 def groups(path):
@@ -63,24 +73,76 @@ def constraint(body, path, key):
     return dict(values)
 
 
+def slacks(path):
+    """{(port, clock): {"period": float, 0: row, 1: row}}, each row {"max_rise": slack, ...} in ps."""
+    found = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["port", "clock", "period", "derated", "max_rise", "max_fall", "min_rise", "min_fall"]:
+            sys.exit(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"{path}:{number}: {len(fields)} fields")
+            port, clock, period, derated = fields[:4]
+            entry = found.setdefault((port, clock), {"period": float(period)})
+            entry[int(derated)] = {name: slack_value(value, path, number) for name, value in zip(header[4:], fields[4:])}
+    return found
+
+
+def slack_value(text, path, number):
+    try:
+        value = float(text)
+    except ValueError:
+        sys.exit(f"{path}:{number}: unreadable slack {text!r}")
+    return None if abs(value) >= 1e20 else value
+
+
+def derated(key, values, table, path, keep):
+    """The model's setup or hold values of one arc, each with the derates' difference added."""
+    pin, clock, kind = key
+    if not kind.endswith("_rising") or pin in keep:
+        return values, False
+    entry = table.get((pin, clock))
+    if entry is None or 0 not in entry or 1 not in entry:
+        sys.exit(f"{path}: no slack of {pin} to {clock} with and without derates")
+    side = "max" if kind.startswith("setup") else "min"
+    out = {}
+    for edge in ("rise", "fall"):
+        plain, with_derates = entry[0][f"{side}_{edge}"], entry[1][f"{side}_{edge}"]
+        if plain is None or with_derates is None:
+            sys.exit(f"{path}: {pin} has no {side} path to {clock} on a {edge}, but the model has {kind}")
+        own = entry["period"] - plain if side == "max" else -plain
+        model = float(values[edge])
+        if abs(own - model) > AGREE:
+            sys.exit(f"{path}: {pin} {kind} {edge} to {clock}: the slack gives {own:.2f} ps, the model {model:.2f} ps")
+        out[edge] = f"{model + plain - with_derates:.5f}"
+    return out, True
+
+
 def main():
-    if len(sys.argv) < 3:
+    arguments, keep = sys.argv[1:], set()
+    if arguments[:1] == ["--keep"]:
+        keep = set(arguments[1].split(","))
+        arguments = arguments[2:]
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    out, models = sys.argv[1], []
-    for argument in sys.argv[2:]:
-        edge, _, path = argument.partition("=")
-        models.append((float(edge), path, *groups(path)))
-    models.sort()
+    out, models = arguments[0], []
+    for argument in arguments[1:]:
+        edge, _, paths = argument.partition("=")
+        path, _, slack_path = paths.partition(",")
+        models.append((float(edge), path, *groups(path), slacks(slack_path) if slack_path else None))
+    models.sort(key=lambda model: model[0])
+    if len({model[-1] is None for model in models}) > 1:
+        sys.exit("slacks for some edges and not for others")
     edges = [edge for edge, *_ in models]
     if len(set(edges)) != len(edges):
         sys.exit("two models at one edge")
-    _, first, lines, base = models[0]
+    _, first, lines, base, _ = models[0]
 
-    tables = {}
-    for key, (start, end) in base.items():
-        body = "".join(lines[start:end])
-        tables[key] = [constraint(body, first, key)]
-    for edge, path, other_lines, other in models[1:]:
+    tables = {key: [] for key in base}
+    corrected = 0
+    for edge, path, other_lines, other, table in models:
         if set(other) != set(base):
             sys.exit(f"{path}: its arcs differ from {first}'s: {sorted(set(other) ^ set(base))[:4]}")
         outside = [line for n, line in enumerate(other_lines) if not any(s <= n <= e for s, e in other.values())]
@@ -91,6 +153,9 @@ def main():
             value = constraint(body, path, key)
             if value is None and not same(body, "".join(lines[slice(*base[key])])):
                 sys.exit(f"{path}: {key} differs from {first}'s by over {PLAY} ps, and is no setup or hold group")
+            if value is not None and table is not None:
+                value, changed = derated(key, value, table, path, keep)
+                corrected += changed
             tables[key].append(value)
 
     index = ", ".join(f"{edge:.5f}" for edge in edges)
@@ -121,7 +186,8 @@ def main():
     with open(out, "w") as handle:
         handle.write(f"/* generated by flow/view_edges.py from models at input edges of {', '.join(f'{e:g}' for e in edges)} ps */\n")
         handle.write("".join(out_lines))
-    print(f"{out}: {written} setup and hold groups as tables over {len(edges)} edges ({index} ps)")
+    derates = f", {corrected // len(edges)} of them with the derates' difference" if models[0][-1] is not None else ", without derates"
+    print(f"{out}: {written} setup and hold groups as tables over {len(edges)} edges ({index} ps){derates}")
 
 
 if __name__ == "__main__":
