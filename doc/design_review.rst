@@ -393,7 +393,7 @@ not been made.
        72 ps by which flat timing and the slice's sign-off disagree on the path (runs/slice_ninth_run.rst).
        Hold is pessimistic the same way and safe.
      - serious
-     - Made for the hand-off's views, open for the flow's. A second cause turned up: ``write_timing_model``
+     - Made for sign-off and the hand-off, open for the slice's flow. A second cause turned up: ``write_timing_model``
        also leaves out the derates, and a level above does not derate a setup or hold value, so the views
        left out 5% of the engine's own paths behind each pin. The hand-off's views (``flow/handoff.tcl``)
        carry each input's setup and hold as a table over its transition, from models written at seven edges
@@ -401,10 +401,11 @@ not been made.
        slack: at a 160 ps edge at SS that adds 18.3 to 37.6 ps of setup and 19.4 to 28.6 ps of hold at the
        engine. One value at the slowest edge, as first planned, would read hold too kindly at faster edges
        (32.9 to 66.7 ps less hold at 320 ps than at 5 ps, engine at SS), so the slice's SDC needs no bound
-       beyond its 320 ps limit. Read with the engine's hand-off views (``-D
-       engine_views=build/handoff/denc_engine``), the eleventh run's routed slice passes ``slack``,
-       ``clocks`` and ``electrical``, and at SS in ``func`` the engines' inputs read setup +34.2 ps at worst
+       beyond its 320 ps limit. The slice's sign-off reads the engine's hand-off views (``make
+       handoff-blocks``; ``-D engine_views=build/flow/denc_engine/views`` reads the flow's). With them the
+       eleventh run's routed slice passes ``slack``, ``clocks`` and ``electrical``, and at SS in ``func`` the engines' inputs read setup +34.2 ps at worst
        (``u_engine0/inst_ready`` at a 125.7 ps edge; flat timing +37.0 ps; the flow's views +101.7 ps) and
        hold +173.6 ps (the flow's views +168.8 ps). Open: the flow's own engine views, which every slice
-       stage reads, take the same method when the slice is next rebuilt from its floorplan.
+       stage reads and whose repair therefore sees the engines' inputs more kindly than sign-off, take the
+       same method when the slice is next rebuilt from its floorplan.
      - ``scripts/flat_timing.sh``, ``scripts/engine_inputs.sh``

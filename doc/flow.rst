@@ -316,8 +316,10 @@ latency of each. The abstract obstructs M1 to M6 over the whole engine. Each inp
 value there, taken at an ideal input edge and without the derates, which reads a slow edge too kindly for
 setup and leaves out 5% of the engine's paths behind the pin (design review C23); the hand-off's views
 (``make handoff``) carry tables over the input edge with the derates' difference added instead, written at
-seven edges and joined by ``flow/view_edges.py``. The slice's flow keeps the single values until the slice is
-rebuilt from its floorplan with the tables, since the views are an input of every slice stage.
+seven edges and joined by ``flow/view_edges.py``. The slice's sign-off reads the hand-off's views (``make handoff-blocks``, run by
+``make signoff`` before the slice's sign-off). The slice's flow keeps the single values until the slice is
+rebuilt from its floorplan with the tables, since the views are an input of every slice stage; its repair
+therefore sees the engines' inputs more kindly than sign-off does.
 ``scripts/engine_inputs.sh`` reads the worst setup and hold at the engines' inputs in the routed slice with
 either set of views.
 

@@ -113,10 +113,10 @@ The clock-to-output arcs and the insertion carry no derate: a level above derate
 cell (at the slice, 5% on the engine's clock-to-output arcs). The clock pins keep ideal edges, so a clock
 pin's arcs and insertion are those of an ideal edge there.
 
-Each clock pin carries its insertion delay as its minimum and maximum clock tree path. At the slice, the
-engines are timed from the engine views that the slice's own flow reads (``make views``), which come from
-the same routed engine and still carry one value an input, at an ideal edge and without derates (design
-review C23).
+Each clock pin carries its insertion delay as its minimum and maximum clock tree path. The slice's
+sign-off times the engines from the engine's hand-off views (``make handoff-blocks``). The slice's own flow
+reads the views of ``make views``, which come from the same routed engine and still carry one value an
+input, at an ideal edge and without derates (design review C23).
 
 The three SPEF corners come from the kit's single extraction model (``rcx_patterns.rules``, one process
 corner), so their parasitics are the same and the corners differ in the cell libraries alone. In the views

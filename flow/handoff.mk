@@ -8,8 +8,11 @@ HANDOFF_BLOCKS_denc_slice := denc_engine
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _physical.v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff
+.PHONY: handoff handoff-blocks
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/readback.txt)
+# the hard blocks' hand-off abstracts and timing views alone, which the slice's sign-off reads
+handoff-blocks: $(foreach block,$(HANDOFF_BLOCKS_denc_slice),$(HANDOFF_DIR)/$(block)/$(block).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(block)/$(block)_$(corner).lib))
 
 # one OpenROAD session on the level's final database, logged and timed like a flow stage
 define handoff_session

@@ -60,6 +60,8 @@ shift_power=(-D power_mode=shift -D power_run=test=shift,seed=4 -D power_from=sh
 # the engine, then its sign-off beside the slice's layout: the slice's levels check reads the engine's
 # whole run, and both whole runs write the record, so the engine's ends before the slice's starts
 step engine_flow make -s engine-final views THREADS=$threads
+# the engine's hand-off timing views, which the slice's sign-off reads (design review C23)
+step engine_handoff_views make -s -j 3 handoff-blocks THREADS=$((threads / 3 > 0 ? threads / 3 : 1))
 launch engine_signoff signoff run signoff/denc_engine.toml "${whole[@]}" -j 4
 launch engine_shift_ir signoff run signoff/denc_engine.toml "${shift_power[@]}" --only power,ir --out build/signoff/denc_engine_shift
 step slice_flow make -s slice-final THREADS=$threads

@@ -9,9 +9,10 @@ related_clocks = [["scan_clk_top", "scan_clk_eng0", "scan_clk_eng1", "scan_clk_e
 # the drop is judged in func on the workload window and in shift on the shift run (-D power_mode=shift
 # -D power_run=test=shift,seed=4 -D power_from=shift_start_ns -D power_to=shift_end_ns)
 [vars]
-# the engine's timing views: the flow's (one value an input), or with -D engine_views=build/handoff/denc_engine
-# the hand-off's, whose setup and hold follow the input edge (design review C23)
-engine_views = "build/flow/denc_engine/views"
+# the engine's timing views: the hand-off's, whose setup and hold follow the input edge and carry the engine's
+# derates (design review C23; make handoff-blocks), or with -D engine_views=build/flow/denc_engine/views the
+# flow's, one value an input at an ideal edge without derates, which the slice's own flow reads
+engine_views = "build/handoff/denc_engine"
 power_mode = "func"
 power_run = "test=workload,seed=1"
 power_from = "window_start_ns"

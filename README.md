@@ -98,14 +98,14 @@ data; the engine's IR maps are those of the release run.
   and `scripts/drc_markers.py` places every marker on a pin stripe of those memories, none off them
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a
   memory. So the slice is not signed off: its whole run ends SIGNOFF OPEN, not PASS.
-- The engine's timing views that the slice's flow and sign-off read carry each input's setup and hold as one
-  value, at an ideal input edge and without the derates that sign-off puts on the engine's paths behind the
-  pin (design review C23), so they read the engines' inputs too kindly for setup. The hand-off's views now
-  carry tables over the input edge with the derates' difference (`flow/view_edges.py`). Read with those
-  (`-D engine_views=build/handoff/denc_engine`), the eleventh run's routed slice passes `slack`, `clocks`
-  and `electrical`, and `u_engine0/inst_ready` reads +34.2 ps at SS (flat timing +37.0 ps; the flow's views
-  +101.7 ps; `scripts/engine_inputs.sh`). Next: the flow's views by the same method, with the slice rebuilt
-  from its floorplan, since the views are an input of every slice stage.
+- The engine's timing views that the slice's flow reads carry each input's setup and hold as one value, at
+  an ideal input edge and without the derates that sign-off puts on the engine's paths behind the pin
+  (design review C23), so the slice's repair sees the engines' inputs too kindly for setup. The slice's
+  sign-off now reads the engine's hand-off views instead, which carry tables over the input edge with the
+  derates' difference (`flow/view_edges.py`, `make handoff-blocks`): on the eleventh run's layout
+  `u_engine0/inst_ready` reads +34.2 ps at SS with them (flat timing +37.0 ps; the flow's views +101.7 ps;
+  `scripts/engine_inputs.sh`). Next: the flow's views by the same method, with the slice rebuilt from its
+  floorplan, since the views are an input of every slice stage.
 - The global-route stage's own session and the hold sessions, which the engine shares, read the SDC before
   any wires, so their port budgets count from a reference register chosen on arrivals without wires (design
   review C20): in the eleventh run the stage report read -226.4 ps through a reference at 601.7 ps. The tree
@@ -139,9 +139,10 @@ runs early sign-off on both levels.
 | `make engine`, `make slice` | a level through synthesis, floorplan, power grid and placement, in `build/flow/LEVEL/` |
 | `make engine-final`, `make slice-final` | a level through clock tree, routing and the GDS stream |
 | `make images` | layout pictures of both levels, placed and routed |
-| `make views` | the engine's abstract and timing views for the slice, from the routed engine |
+| `make views` | the engine's abstract and timing views for the slice's flow, from the routed engine |
+| `make handoff-blocks` | the engine's hand-off abstract and timing views alone, which the slice's sign-off reads |
 | `make handoff` | the views that chip integration receives, for both levels, in `build/handoff/LEVEL/`: GDS, abstract LEF, Liberty at SS, TT and FF (setup and hold over the input edge, with the derates), netlists with and without physical cells, SPEF, an SDC for each mode, each read back by the tool that consumes it (doc/integration.rst) |
-| `make signoff` | both levels from a clean checkout to GDS, a check that the committed bump file is the routed slice's, the sign-off command at both levels (whole runs recorded, the engine's beside the slice's layout, shift-mode drop beside them), the project's own checks side by side and the hand-off views (about four hours on 8 threads; outside CI); `RELEASE=1` then runs the sign-off command once more at both levels with its release bars, against the record that the whole runs wrote |
+| `make signoff` | both levels from a clean checkout to GDS, the engine's hand-off timing views before the slice's sign-off, a check that the committed bump file is the routed slice's, the sign-off command at both levels (whole runs recorded, the engine's beside the slice's layout, shift-mode drop beside them), the project's own checks side by side and the hand-off views (about four hours on 8 threads; outside CI); `RELEASE=1` then runs the sign-off command once more at both levels with its release bars, against the record that the whole runs wrote |
 | `make cases` | the testbench's cases from the reference model |
 | `make model` | the reference model's self-test |
 | `scripts/xcheck.sh` | four-state simulation of the slice after reset with every clock gate closed |
