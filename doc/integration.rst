@@ -520,11 +520,12 @@ engine 0, 1, 2 and 3 in turn, to ``scan_out[c]``. Each crossing into the next gr
 latch on the upstream group's clock, four to a chain, and adds no shift cycle. No chain returns from engine 3
 to the top. The scan flops have only QN, so data inverts at every flop. The reset synchronizers' stages are in
 no chain. Scan chains and shift stagger lists each chain's segments, length and latches (Slice chains, Engine
-chains) and each group's edge window at the registers (Edge windows at the registers). On the layouts of
-``39d652e`` and ``166e6a2`` the chains hold 987 to 992 flops, the flush of known data through every chain on
-the final netlists (``scripts/scan_flush.sh``) passes with exact lengths and polarity, and the smallest gap
-between groups is 1.515 ns at SS and 1.682 ns at FF. doc/scan_chains.csv and doc/scan_clocks.csv hold the
-same tables for a test program.
+chains) and each group's edge window at the registers (Edge windows at the registers). On the layout of the
+eleventh and twelfth runs (the same layout) the chains hold 987 to 992 flops, the flush of known data through
+every chain on the final netlists (``scripts/scan_flush.sh``) passes with exact lengths and polarity, and the
+smallest gap between groups is 1.716 ns at SS and 1.768 ns at FF. doc/scan_chains.csv and
+doc/scan_clocks.csv hold the same tables for a test program, written by ``scripts/stagger.sh`` in the
+twelfth run.
 
 Estimates
 ---------
