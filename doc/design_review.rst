@@ -403,7 +403,8 @@ not been made.
        (32.9 to 66.7 ps less hold at 320 ps than at 5 ps, engine at SS), so the slice's SDC needs no bound
        beyond its 320 ps limit. The slice's sign-off reads the engine's hand-off views (``make
        handoff-blocks``; ``-D engine_views=build/flow/denc_engine/views`` reads the flow's). With them the
-       eleventh run's routed slice passes ``slack``, ``clocks`` and ``electrical``, and at SS in ``func`` the engines' inputs read setup +34.2 ps at worst
+       twelfth run's whole sign-off of the slice (the eleventh run's layout) passes every check but the DRC
+       ``tool:`` row (runs/slice_twelfth_run.rst), and at SS in ``func`` the engines' inputs read setup +34.2 ps at worst
        (``u_engine0/inst_ready`` at a 125.7 ps edge; flat timing +37.0 ps; the flow's views +101.7 ps) and
        hold +173.6 ps (the flow's views +168.8 ps). Open: the flow's own engine views, which every slice
        stage reads and whose repair therefore sees the engines' inputs more kindly than sign-off, take the

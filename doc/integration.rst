@@ -95,7 +95,7 @@ transition limit of the specification), and carry the level's own derates (desig
 - OpenSTA's ``write_timing_model`` gives each setup and hold as one value, taken at the edge that the
   session sets on the input, so the session writes a model at each of the seven edges and
   ``flow/view_edges.py`` joins them. It stops if anything other than those values differs between the
-  models by over 0.05 ps. At SS on the eleventh run's routed slice, the slice's inputs need 18.5 to 79.5
+  models by over 0.05 ps. At SS on the twelfth run's routed slice, the slice's inputs need 18.5 to 79.5
   ps more setup at a 320 ps edge than at a 5 ps one, and 18.8 to 79.6 ps less hold.
 - ``write_timing_model`` also leaves out the derates (5% early and late on cells and nets, 10% on the
   memories, as the level's SDC sets them), which the level's own sign-off puts on every path behind the pin, and
@@ -107,7 +107,11 @@ transition limit of the specification), and carry the level's own derates (desig
   slice. ``test_mode`` keeps the model's values: it selects the clock at every root mux and is static in
   every mode, and its arcs are the muxes' clock-gating checks, which its worst slack does not give.
 - The slice's sessions read the engine's hand-off views in place of the flow's. Every slice input reaches
-  a slice register before an engine, so the slice's arcs came out the same with either (eleventh run).
+  a slice register before an engine, so the slice's setup and hold came out the same with either, but
+  ``test_mode`` lost its 16 arcs to the engines' scan clocks (1,966 arc sets at each corner against 1,982,
+  twelfth run): the engine's hand-off views give ``test_mode`` no arc, as they did before, where the
+  flow's views, written with the engine's SDC, give it the root mux's clock-gating checks. ``test_mode``
+  is static in every mode, so no check of the chip's uses them.
 
 The clock-to-output arcs and the insertion carry no derate: a level above derates them as the delays of a
 cell (at the slice, 5% on the engine's clock-to-output arcs). The clock pins keep ideal edges, so a clock

@@ -308,3 +308,13 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_eleventh_run.rst
+   * - twelfth run: ``make signoff`` from a clean checkout, both levels; then the slice's sign-off with the engine's hand-off views
+     - ``11998f2`` (flow of ``5defee5``); ``1b6719e``
+     - GDS of both levels, as the eleventh run's byte for byte; engine SIGNOFF PASS; slice SIGNOFF OPEN (DRC ``tool:`` only, 28 passed), twice
+     - met (every mode and corner)
+     - 0
+     - met in every mode at every corner (+10.0 ps at FF)
+     - 0 at global route
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_twelfth_run.rst

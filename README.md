@@ -13,7 +13,7 @@ signed off: its run under the sign-off command's release bars ends SIGNOFF PASS.
 is not signed off**: its recorded run ends SIGNOFF OPEN and its release run SIGNOFF FAIL (26 checks passed),
 every miss being an item of `signoff/pending` as it then stood: setup at one port path, hold at every corner,
 slew on two clock-tree pins, clock-pin slew and `axi_phase` (`clocks`), and the DRC `tool:` row. The release
-goes out from that run's routed slice. The table below holds the eleventh run's figures where it measured
+goes out from that run's routed slice. The table below holds the twelfth run's figures where it measured
 them (see below) and the release run's elsewhere, each row naming its run.
 
 **Status.** The engine is signed off at the outline of RTL freeze. The release run rebuilt it from a clean
@@ -21,7 +21,19 @@ checkout with the same figures as its sign-off on `39d652e` (28 checks then, 29 
 the lock and the record among them). RTL is frozen at `d6aa459`, with one change since: the eight flops of
 `u_emit.literal[27]`, which only ever loaded zero, went with the engine's rebuild (`39d652e`).
 
-**After the release: the eleventh run** (runs/slice_eleventh_run.rst). The latest full run of the slice
+**After the release: the twelfth run, `make signoff` from a clean checkout** (runs/slice_twelfth_run.rst).
+On a fresh clone of `11998f2` with an empty build folder, `make signoff` at 8 threads ended `20 passed, 0
+failed` in 220 minutes. It rebuilt both levels byte for byte as the eleventh run's build had them (the
+engine's netlists and DEF as release 1.0's; the slice's DEF and netlist as the eleventh run's), and every
+figure of both whole sign-off runs came out as before: **`denc_engine` SIGNOFF PASS** (28 checks passed),
+**`denc_slice` SIGNOFF OPEN, 28 checks passed, open only the DRC `tool:` row**; every own check passed. So
+the slice is still not signed off: OPEN is not PASS. After it (`1b6719e`), the slice's sign-off reads the
+engine's hand-off timing views, whose setup and hold follow the input edge and carry the engine's derates
+(design review C23); the slice's whole sign-off, run again on the twelfth run's build with them and
+recorded, ended the same way, SIGNOFF OPEN with only the DRC row open, its worst `shift` setup 1.032 ns at
+SS against 1.103 ns with the flow's views (flat timing 1.037 ns).
+
+**The eleventh run** (runs/slice_eleventh_run.rst), whose layout the twelfth run rebuilt. The latest full run of the slice
 rebuilt it from its clock tree with the flow of `5defee5` (synthesis, floorplan, power grid and placement the
 ninth run's, engine release 1.0's), and its whole sign-off was recorded at `a9b94dc` (flow files those of
 `5defee5`): **SIGNOFF OPEN, 28 checks passed,
@@ -51,16 +63,17 @@ alone sets them. The routed clock-slew repair gives each cluster of pins over it
 (`aba24f2`). A tenth run, that last change alone on the ninth run's routed database, was stopped unmeasured
 when the eleventh run's route began.
 
-Main's flow is the eleventh run's (`5defee5`); the commits after it add this run's record, documents and
-pending rows. `make handoff` on the eleventh run's build wrote both levels' views and read each back with
-the tool that consumes it (the slice: GDS and LEF of 478.332 x 286.200 um, 690 signal pins, Liberty and SPEF
-at three corners, an SDC for each mode); they are build results, not files of the repository.
+Main's flow is the eleventh run's (`5defee5`); the commits after it add the runs' records, documents,
+pending rows, the hand-off's timing views and the slice's sign-off configuration. `make handoff` on the
+twelfth run's build at `af4709b` wrote both levels' views and read each back with the tool that consumes it
+(the slice: GDS and LEF of 478.332 x 286.200 um, 690 signal pins, Liberty with setup and hold over the input
+edge and SPEF at three corners, an SDC for each mode); they are build results, not files of the repository.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| No-match throughput | over 3.2 target bytes a cycle | 3.407 | bench `nomatch`, release 1.0 and eleventh run |
-| No-match pair from dispatch | at most 5,000 cycles | 4,803 | bench `nomatch` (`PAIR_CYCLES_MAX`), release 1.0 and eleventh run |
-| All four engines extending | asserted through the workload window | 416 cycles | bench `workload`, release 1.0 and eleventh run |
+| No-match throughput | over 3.2 target bytes a cycle | 3.407 | bench `nomatch`, release 1.0 and twelfth run |
+| No-match pair from dispatch | at most 5,000 cycles | 4,803 | bench `nomatch` (`PAIR_CYCLES_MAX`), release 1.0 and twelfth run |
+| All four engines extending | asserted through the workload window | 416 cycles | bench `workload`, release 1.0 and twelfth run |
 | Cells after synthesis | engine about 30,000, top logic about 8,600 (planned after the first synthesis) | engine 29,733 at `EXTEND_BYTES` 8, top logic 8,596 | synthesis, release 1.0 |
 | Engine die | at most 15,455 um2 (outline at RTL freeze) | 110.92 x 139.32 um, 15,453 um2 | signoff `denc_engine`, release 1.0 |
 | Engine timing, three modes, SS and FF | no violation | setup +7.8 ps (`func` SS), hold +12.6 ps (`func` and `shift` FF) | signoff `denc_engine`, release 1.0 |
@@ -69,31 +82,33 @@ at three corners, an SDC for each mode); they are build results, not files of th
 | Engine static IR drop | 0.4% | `func` 0.334% VDD, 0.372% VSS; `shift` 0.135%, 0.120% | signoff `denc_engine`, release 1.0 |
 | Engine power | | `func` 61.62 mW | signoff `denc_engine`, release 1.0 |
 | Engine utilization | 54% at freeze | 56.4% (cells and macros over the core, after the tree and repair; `39d652e`) | signoff `denc_engine`, `39d652e` |
-| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, eleventh run |
-| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, eleventh run |
-| Slice timing, SS and FF | no violation | setup met in every mode and corner; hold met in every mode and corner: `func` +16.6, +12.4, +10.0 ps at SS, TT, FF; `shift` and `capture` +11.7, +11.1, +10.0 ps | signoff `denc_slice`, eleventh run |
-| Slice slew and load | 320 ps at every pin, the engines' inputs included | every pin within, no load over its limit | signoff `denc_slice`, eleventh run |
-| Clock-pin slew | 60 ps at TT | none over, worst 43.2 ps (`u_slice_stats/drop_seen`) | signoff `denc_slice`, eleventh run (`clocks`) |
-| Port registers against their clock's mean | 46.85 ps | none of 545 over at SS, TT or FF; worst 40.3 ps at SS (`u_stage_ctrl/slot_free[3]`, early), 30.6 ps at TT; `axi_phase` within | signoff `denc_slice`, eleventh run (`clocks`) |
-| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | insertion 544.0 and 342.1 ps; top and engines 18.0 and 15.9 ps apart; branches 24.1 and 12.9 ps apart | `scripts/clock_tree.sh`, eleventh run |
-| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, eleventh run |
-| Slice DRC | no class beyond a stock block's | 2,430 M4.W.3 markers in the deck's 279 windows, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, eleventh run |
-| SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.3%) | `scripts/slvt_share.sh`, eleventh run |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, eleventh run |
-| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops (release 1.0), slice 24 chains of 987 to 992 (eleventh run), lengths and polarity exact | `scripts/scan_flush.sh` |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.716 ns (SS) and 1.768 ns (FF), both top to eng0, every register counted (release 1.0 measured the same way: 1.454 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, eleventh run |
+| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, twelfth run |
+| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, twelfth run |
+| Slice timing, SS and FF | no violation | setup met in every mode and corner; hold met in every mode and corner: `func` +16.6, +12.4, +10.0 ps at SS, TT, FF; `shift` and `capture` +11.7, +11.1, +10.0 ps | signoff `denc_slice`, twelfth run |
+| Slice slew and load | 320 ps at every pin, the engines' inputs included | every pin within, no load over its limit | signoff `denc_slice`, twelfth run |
+| Clock-pin slew | 60 ps at TT | none over, worst 43.2 ps (`u_slice_stats/drop_seen`) | signoff `denc_slice`, twelfth run (`clocks`) |
+| Port registers against their clock's mean | 46.85 ps | none of 545 over at SS, TT or FF; worst 40.3 ps at SS (`u_stage_ctrl/slot_free[3]`, early), 30.6 ps at TT; `axi_phase` within | signoff `denc_slice`, twelfth run (`clocks`) |
+| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | insertion 544.0 and 342.1 ps; top and engines 18.0 and 15.9 ps apart; branches 24.1 and 12.9 ps apart | `scripts/clock_tree.sh`, twelfth run |
+| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, twelfth run |
+| Slice DRC | no class beyond a stock block's | 2,430 M4.W.3 markers in the deck's 279 windows, every one on an engine memory's pin stripe (`tool:` row) | signoff `denc_slice`, `scripts/drc_markers.py`, twelfth run |
+| SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.3%) | `scripts/slvt_share.sh`, twelfth run |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, twelfth run |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops (release 1.0), slice 24 chains of 987 to 992 (twelfth run), lengths and polarity exact | `scripts/scan_flush.sh` |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.716 ns (SS) and 1.768 ns (FF), both top to eng0, every register counted (release 1.0 measured the same way: 1.454 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, twelfth run |
 | Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, release 1.0 and at `5defee5` |
-| Idle ratio | at most 15% | 7.62% (release 1.0: 8.10%) | `scripts/idle_ratio.sh`, eleventh run |
-| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, eleventh run |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (release 1.0); slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable; release 1.0 and eleventh run) | signoff `mutants` |
+| Idle ratio | at most 15% | 7.62% (release 1.0: 8.10%) | `scripts/idle_ratio.sh`, twelfth run |
+| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, twelfth run |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20 (release 1.0); slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable; release 1.0 and twelfth run) | signoff `mutants` |
 
-The slice's IR maps (runs/images/ir) and doc/scan_chains.rst with its tables come from the eleventh run's
-data; the engine's IR maps are those of the release run.
+The slice's IR maps (runs/images/ir) and doc/scan_chains.rst come from the eleventh run's data, which the
+twelfth run reproduced; doc/scan_clocks.csv from the twelfth run; the engine's IR maps are those of the
+release run.
 
 ## Open
 
-- DRC, a `tool:` row, the only check of the slice's sign-off still open (eleventh run, signoff 1.6d): 2,430
-  M4.W.3 markers in the deck's 279 windows, as on the ninth run (3,126 on release 1.0). The slice's deck
+- DRC, a `tool:` row, the only check of the slice's sign-off still open (twelfth run, signoff 1.6d, tried
+  again in both of its whole runs): 2,430 M4.W.3 markers in the deck's 279 windows, as on the ninth and
+  eleventh runs (3,126 on release 1.0). The slice's deck
   draws the slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines,
   and `scripts/drc_markers.py` places every marker on a pin stripe of those memories, none off them
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a
@@ -102,10 +117,15 @@ data; the engine's IR maps are those of the release run.
   an ideal input edge and without the derates that sign-off puts on the engine's paths behind the pin
   (design review C23), so the slice's repair sees the engines' inputs too kindly for setup. The slice's
   sign-off now reads the engine's hand-off views instead, which carry tables over the input edge with the
-  derates' difference (`flow/view_edges.py`, `make handoff-blocks`): on the eleventh run's layout
+  derates' difference (`flow/view_edges.py`, `make handoff-blocks`): on the twelfth run's layout
   `u_engine0/inst_ready` reads +34.2 ps at SS with them (flat timing +37.0 ps; the flow's views +101.7 ps;
   `scripts/engine_inputs.sh`). Next: the flow's views by the same method, with the slice rebuilt from its
   floorplan, since the views are an input of every slice stage.
+- OpenSTA's model writer does not keep the order of a pin's timing groups from run to run, so the flow's
+  engine views can differ in byte order between two builds with the same content (the twelfth run's typical
+  view did), and the slice's stamps, which hash them, then differ although no result does. The hand-off's
+  views are written in a fixed order; the flow's are not yet, since changing `flow/views.tcl` changes every
+  slice stamp of an existing build.
 - The global-route stage's own session and the hold sessions, which the engine shares, read the SDC before
   any wires, so their port budgets count from a reference register chosen on arrivals without wires (design
   review C20): in the eleventh run the stage report read -226.4 ps through a reference at 601.7 ps. The tree
