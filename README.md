@@ -33,8 +33,8 @@ engine's hand-off timing views, whose setup and hold follow the input edge and c
 recorded, ended the same way, SIGNOFF OPEN with only the DRC row open, its worst `shift` setup 1.032 ns at
 SS against 1.103 ns with the flow's views (flat timing 1.037 ns).
 
-**The eleventh run** (runs/slice_eleventh_run.rst), whose layout the twelfth run rebuilt. The latest full run of the slice
-rebuilt it from its clock tree with the flow of `5defee5` (synthesis, floorplan, power grid and placement the
+**The eleventh run** (runs/slice_eleventh_run.rst), whose layout the twelfth run rebuilt. It rebuilt the
+slice from its clock tree with the flow of `5defee5` (synthesis, floorplan, power grid and placement the
 ninth run's, engine release 1.0's), and its whole sign-off was recorded at `a9b94dc` (flow files those of
 `5defee5`): **SIGNOFF OPEN, 28 checks passed,
 open only the DRC `tool:` row**. Every timing, clock, electrical, power, drop, routing and LVS check passes.
