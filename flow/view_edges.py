@@ -30,6 +30,13 @@ PLAY = 0.05  # ps
 AGREE = 1.0  # ps
 
 
+def group_key(body):
+    """(related pin, timing type) of a timing group; the type is None where the group has none."""
+    related = re.search(r'related_pin : "([^"]+)";', body)
+    kind = re.search(r"timing_type : (\w+);", body)
+    return related.group(1) if related else "", kind.group(1) if kind else None
+
+
 def groups(path):
     """(lines, {(pin, related pin, timing type): (first line, last line)}) of a model."""
     lines = open(path).read().splitlines(keepends=True)
@@ -40,12 +47,10 @@ def groups(path):
             pin = match.group(1)
         if line == TIMING:
             end = lines.index(END, at)
-            body = "".join(lines[at:end])
-            related = re.search(r'related_pin : "([^"]+)";', body)
-            kind = re.search(r"timing_type : (\w+);", body)
+            related, kind = group_key("".join(lines[at:end]))
             if pin is None or kind is None:
                 sys.exit(f"{path}:{at + 1}: a timing group outside a pin, or without a type")
-            key = (pin, related.group(1) if related else "", kind.group(1))
+            key = (pin, related, kind)
             if key in found:
                 sys.exit(f"{path}:{at + 1}: a second timing group {key}")
             found[key] = (at, end)
@@ -133,9 +138,7 @@ def ordered(text, path):
         while at < len(lines) and lines[at] == TIMING:
             end = lines.index(END, at)
             body = "".join(lines[at:end + 1])
-            related = re.search(r'related_pin : "([^"]+)";', body)
-            kind = re.search(r"timing_type : (\w+);", body)
-            found.append(((related.group(1) if related else "", kind.group(1) if kind else ""), body))
+            found.append((group_key(body), body))
             at = end + 1
         keys = [key for key, _ in found]
         if len(set(keys)) != len(keys):
@@ -164,13 +167,16 @@ def main():
         sys.exit("two models at one edge")
     _, first, lines, base, _ = models[0]
 
+    def outside(model_lines, model_groups):
+        inside = {n for start, end in model_groups.values() for n in range(start, end + 1)}
+        return [line for n, line in enumerate(model_lines) if n not in inside]
+
     tables = {key: [] for key in base}
     corrected = 0
     for edge, path, other_lines, other, table in models:
         if set(other) != set(base):
             sys.exit(f"{path}: its arcs differ from {first}'s: {sorted(set(other) ^ set(base))[:4]}")
-        outside = [line for n, line in enumerate(other_lines) if not any(s <= n <= e for s, e in other.values())]
-        if outside != [line for n, line in enumerate(lines) if not any(s <= n <= e for s, e in base.values())]:
+        if outside(other_lines, other) != outside(lines, base):
             sys.exit(f"{path}: lines outside the timing groups differ from {first}'s")
         for key, (start, end) in other.items():
             body = "".join(other_lines[start:end])
