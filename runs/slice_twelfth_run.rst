@@ -9,7 +9,11 @@ the slice's sign-off was switched to the engine's hand-off views (design review 
 engine's hand-off views were written on the same build and the slice's whole sign-off run again with them,
 recorded.
 
-The layout is the eleventh run's (runs/images/slice_eleventh_run.png).
+The layout is the eleventh run's, byte for byte:
+
+.. image:: images/slice_eleventh_run.png
+   :width: 640
+   :alt: routed slice: four engines with their nine memories each in a row over the staging and output memories
 
 Reproduction
 ------------
@@ -48,6 +52,18 @@ make signoff
    PASS level_figures             PASS ir_maps_engine            PASS ir_maps_slice
    PASS drc_markers               PASS handoff
    20 passed, 0 failed, 220 minutes
+
+The sign-off command's last lines, the engine's and the slice's whole runs in ``make signoff``, then the
+slice's whole run again at ``1b6719e`` (its M4.W.3 line, cut here):
+
+.. code-block:: text
+
+   SIGNOFF PASS denc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN denc_slice (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+           fail rule/M4.W.3: 2430 of 'M4 vertical width may not be an even integer multiple of its minimum
+           width' at (249.34, 266.64) in denc_slice, (251.82, 266.64) in denc_slice, ... and 2427 more;
+           stock blocks have none [open: tool: ...]
+   SIGNOFF OPEN denc_slice (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
 - ``denc_engine``: SIGNOFF PASS, 28 checks passed (setup +7.8 ps at ``func`` SS, hold +12.6 ps, 29,733
   cells after synthesis, die 15,453 um2, 61.62 mW), as in release 1.0.
