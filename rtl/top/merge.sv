@@ -43,8 +43,10 @@ module merge (
     end
   end
 
-  // every word granted or in flight may still need a beat of its own
-  assign held = {1'b0, fifo_count} + {9'd0, beat_valid} + {9'd0, low_valid} + {9'd0, |inst_ready};
+  // beats stored, leaving or waiting for a partner
+  // the word in flight is left out: a word granted now either joins it in one beat or, when it is not
+  // taken, starts that beat itself, so one free beat serves both
+  assign held = {1'b0, fifo_count} + {9'd0, beat_valid} + {9'd0, low_valid};
   assign room = held < 10'd256;
 
   // requests, registered on the free-running clock so that they also wake the gate
