@@ -288,9 +288,10 @@ In ``func`` the chains' ports keep the budgets of the load port (``scan_in``) an
 ``scan_en`` low no scan flop captures its scan input, and nothing outside samples ``scan_out``. For the same
 reason the paths into the engines' ``scan_in`` pins and into the scan input of every slice flop are false
 in ``func``, where the chains cross between ``clk`` and ``clk_axi``. In ``capture`` ``scan_en`` is held low,
-since the tester drops it a whole scan period ahead of the capture pulses. In the test modes the neighbouring groups' edges
-lie 2 to 8 ns from the engine's own, so the engine's ports are given 8.5 ns outside of the 10 ns period and
-2 ns as the earliest input change. ``signoff/denc_engine.toml`` states the same budgets.
+since the tester changes it only in a scan period without clock pulses, at least one period before the first
+capture pulse and after the last. In the test modes the neighbouring groups' edges lie 2 to 8 ns from the
+engine's own, so the engine's ports are given 8.5 ns outside of the 10 ns period and 2 ns as the earliest
+input change. ``signoff/denc_engine.toml`` states the same budgets.
 
 At the slice each mode holds the clocks that it stops. In ``func`` the scan clocks are held low, since they
 run only in test mode and the engines' views show their ``scan_clk`` pins. In the test modes ``clk`` is held

@@ -511,12 +511,14 @@ rise.
      - all five, every period
    * - ``capture``
      - 1
-     - 0, dropped at least one scan period before the first pulse
+     - 0
      - one pulse each, in the same order and at the same offsets
 
-``test_mode`` changes only while every clock is stopped. The tester applies ``scan_in`` and every other
-input from 0 to 5 ns after the rise of ``scan_clk_top`` and strobes ``scan_out`` from 5 ns after the rise of
-``scan_clk_eng3`` to its next rise. Both windows count from the clock's mean register arrival, so the
+``test_mode`` changes only while every clock is stopped. The constraints hold ``scan_en`` constant in every
+mode, so it changes only in a scan period without clock pulses: it falls at least one period before the
+first capture pulse and rises at least one period after the last. The tester applies ``scan_in`` and every
+other input but ``scan_en`` and ``test_mode`` from 0 to 5 ns after the rise of ``scan_clk_top`` and strobes
+``scan_out`` from 5 ns after the rise of ``scan_clk_eng3`` to its next rise. Both windows count from the clock's mean register arrival, so the
 insertion in the table above moves them against the tester's edges.
 
 Chain ``c`` runs from ``scan_in[c]`` on the west edge through a segment of top flops, then chain ``c`` of

@@ -154,7 +154,8 @@ Every output of the engine comes from a register.
    * - ``inst_valid``, ``inst_ready``
      - out, in
      - 1 each
-     - instruction word handshake
+     - instruction word handshake: ``inst_valid`` and ``inst_data`` hold until the word is taken, and
+       ``inst_ready`` may be high when no word is offered
    * - ``inst_data``
      - out
      - 128
@@ -166,7 +167,8 @@ Every output of the engine comes from a register.
    * - ``stat_busy``
      - out
      - 1
-     - high from the cycle after load beat 0 until the cycle after the END word is transferred
+     - rises at the edge at which load beat 0 is taken and falls at the edge at which the END word is
+       transferred, so it is low while ``stat_done`` pulses
    * - ``stat_extend``
      - out
      - 1
@@ -178,7 +180,8 @@ Every output of the engine comes from a register.
    * - ``stat_cycles``
      - out
      - 16
-     - valid with ``stat_done``: cycles from the transfer of load beat 0 to that of the END word
+     - valid with ``stat_done``: cycles from the transfer of load beat 0 to that of the END word, modulo
+       65,536, as is ``PAIR_CYCLES_MAX`` for a pair held up that long by ``fab_out_ready``
 
 A pair is loaded as 256 beats in consecutive cycles, beat 0 first. The slice starts a load only on an engine
 whose ``stat_busy`` is low and that has not been given a pair since its last ``stat_done``. The engine never
@@ -203,6 +206,7 @@ follows a dropped one is handled normally.
 Flow control
 ------------
 
+The source holds ``fab_in_valid`` and the beat's data, tag and last until the beat is taken.
 ``fab_in_ready`` is high while a staging slot is free or the pair in progress already owns a slot. With all
 four slots holding pairs that wait for or are in dispatch, ``fab_in_ready`` is low between pairs, and rises
 when a dispatch ends. The slice never drops a beat that it has accepted, except by the framing rules above or
@@ -227,7 +231,8 @@ Instruction words
 
 Every word is 128 bits. The output of one pair is its words in the order below, ending with exactly one END
 word. Words of one pair leave in order. Words of different pairs interleave freely, and the tag tells them
-apart. A beat carries two words, the earlier in bits 127:0. A beat with one word has a NOP word (all zero) in
+apart. The slice does not check tags, and a tag may be used again once the END word of its pair has left
+``fab_out``. A beat carries two words, the earlier in bits 127:0. A beat with one word has a NOP word (all zero) in
 bits 255:128. A NOP word is never in bits 127:0.
 
 .. list-table::
@@ -268,9 +273,7 @@ AXI4-Lite, 32-bit data, 12-bit byte address. Address bits 1:0 are ignored, so an
 its word. Accesses to unmapped addresses complete with ``SLVERR`` (2) and read 0. Writes to read-only
 registers complete with ``OKAY`` and change nothing. ``CTRL`` honours the byte strobes. ``ERROR.FRAME`` is
 cleared by a write with ``wstrb[0]`` and data bit 0 set. Any write to ``PAIR_CYCLES_MAX`` clears it. Counters
-are 32 bits and wrap. The counters, ``ERROR`` and ``STATUS`` show an event two ``clk`` cycles after it
-happens at the ports or in an engine, and ``PAIR_CYCLES_MAX`` three. In ``STATUS``, a slot holds a pair from
-its beat 0 until its dispatch ends, and the output FIFO is not empty while any beat is queued in it or in the
+are 32 bits and wrap. In ``STATUS``, a slot holds a pair from its beat 0 until its dispatch ends, and the output FIFO is not empty while any beat is queued in it or in the
 output registers.
 
 .. list-table::
@@ -334,15 +337,19 @@ output registers.
      - ``clk`` cycles in which all four engines extended
 
 ``CTRL`` is held in the ``clk_axi`` domain and reset by ``axi_rst_n``. ``ERROR``, the counters and
-``PAIR_CYCLES_MAX`` are held in the ``clk`` domain and reset by ``core_rst_n``. ``STATUS`` is read live.
+``PAIR_CYCLES_MAX`` are held in the ``clk`` domain and reset by ``core_rst_n``.
 
 ``ENGINE_EN`` selects the engines that may be given new pairs. Clearing a bit lets that engine finish its
 pair. ``RUN_EN`` and ``CACHE_EN`` are taken by an engine with load beat 0 and hold for that pair.
 
-A read returns the value of the register at the ``clk_axi`` edge where the AR handshake completes. The
-counters are thus sampled at a known ``clk`` edge, and the difference of two reads of ``EXT_ALL_CYCLES``
-equals the number of ``clk`` cycles between the two sampling edges exactly when all four engines extended
-through that interval.
+A read returns the registers as they stand just before the ``clk_axi`` edge at which the AR handshake
+completes. That edge is also a ``clk`` edge, X below. The counters and ``ERROR`` change at the second ``clk``
+edge after an event at the ports or a change of an engine's ``stat_*`` outputs, so a read at edge X holds the
+events of edges up to X-3. ``PAIR_CYCLES_MAX`` changes at the fourth ``clk`` edge after an engine transfers
+its END word. ``STATUS`` is live: bits 8 to 13 change at the edge of the event, and bits 0 to 7 one edge
+after the engines' ``stat_busy`` and ``stat_extend``. The counters are thus sampled at a known ``clk`` edge,
+and the difference of two reads of ``EXT_ALL_CYCLES`` equals the number of ``clk`` cycles between the two
+sampling edges exactly when all four engines extended through that interval.
 
 Requests that meet
 ------------------
@@ -362,9 +369,10 @@ Requests that meet
      - staged pairs wait; nothing is lost
    * - Two engines offer words in one cycle, or end pairs in one cycle
      - merge serves the engines with words waiting round robin, in engine order starting after the engine
-       served last. While several engines have words waiting, none is served a second time before each of
-       the others has been served once. Each pair's order is kept, and the order between pairs is otherwise
-       free
+       served last. It sees ``inst_valid`` through a register and registers its grant, so the transfers at
+       the first two ``clk`` edges after an engine raises ``inst_valid`` are decided without that word. From
+       then on, while several engines have words waiting, none is served a second time before each of the
+       others has been served once. Each pair's order is kept, and the order between pairs is otherwise free
    * - Words of two pairs in one beat
      - allowed; each keeps its own tag
    * - A register written and read in one ``clk_axi`` cycle
@@ -374,20 +382,28 @@ Requests that meet
        ``bvalid`` is high, so one write is outstanding at a time
    * - AR while ``rvalid`` is high
      - ``arready`` stays low until the read data is taken
-   * - ``ERROR.FRAME`` cleared in the cycle a pair is dropped
-     - the bit stays set
-   * - ``PAIR_CYCLES_MAX`` written in the cycle an engine ends a pair
-     - the register takes that pair's ``stat_cycles``
+   * - ``ERROR.FRAME`` cleared while a pair is dropped
+     - a clear whose write completes at ``clk_axi`` edge W clears the drops at ``clk`` edges up to W-2; a
+       drop at W-1 or later leaves ``FRAME`` set
+   * - ``PAIR_CYCLES_MAX`` written while an engine ends a pair
+     - a write that completes at ``clk_axi`` edge W drops the ``stat_cycles`` of pairs whose END word an
+       engine transferred at ``clk`` edges up to W-4, and keeps those transferred from W-3 on
    * - ``CTRL`` written while engines run
-     - running pairs keep their settings; the next dispatch uses the new ones
+     - running pairs keep their settings; the next dispatch uses the new ones. A write counts from the
+       ``clk_axi`` edge at which it completes. Dispatch samples ``ENGINE_EN`` at the ``clk`` edge before the
+       one at which it starts a pair, and the engine takes ``RUN_EN`` and ``CACHE_EN`` at the edge at which
+       it takes load beat 0, three edges after that start. On an idle slice, with beat 255 accepted at edge
+       A, ``ENGINE_EN`` is sampled at A+1, the dispatch starts at A+2 and the engine takes load beat 0 with
+       ``RUN_EN`` and ``CACHE_EN`` at A+5
 
 Clocks
 ------
 
 ``clk_axi`` is ``clk`` divided by two outside the slice. The chip's clock unit drives ``clk_axi_en`` high in
 alternate ``clk`` cycles. A ``clk`` register samples it at the pin, and its output enables the AXI clock
-gate, so ``clk_axi`` rises on the ``clk`` edge after the edge at which ``clk_axi_en`` was sampled high. The
-AXI4-Lite ports are timed against ``clk_axi``. The phase register and the AXI clock gate belong to no reset,
+gate, so ``clk_axi`` rises on the ``clk`` edge after the edge at which ``clk_axi_en`` was sampled high.
+``clk_axi_en`` is never high in two consecutive ``clk`` cycles. While ``axi_rst_n`` is high it may stay low for
+any number of cycles, and AXI transfers then wait. The AXI4-Lite ports are timed against ``clk_axi``. The phase register and the AXI clock gate belong to no reset,
 so ``clk_axi`` runs at 533 MHz whenever ``clk_axi_en`` toggles, reset or not.
 
 The scan clocks run only in test mode. ``test_mode`` is static within a mode and changes only while every
@@ -471,7 +487,7 @@ Test mode
      - ``scan_clk_top``, ``scan_clk_eng0`` to ``3``
    * - ``capture``
      - 1
-     - pulses
+     - 0
      - the same five clocks, one pulse each
 
 The scan clocks rise at 0, 2, 4, 6 and 8 ns in a 10 ns period, in the order top, engine 0 to engine 3. Each
