@@ -94,7 +94,8 @@
       "+test=protocol +seed=8",
       "+test=backpressure +seed=9",
       "+test=registers +seed=10",
-      "+test=runs +seed=11"
+      "+test=runs +seed=11",
+      "+test=packing +seed=12"
     ],
     "seconds": 40
   },

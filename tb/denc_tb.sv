@@ -34,6 +34,9 @@ module denc_tb;
   localparam int FIFO_BEATS = 256;
   localparam int OUTPUT_REGISTER_BEATS = 2;
   localparam int ROTATION_BEATS = 16;
+  localparam int SLOW_READ_CYCLES = 16;
+  localparam int PACKING_STALL_CYCLES = 3000;
+  localparam int PACKING_TAIL_WORDS = 17;
   localparam int CAPTURE_RESET_PERIODS = 8;
   localparam int CAPTURE_RELEASE_PERIODS = 4;
 
@@ -1617,6 +1620,104 @@ module denc_tb;
     drain(100);
   endtask
 
+  // words of each pair taken so far, and the beats judged for packing
+  int packing_scanned = 0;
+  int packing_sent [4] = '{default: 0};
+  bit packing_open = 1'b1;
+  int packing_judged = 0;
+  int packing_single = 0;
+  int packing_first = 0;
+  int packing_last = 0;
+
+  // the output FIFO keeps grant order, so when a beat was formed each pair had sent exactly its words in
+  // that beat and the ones before it
+  function automatic void judge_packing();
+    int beat;
+    int words;
+    int fewest;
+    while (packing_scanned < order_engine.size()) begin
+      beat = order_beat[packing_scanned];
+      words = 0;
+      while (packing_scanned < order_engine.size() && order_beat[packing_scanned] == beat) begin
+        packing_sent[order_engine[packing_scanned]]++;
+        words++;
+        packing_scanned++;
+      end
+      fewest = MAX_WORDS;
+      for (int p = 0; p < 4; p++) begin
+        if (pair_words(p) - packing_sent[p] < fewest) begin
+          fewest = pair_words(p) - packing_sent[p];
+        end
+      end
+
+      // an engine in the last words of its pair may have nothing waiting, so the tail is not judged
+      if (fewest <= PACKING_TAIL_WORDS) begin
+        packing_open = 1'b0;
+      end
+      if (packing_open && beat > FIFO_BEATS + OUTPUT_REGISTER_BEATS) begin
+        if (packing_judged == 0) begin
+          packing_first = beat;
+        end
+        packing_last = beat;
+        packing_judged++;
+        if (words == 1) begin
+          packing_single++;
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_packing();
+    logic [31:0] data;
+    load_cases("nomatch");
+    watchdog_ns = 40000.0;
+    start_up();
+    fab_out_ready <= #DRIVE_NS 1'b0;
+
+    // pairs 0 to 3 go to engines 0 to 3 on an idle slice
+    for (int p = 0; p < 4; p++) begin
+      tag_engine[pair_tag(p)] = p;
+    end
+    order_recording = 1'b1;
+
+    // four pairs behind a stopped output
+    // the output FIFO is full about 1,750 cycles after the last input beat and the engines' buffers soon
+    // after, so the wait leaves over a thousand cycles to spare
+    feed(0, 3, 0, 1'b0);
+    cycles(PACKING_STALL_CYCLES);
+    read_reg(STATUS, data);
+    if (data[3:0] != 4'hf || !data[13]) begin
+      fail($sformatf("STATUS %08h before the slow reads: expected four busy engines and a queued output", data));
+    end
+
+    // slow reads
+    // every beat after those already held is formed after a read frees its place, while all four engines wait
+    while (packing_open && outstanding != 0) begin
+      fab_out_ready <= #DRIVE_NS 1'b1;
+      cycles(1);
+      fab_out_ready <= #DRIVE_NS 1'b0;
+      cycles(SLOW_READ_CYCLES - 1);
+      judge_packing();
+    end
+
+    // full speed to the end
+    fab_out_ready <= #DRIVE_NS 1'b1;
+    drain(100);
+    order_recording = 1'b0;
+    judge_packing();
+    $display("packing: beats %0d to %0d formed behind slow reads with every pair over %0d words from its end, %0d of %0d with one word",
+             packing_first, packing_last, PACKING_TAIL_WORDS, packing_single, packing_judged);
+    if (packing_judged == 0) begin
+      fail("packing: no beat was formed behind the slow reads while every engine had words waiting");
+    end
+    if (packing_single != 0) begin
+      fail($sformatf("packing: %0d of %0d beats formed while all four engines had words waiting carry one word and a NOP",
+                     packing_single, packing_judged));
+    end
+    check_rotation(FIFO_BEATS + OUTPUT_REGISTER_BEATS + 1, packing_last);
+    read_expect(PAIRS_OUT, 4, "packing");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] longest;
@@ -2087,6 +2188,7 @@ module denc_tb;
       "reset_axi": test_reset_axi();
       "protocol": test_protocol();
       "backpressure": test_backpressure();
+      "packing": test_packing();
       "registers": test_registers();
       "runs": test_runs();
       default: fail($sformatf("unknown test '%s'", test_name));
