@@ -318,3 +318,13 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_twelfth_run.rst
+   * - thirteenth run: ``make signoff``'s steps from a clean checkout, both levels, with merge's room rule mended (``03c8969``)
+     - ``7b50f9c`` (flow of ``5defee5``)
+     - GDS of both levels; engine SIGNOFF PASS; slice SIGNOFF FAIL (27 passed; hold, and DRC ``tool:``)
+     - met (every mode and corner)
+     - 0
+     - -15.0 ps at FF (``u_stage_ctrl/queue[7]``, 8 endpoints), -5.6 ps at TT; +5.0 ps at SS
+     - 0 at global route
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_thirteenth_run.rst
