@@ -305,7 +305,9 @@ latest less the earliest arrival. On this layout the engines' mean trails the to
 25 ps), and the branch means spread 69.7 ps at SS and 64.5 ps at FF (target 40 ps). The eleventh run after
 the release (``5defee5``, runs/slice_eleventh_run.rst), which is not a release, meets every target: the top's
 mean insertion is 544.0 ps at SS and 342.1 ps at FF, the engines stand 18.0 and 15.9 ps from the top, and the
-branch means lie 24.1 and 12.9 ps apart.
+branch means lie 24.1 and 12.9 ps apart. The thirteenth run (``7b50f9c``, runs/slice_thirteenth_run.rst),
+not a release either, gives a mean insertion of 530.9 ps at SS and 329.6 ps at FF and branch means 28.5 and
+18.2 ps apart, but its engines stand 27.9 ps from the top at SS (22.9 ps at FF), over the 25 ps target.
 
 Port budgets
 ------------
@@ -526,12 +528,11 @@ engine 0, 1, 2 and 3 in turn, to ``scan_out[c]``. Each crossing into the next gr
 latch on the upstream group's clock, four to a chain, and adds no shift cycle. No chain returns from engine 3
 to the top. The scan flops have only QN, so data inverts at every flop. The reset synchronizers' stages are in
 no chain. Scan chains and shift stagger lists each chain's segments, length and latches (Slice chains, Engine
-chains) and each group's edge window at the registers (Edge windows at the registers). On the layout of the
-eleventh and twelfth runs (the same layout) the chains hold 987 to 992 flops, the flush of known data through
-every chain on the final netlists (``scripts/scan_flush.sh``) passes with exact lengths and polarity, and the
-smallest gap between groups is 1.716 ns at SS and 1.768 ns at FF. doc/scan_chains.csv and
-doc/scan_clocks.csv hold the same tables for a test program, written by ``scripts/stagger.sh`` in the
-twelfth run.
+chains) and each group's edge window at the registers (Edge windows at the registers). On the thirteenth run's layout the chains hold
+987 to 992 flops, the flush of known data through every chain on the final netlists
+(``scripts/scan_flush.sh``) passes with exact lengths and polarity, and the smallest gap between groups is
+1.666 ns at SS and 1.743 ns at FF. doc/scan_chains.csv and doc/scan_clocks.csv hold the same tables for a
+test program, written by ``scripts/stagger.sh`` in the thirteenth run.
 
 Estimates
 ---------
