@@ -139,7 +139,8 @@ script's commands on the same build.
   also ``queue[7]/SI`` -8.8 ps, ``u_clk_rst/u_axi_sync/sync_q[0]/D`` from ``axi_rst_n`` -2.2 ps and five
   ``u_slice_stats/count`` scan inputs from ``u_axil_regs/axi_rdata`` -2.0 to -0.2 ps. Setup is met in every
   mode at every corner. ``drc`` is open on its ``tool:`` row alone: 2,430 M4.W.3 markers in the deck's 279
-  windows, and no other rule fails; ``scripts/drc_markers.py`` places every one on a ``fakeram7_128x64`` pin
+  windows, and no other rule that the command judges fails (it leaves out 246,317 markers in 16 rules
+  that stock blocks break too); ``scripts/drc_markers.py`` places every one on a ``fakeram7_128x64`` pin
   shape (VDD 1,198, VSS 1,232). ``clocks`` passes: no clock pin over 60 ps at TT (worst 48.0 ps), no port
   register over 46.85 ps (worst 39.6 ps at SS). ``electrical`` passes (worst slew 297.4 ps at SS). IR drop
   ``func`` 1.314% VDD, 1.388% VSS; ``shift`` 1.313%, 1.388%. Mutants 28 of 30 and 19 of 20, the survivors 8,

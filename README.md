@@ -25,7 +25,7 @@ freeze. **The slice is not signed off.**
 with an empty build folder, 8 threads, which rebuilt both levels from their RTL with the flow of `5defee5`.
 **`denc_engine` SIGNOFF PASS**, 28 checks passed, with release 1.0's figures. **`denc_slice` SIGNOFF FAIL**,
 27 checks passed: `slack` failed on hold at TT and FF (-15.0 ps at FF, 8 endpoints at most in a mode,
-`u_stage_ctrl/queue[7]` the worst) and `drc` is open on its `tool:` row alone (M4.W.3, no other rule fails).
+`u_stage_ctrl/queue[7]` the worst) and `drc` is open on its `tool:` row alone (M4.W.3; no other judged rule fails).
 With the hold misses now rows of `signoff/pending`, the sign-off command on the same build (`--only
 parasitics,slack`) marks `slack` open; the whole run was not repeated. Of the project's own checks
 `clock_tree` (the top 27.9 ps after the engines at SS, target 25 ps) and `flat_timing` (the same hold miss,
@@ -63,7 +63,7 @@ and the bench's `packing` run.
 | Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | insertion 530.9 and 329.6 ps; **top and engines 27.9 ps apart at SS** (pending), 22.9 ps at FF; branches 28.5 and 18.2 ps apart | `scripts/clock_tree.sh`, thirteenth run |
 | Flat timing across both levels | no violation | setup met in every mode at both corners; **hold -15.0 ps at FF** (`u_stage_ctrl/queue[7]`) and -1 ps through the engine ports in `func` at FF (pending) | `scripts/flat_timing.sh`, thirteenth run |
 | Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, thirteenth run |
-| Slice DRC | no class beyond a stock block's | 2,430 M4.W.3 markers in the deck's 279 windows, every one on an engine memory's pin stripe (`tool:` row); no other rule fails | signoff `denc_slice`, `scripts/drc_markers.py`, thirteenth run |
+| Slice DRC | no class beyond a stock block's | 2,430 M4.W.3 markers in the deck's 279 windows, every one on an engine memory's pin stripe (`tool:` row); no other judged rule fails | signoff `denc_slice`, `scripts/drc_markers.py`, thirteenth run |
 | SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.8%) | `scripts/slvt_share.sh`, thirteenth run |
 | Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, thirteenth run |
 | Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, thirteenth run |
@@ -93,7 +93,8 @@ TT and FF, and the own checks `clock_tree` and `flat_timing`.
   engines through the flow's views, measured them 5.0 ps apart and left them within its 10 ps tolerance.
   Next: the engines' clock pins padded in the same ECO.
 - DRC, a `tool:` row (thirteenth run, signoff 1.6d): 2,430 M4.W.3 markers in the deck's 279 windows, as on
-  the ninth, eleventh and twelfth runs (3,126 on release 1.0), and no other rule fails. The slice's deck
+  the ninth, eleventh and twelfth runs (3,126 on release 1.0), and no other judged rule fails (the command leaves out 246,317 markers in 16
+  rules that stock blocks break too). The slice's deck
   draws the slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines,
   and `scripts/drc_markers.py` places every marker on a pin stripe of those memories, none off them
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a
