@@ -31,7 +31,7 @@ low_valid``, ``room = held < 256``. A word granted while another is in flight an
 joins that word in one beat or, when the word in flight is not taken, starts that beat itself, so one free
 beat serves both; a word granted while a low word waits starts a new beat, and one free beat is again enough.
 The form reads only registers, as before, so the engines' ``inst_valid`` stays out of the grant path. The
-other form that the fault's report tried (counting the beat being formed, ``pairs_next = any_transfer &
+other form considered (counting the beat being formed, ``pairs_next = any_transfer &
 ~low_valid``) brings ``inst_valid`` into the grant path through ``any_transfer``, and was not taken.
 
 A k-induction proof (SymbiYosys with Yices, depth 8) on a scratch copy of ``merge`` and ``out_fifo``, with
@@ -77,7 +77,7 @@ What the run does not show:
 - The 3,000-cycle stall was chosen from a probe that is not in the tree (FIFO full at edge 2,804, the
   engines' buffers full some 1,250 cycles before the reads start); the ports cannot show that the FIFO is
   full, so the bench only checks ``STATUS`` (four busy engines, output queued) before the reads.
-- The 17-word tail, within which an engine may have nothing waiting, was taken from the fault's report, not
+- The 17-word tail, within which an engine may have nothing waiting, was taken as given, not
   derived.
 - One read rate (one beat in 16 cycles), four pairs of equal length, no random timing.
 - It fails on an empty window, not on a window shorter than expected.
@@ -164,6 +164,6 @@ figures. With them, ``signoff run signoff/denc_slice.toml --only parasitics,slac
 a folder of its own, marks ``slack`` open; the whole run was not repeated. Next: a hold ECO on this routed
 database as a scripted stage, padding the engines' clock pins in the same step.
 
-``scripts/engine_inputs.sh`` and the review of the engines' inputs against flat timing with the hand-off
-views were not run on this layout.
+``scripts/engine_inputs.sh``, which reads the engines' inputs through the flow's and the hand-off's views,
+was not run on this layout.
 

@@ -76,6 +76,14 @@ and the bench's `packing` run.
 The slice's and the engine's IR maps (runs/images/ir), doc/scan_chains.rst and doc/scan_clocks.csv come from
 the thirteenth run.
 
+## Closed
+
+- `denc_engine` is signed off: SIGNOFF PASS in release 1.0 and again in the thirteenth run (`7b50f9c`).
+- Behind a slow consumer, merge fills both halves of each beat while the engines have words waiting
+  (`03c8969`; bench `packing`, 0 of 349 one-word beats, thirteenth run).
+- Of the slice's sign-off checks in the thirteenth run, every one passes but `slack` (hold at TT and FF) and
+  `drc` (the `tool:` row); of the project's own checks, every one but `clock_tree` and `flat_timing`.
+
 ## Open
 
 Every check that fails stands in `signoff/pending` with its figure: the slice's DRC `tool:` row, its hold at
