@@ -116,11 +116,14 @@ $(FLOW_DIR)/%/route.stamp: flow/route.tcl flow/clock.tcl flow/common.tcl $(SETTI
 $(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-# the slice's last setup misses are repaired on the routed database, then finished (flow/route_eco.sh)
-FINISH_denc_engine := $(OPENROAD) flow/finish.tcl
-FINISH_denc_slice := flow/route_eco.sh "$(OPENROAD)"
-ROUTE_ECO_denc_engine :=
-ROUTE_ECO_denc_slice := flow/route_eco.sh flow/route_eco.tcl flow/route_fix.tcl flow/clock_walk.tcl flow/sdc/denc_slice.sdc flow/settings/denc_slice/route_eco.tcl
+# repair on the routed database, measured after its route in every mode at every corner, then the finish
+# (flow/route_eco.sh); the slice's sessions read the engine's hand-off timing views, which its sign-off reads
+FINISH_denc_engine := flow/route_eco.sh "$(OPENROAD)"
+FINISH_denc_slice = HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_denc_slice)" HANDOFF_DIR=$(HANDOFF_DIR) flow/route_eco.sh "$(OPENROAD)"
+ROUTE_ECO := flow/route_eco.sh flow/route_eco.tcl flow/route_close.tcl flow/route_fix.tcl flow/clock_walk.tcl
+ROUTE_ECO_denc_engine := $(ROUTE_ECO) flow/sdc/denc_engine.sdc flow/settings/denc_engine/route_eco.tcl
+ROUTE_ECO_denc_slice = $(ROUTE_ECO) flow/sdc/denc_slice.sdc flow/settings/denc_slice/route_eco.tcl \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/denc_engine/denc_engine_$(corner).lib)
 $(FLOW_DIR)/%/final.stamp: flow/finish.tcl flow/gds.sh flow/clock.tcl flow/common.tcl $(SETTINGS_route) $(FLOW_DIR)/%/route.odb $$(GDS_$$*) $$(ROUTE_ECO_$$*) FORCE
 	$(stamp)
 $(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp

@@ -1,29 +1,57 @@
+# the closing rounds' sessions, one for each mode and corner that sign-off judges, listed for flow/route_eco.sh
+# without the tool
+if {$::env(PHASE) eq "list"} {
+  source flow/settings/$::env(LEVEL)/route_eco.tcl
+  puts [join [concat {*}[lmap mode $close_modes { lmap corner $close_corners { string cat ${mode}_$corner } }]]]
+  exit
+}
+
 source flow/common.tcl
 source flow/clock.tcl
 source flow/clock_walk.tcl
 source flow/settings/$level/route_eco.tcl
 
 # setup repair on the routed database by threshold flavor alone, one step of route_eco_steps at a time,
-# then two sessions that measure the result; a swap keeps every pin and wire in place, so nothing is
+# then closing rounds that measure the result; a swap keeps every pin and wire in place, so nothing is
 # routed again, and a fix step (flow/route_fix.tcl) adds and resizes cells and routes the changed nets
 # again. Extraction drops the detailed router's patches from the database, so each step runs as two
-# sessions: PHASE extract writes the parasitics (and reports, for a report step), PHASE edit reads them
-# on a database that was never extracted and writes it; the extract phase exits with 4 for a report step
-# and with 3 past the last session
+# sessions: PHASE extract writes the parasitics, PHASE edit reads them on a database that was never
+# extracted and writes it; the extract phase exits with 3 past the last step.
+# A closing round extracts the last step's database, PHASE measure times it in one mode at one corner a
+# session, as sign-off does, and writes the hold endpoints under close_hold_floor and the clock balance; its
+# edit phase repairs them as a fix step of close_fix_mode at close_fix_corner, or exits with 3 where nothing
+# missed or the rounds have run out. Every step judges its new nets on estimates, clock-pin buffers ahead
+# of hold cells among them, so only a measurement after their route shows what sign-off sees
 set index $::env(STEP)
 set phase $::env(PHASE)
-set sessions [concat $route_eco_steps {{report func slow} {report merged fast}}]
-if {$index >= [llength $sessions]} { exit 3 }
-lassign [lindex $sessions $index] kind step_mode corner step_actions
-if {$kind ni {fix swap report}} { error "unknown step $kind in route_eco_steps" }
-# a fix step names its repairs as its fourth field
-set actions $step_actions
-if {$kind eq "fix" && ![llength $actions]} { error "fix step $index names no repairs" }
-
+set steps [llength $route_eco_steps]
+set round [expr {$index - $steps}]
+if {$round >= 0 && ![info exists ::env(CLOSE)]} { exit 3 }
+if {$round < 0} {
+  lassign [lindex $route_eco_steps $index] kind step_mode corner step_actions
+  if {$kind ni {fix swap}} { error "unknown step $kind in route_eco_steps" }
+  set actions $step_actions
+  if {$kind eq "fix" && ![llength $actions]} { error "fix step $index names no repairs" }
+} else {
+  set kind close
+  set step_mode $close_fix_mode
+  set corner $close_fix_corner
+  set actions {}
+  if {$phase eq "measure"} {
+    lassign [split $::env(SESSION) _] step_mode corner
+  }
+}
 set eco_dir $out/eco
 file mkdir $eco_dir
-set steps [llength $route_eco_steps]
-set input [expr {min($index, $steps) == 0 ? "$out/route.odb" : "$eco_dir/route_eco_[expr {min($index, $steps) - 1}].odb"}]
+set input [expr {$index == 0 ? "$out/route.odb" : "$eco_dir/route_eco_[expr {$index - 1}].odb"}]
+
+# a closing round's edit phase first reads what its sessions measured, and repairs only where they missed
+if {$kind eq "close"} {
+  source flow/route_close.tcl
+  if {$phase eq "edit"} {
+    set actions [close_actions]
+  }
+}
 read_db $input
 # the swap session also loads the corners of swap_hold_guard, so that a cell keeps its flavor when its hold
 # slack at any of them is short; every other session loads its own corner alone, since with several
@@ -31,7 +59,7 @@ read_db $input
 # ('signoff help closing'), which showed a fix session hold misses of -400 ps that sign-off does not have
 set corners [expr {$phase eq "edit" && $kind eq "swap" ? [lsort -unique [concat $corner [dict keys $swap_hold_guard]]] : $corner}]
 # a fix step whose repairs include hold at the endpoints also loads the corner whose setup slack guards it
-if {$phase eq "edit" && $kind eq "fix" && "pin_hold" in $actions} {
+if {$phase eq "edit" && $kind in {fix close} && ("pin_hold" in $actions || "listed_hold" in $actions)} {
   set corners [lsort -unique [list $corner $fix_pin_hold_setup_corner]]
 }
 read_libraries $corners
@@ -68,15 +96,14 @@ if {$phase eq "extract"} {
   report_worst_slack -max >> $report
   report_worst_slack -min >> $report
   report_check_types -max_slew -max_capacitance -violators >> $report
-  if {$kind eq "report"} {
-    report_checks -path_delay max -group_path_count 20 -format end >> $report
-    report_checks -path_delay min -group_path_count 20 -format end >> $report
-    exit 4
-  }
   exit
 }
-if {$phase ne "edit" || $kind eq "report"} { error "phase $phase of a $kind step" }
-if {$kind eq "fix"} {
+if {$phase eq "measure"} {
+  close_measure
+  exit
+}
+if {$phase ne "edit"} { error "phase $phase of a $kind step" }
+if {$kind in {fix close}} {
   source flow/route_fix.tcl
   write_db $eco_dir/route_eco_$index.odb
   exit

@@ -1,7 +1,7 @@
 # repair with new and resized cells on the routed database, sourced by flow/route_eco.tcl for a fix step:
 # the repairs that the step names (actions, set by flow/route_eco.tcl: the top's clock branches against each
 # other and the engines' against the top's, port registers against their clock's mean, clock-pin slew, slew
-# and load, hold), then the nets that the edits changed are routed again, globally by the incremental router
+# and load, hold, and a closing round's measured hold endpoints), then the nets that the edits changed are routed again, globally by the incremental router
 # and in detail, while every other net keeps its wires. The session has read the database, which was never
 # extracted, the libraries of the step's corner alone and the step's constraints, and it reads the extracted
 # parasitics itself.
@@ -786,6 +786,44 @@ proc fix_pin_hold {hold_corner setup_corner margin guard cells skip_clocks cover
   return $count
 }
 
+# hold at the endpoints that a closing round's sessions measured under the floor, in whichever mode and at
+# whichever corner: each gets the smallest delay cell that covers what is missing up to the margin, by its
+# delay at FF, which is the smallest of the corners' (the session's own repair leaves out the clocks generated
+# at a gate and sees the merged mode alone)
+proc fix_listed_hold {listed setup_corner margin guard cells cover} {
+  set count 0
+  set left 0
+  dict for {name slack} $listed {
+    set pin [sta::find_pin $name]
+    set iterm [expr {$pin eq "NULL" || $pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      puts "route fix: listed hold cannot pad $name ([format %.1f $slack] ps)"
+      incr left
+      continue
+    }
+    set need [expr {($margin - $slack) * $cover}]
+    set setup [endpoint_setup_slack $pin $setup_corner]
+    set choice ""
+    foreach cell $cells {
+      lassign $cell master hold_delay setup_delay
+      if {$setup - $setup_delay < $guard} break
+      set choice $cell
+      if {$hold_delay >= $need} break
+    }
+    if {$choice eq ""} {
+      puts "route fix: listed hold left $name, hold [format %.1f $slack] ps, setup [format %.1f $setup] ps at\
+        $setup_corner"
+      incr left
+      continue
+    }
+    pad_clock_pin $iterm [lindex $choice 0] holdlist${::index}_[incr count]_[string map {/ _ [ _ ] _} $name] SIGNAL
+    puts "route fix: listed hold $name, [format %.1f $slack] ps, [lindex $choice 0]"
+  }
+  if {$count} { read_balance_spef }
+  puts "route fix: listed hold, $count cells, $left endpoints left"
+  return $count
+}
+
 # the clock's slew, the balance, the port registers and the signals' slew, each judged on the extracted
 # wires with the nets that the ones before changed estimated; the signals' slew changes no net that the
 # others read, and its new nets are estimated after it
@@ -803,6 +841,8 @@ if {"clock" in $actions} {
 }
 if {"balance" in $actions} {
   set balance_buffers [fix_branch_balance $fix_balance_tolerance $fix_balance_buffer]
+}
+if {"balance" in $actions || "engines" in $actions} {
   incr balance_buffers [fix_block_balance $fix_balance_tolerance $fix_balance_buffer]
 }
 # registers on port paths whose leaf is far from their clock's mean on the extracted wires move to a leaf of
@@ -828,8 +868,12 @@ if {"latches" in $actions} {
   set latch_cells [fix_latch_stagger $fix_latch_tolerance $fix_latch_cell]
 }
 set hold_cells 0
+if {"listed_hold" in $actions} {
+  set hold_cells [fix_listed_hold $close_hold_list $fix_pin_hold_setup_corner $fix_hold_margin $fix_pin_hold_guard \
+    $fix_hold_cells $fix_pin_hold_cover]
+}
 if {"pin_hold" in $actions} {
-  set hold_cells [fix_pin_hold $corner $fix_pin_hold_setup_corner $fix_hold_margin $fix_pin_hold_guard \
+  incr hold_cells [fix_pin_hold $corner $fix_pin_hold_setup_corner $fix_hold_margin $fix_pin_hold_guard \
     $fix_hold_cells $fix_pin_hold_skip_clocks $fix_pin_hold_cover $fix_pin_hold_skip_inputs]
 }
 if {"hold" in $actions} {

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 odb=${ODB:-build/flow/denc_slice/final.odb}
 spef_dir=${SPEF_DIR:-build/signoff/denc_slice/parasitics}
-engine_views=${ENGINE_VIEWS:-build/flow/denc_engine/views}
+engine_views=${ENGINE_VIEWS:-build/handoff/denc_engine}
 out=${OUT:-build/own_sta/clock_tree.txt}
 folder=${CLOCK_TREE_DIR:-build/own_sta/clock_tree}
 session_limit=${SESSION_TIMEOUT:-1800}

@@ -18,7 +18,8 @@ set route_eco_steps {
 # clock-pin slew and the tree's own slew (clock), the top's branches against each other and the engines
 # against the top on the extracted wires (balance), port registers against their clock's mean (ports), slew
 # on the extracted wires (signal), slew, load and fanout on placement estimates (design), the engines'
-# lockup latches against their engine's registers (latches) and hold at the endpoints (pin_hold). On the
+# lockup latches against their engine's registers (latches) and hold at the endpoints (pin_hold); a closing
+# round also names the engines against the top alone (engines) and the endpoints that it measured (listed_hold). On the
 # seventh routed slice the resizer's hold repair in a fix step put 109 BUFx2 on the fabric inputs, whose
 # routed wires took func setup at SS to -379 ps (runs/slice_route_eco.rst, seventh run), so hold here is the
 # step's own delay cells
@@ -104,3 +105,18 @@ set fix_clock_cluster_reach 30
 # up to its gate at the fast corner too, which can only make the guard keep more cells than it needs to;
 # its 8 ps are what the hold repairs' 10 ps margin leaves after the small delay that a swap takes off
 set swap_hold_guard {slow 20 fast 8}
+
+# closing rounds after the last step: every mode at every corner that sign-off judges, a session each. An
+# endpoint under the floor (ps) at any of them, or the top's mean clock arrival further than the limit (ps)
+# from the engines' at SS or FF, calls for a repair round, at most close_rounds of them. The floor leaves
+# flat timing across the levels, which reads a few ps worse through the engines' ports than their views do,
+# its margin; the limit stays 5 ps inside the specification's 25 ps
+set close_modes {func shift capture}
+set close_corners {slow typical fast}
+set close_hold_floor 5
+set close_balance_corners {slow fast}
+set close_balance_limit 20
+set close_rounds 2
+set close_fix_mode merged
+set close_fix_corner fast
+set close_fix_actions {pin_hold}
