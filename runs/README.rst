@@ -328,3 +328,13 @@ from global routing on.
      - 0 (router)
      - 476.17 x 284.04
      - slice_thirteenth_run.rst
+   * - fourteenth run: ``make signoff`` with the routed repair's closing rounds, the slice's routed repair on the thirteenth run's route
+     - ``4b72756``
+     - GDS of both levels; engine SIGNOFF PASS; slice SIGNOFF OPEN (28 passed; DRC ``tool:`` row) once the cleared pending rows were removed
+     - met (every mode and corner)
+     - 0
+     - +5.1 ps at FF (``shift``, ``capture``), +10.3 ps ``func``; +14.6 ps at TT; +18.5 ps at SS
+     - 0 at global route
+     - 0 (router)
+     - 476.17 x 284.04
+     - slice_fourteenth_run.rst

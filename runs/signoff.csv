@@ -35,16 +35,16 @@ denc_slice,bench_shift_end_ns,4056.64
 denc_slice,bench_shift_start_ns,47.641
 denc_slice,bench_window_end_ns,2020.64
 denc_slice,bench_window_start_ns,1630.85
-denc_slice,cell_area_um2,2360.87
+denc_slice,cell_area_um2,2363.48
 denc_slice,core_area_um2,135252
 denc_slice,die_area_um2,136899
 denc_slice,excepted_endpoints,2249
 denc_slice,exceptions,14
-denc_slice,hold_slack_ns,-0.015012
+denc_slice,hold_slack_ns,0.005084
 denc_slice,max_delays_ns,0.937
 denc_slice,period_ns,0.937
-denc_slice,power_mw,297.328
+denc_slice,power_mw,297.344
 denc_slice,setup_slack_ns,0
 denc_slice,synth_cells,8598
 denc_slice,timed_endpoints,19208
-denc_slice,wire_length_um,533329
+denc_slice,wire_length_um,533238
