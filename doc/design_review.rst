@@ -406,7 +406,8 @@ not been made.
        twelfth run's whole sign-off of the slice (the eleventh run's layout) passes every check but the DRC
        ``tool:`` row (runs/slice_twelfth_run.rst), and at SS in ``func`` the engines' inputs read setup +34.2 ps at worst
        (``u_engine0/inst_ready`` at a 125.7 ps edge; flat timing +37.0 ps; the flow's views +101.7 ps) and
-       hold +173.6 ps (the flow's views +168.8 ps). Open: the flow's own engine views, which every slice
-       stage reads and whose repair therefore sees the engines' inputs more kindly than sign-off, take the
-       same method when the slice is next rebuilt from its floorplan.
+       hold +173.6 ps (the flow's views +168.8 ps). The slice's routed repair reads the hand-off views too
+       (``4b72756``, runs/slice_fourteenth_run.rst). Open: the flow's own engine views, which the slice's
+       stages up to global route read and whose repair therefore sees the engines' inputs more kindly than
+       sign-off, take the same method when the slice is next rebuilt from its floorplan.
      - ``scripts/flat_timing.sh``, ``scripts/engine_inputs.sh``

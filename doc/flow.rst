@@ -479,14 +479,31 @@ sets no steps and runs only the last session.
 Repair on the routed database
 -----------------------------
 
-At the slice the routed database is repaired once more before the finish (``flow/route_eco.sh``). Each step
+Both levels repair the routed database before the finish (``flow/route_eco.sh``). At the slice each step
 of ``route_eco_steps`` (``flow/settings/denc_slice/route_eco.tcl``) runs in two sessions. The first extracts
 the routed wires with OpenRCX and the kit's rules, which read the worst setup path of ``166e6a2`` at
 -147.82 ps where the sign-off gave -147.8 ps, and writes them as a SPEF. Extraction drops the detailed
 router's patches from the database, so the second session reads that SPEF on a database that was never
-extracted, repairs it and writes it. Two more sessions extract the last step's result again and report it
-in ``func`` at SS and in the merged mode at FF (``reports/route_eco_*``). The finish then runs on the last
-step's database.
+extracted, repairs it and writes it. The engine sets no steps.
+
+Closing rounds then measure the last step's routed result at both levels. Every step judges the nets it
+makes on estimates, so only a measurement after their route shows what sign-off sees. A round extracts the
+database again and times it in ``func``, ``shift`` and ``capture`` at SS, TT and FF, one mode at one corner a
+session as sign-off does, three sessions side by side (``reports/route_eco_N_close_MODE_CORNER.txt``). Each
+session lists the endpoints under ``close_hold_floor`` (5 ps) of hold, and in ``func`` at SS and FF the mean
+clock arrival at the top's registers and memories against the engines' registers, counted as in
+``scripts/clock_tree.sh``. Where an endpoint is under the floor, or the top and the engines lie more than
+``close_balance_limit`` (20 ps) apart, the round's edit session repairs it as a fix step of the merged mode
+at FF (``func`` at the engine), with ``engines``, ``listed_hold`` and ``pin_hold`` below, and the next round measures its route
+again. Without a miss, or after ``close_rounds`` repair rounds (2 at the
+slice, 1 at the engine), the round lists what it found
+(``reports/route_eco_N_close.txt``) and the finish runs on the last database. The floor leaves room for flat
+timing across the levels, which reads hold through the engines' ports a few ps worse than their views do.
+In the fourteenth run the engine's first round found nothing, and its final database is the routed one
+filled.
+
+At the slice every session of this stage reads the engine's hand-off timing views (``build/handoff``), whose
+setup and hold follow the input edge and carry the engine's derates, as the slice's sign-off reads them.
 
 Every session reads the extracted wires before its constraints and again after them, as sign-off does. The
 SDC chooses the port budgets' reference register (the one nearest the mean clock arrival) when it is read,
@@ -518,7 +535,13 @@ pins, then makes the repairs that the step names, in this order:
 - ``balance``: on the extracted wires at SS, each branch head (a gate's clock pin, or the buffer of a free
   branch) whose registers' mean arrival is more than ``fix_balance_tolerance`` (10 ps) ahead of the latest
   branch gets a BUFx4 ahead of it, one a round, and comes out again when it overshoots; then the engines'
-  clock pins or the root mux's input, whichever side is early, the same way (design review C17);
+  clock pins or the root mux's input, whichever side is early, the same way (design review C17). An engine's
+  registers count from its clock pin's arrival midway between early and late, as the top's do, plus the mean
+  of its view's shortest and longest tree path; the late arrival alone carries the 5% derate. ``engines``
+  does the second part alone;
+- ``listed_hold``: each endpoint that a closing round measured under the floor, in whichever mode and at
+  whichever corner, gets the smallest of ``fix_hold_cells`` whose delay at FF covers 1.3 times what is
+  missing up to ``fix_hold_margin``, with the setup guard of ``pin_hold``;
 - ``ports``: registers on port paths whose leaf is far from their clock's mean move to a leaf of the same
   branch near it (``fix_port_alignment``);
 - ``signal``: at SS, on the extracted wires, each net with a pin over ``fix_signal_slew_limit`` (290 ps)

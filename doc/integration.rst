@@ -305,9 +305,9 @@ latest less the earliest arrival. On this layout the engines' mean trails the to
 25 ps), and the branch means spread 69.7 ps at SS and 64.5 ps at FF (target 40 ps). The eleventh run after
 the release (``5defee5``, runs/slice_eleventh_run.rst), which is not a release, meets every target: the top's
 mean insertion is 544.0 ps at SS and 342.1 ps at FF, the engines stand 18.0 and 15.9 ps from the top, and the
-branch means lie 24.1 and 12.9 ps apart. The thirteenth run (``7b50f9c``, runs/slice_thirteenth_run.rst),
-not a release either, gives a mean insertion of 530.9 ps at SS and 329.6 ps at FF and branch means 28.5 and
-18.2 ps apart, but its engines stand 27.9 ps from the top at SS (22.9 ps at FF), over the 25 ps target.
+branch means lie 24.1 and 12.9 ps apart. The fourteenth run (``4b72756``, runs/slice_fourteenth_run.rst),
+not a release either, gives a mean insertion of 529.2 ps at SS and 328.3 ps at FF, engines 1.5 and 7.5 ps
+from the top, and branch means 26.1 and 18.1 ps apart.
 
 Port budgets
 ------------
@@ -528,11 +528,11 @@ engine 0, 1, 2 and 3 in turn, to ``scan_out[c]``. Each crossing into the next gr
 latch on the upstream group's clock, four to a chain, and adds no shift cycle. No chain returns from engine 3
 to the top. The scan flops have only QN, so data inverts at every flop. The reset synchronizers' stages are in
 no chain. Scan chains and shift stagger lists each chain's segments, length and latches (Slice chains, Engine
-chains) and each group's edge window at the registers (Edge windows at the registers). On the thirteenth run's layout the chains hold
+chains) and each group's edge window at the registers (Edge windows at the registers). On the fourteenth run's layout the chains hold
 987 to 992 flops, the flush of known data through every chain on the final netlists
 (``scripts/scan_flush.sh``) passes with exact lengths and polarity, and the smallest gap between groups is
-1.666 ns at SS and 1.743 ns at FF. doc/scan_chains.csv and doc/scan_clocks.csv hold the same tables for a
-test program, written by ``scripts/stagger.sh`` in the thirteenth run.
+1.662 ns at SS and 1.740 ns at FF. doc/scan_chains.csv and doc/scan_clocks.csv hold the same tables for a
+test program, written by ``scripts/stagger.sh`` in the fourteenth run.
 
 Estimates
 ---------
@@ -566,4 +566,5 @@ The slice of release 1.0 is not signed off. Each open miss stands in ``signoff/p
 For integration this means: hold at the slice's fast corner is short by up to 33 ps in ``func`` and 71 ps in
 the test modes, two clock-tree pins are 12 ps over the slew limit, and the shift stagger inside the slice is
 1.477 ns where 1.5 ns is specified. The engine is signed off at the outline of RTL freeze, under the release
-bars in release 1.0.
+bars in release 1.0. On main after the fourteenth run (``4b72756``), which is not a release, the slice's
+only pending row is the DRC ``tool:`` row (``denc_slice:drc:rule/M4.W.3``).

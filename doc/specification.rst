@@ -422,7 +422,8 @@ engine-to-engine) path, and common path pessimism removal takes it out of them.
      - at most 60 ps at TT
      -
 
-The project's clock script (``scripts/clock_tree.sh``) measures these figures on the routed layout.
+The project's clock script (``scripts/clock_tree.sh``) measures these figures on the routed layout, with the
+engines' insertion from their hand-off timing views, which sign-off reads.
 
 Resets
 ------

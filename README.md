@@ -7,13 +7,13 @@ hardened copy/add encoder engines (`denc_engine`, nine 128x64 SRAMs each) sit on
 registers), in the ASAP7 kit at 1.067 GHz with staggered-shift scan. The chip holds four slices.
 
 
-<img src="runs/images/slice_thirteenth_run.png" width="640" alt="routed slice of the thirteenth run: four engines with their nine memories each in a row over the staging and output memories">
+<img src="runs/images/slice_fourteenth_run.png" width="640" alt="routed slice of the fourteenth run: four engines with their nine memories each in a row over the staging and output memories">
 
 **Release 1.0 is commit `3de542e`** (runs/release_1_0.rst: a clean checkout, 8 threads). `denc_engine` is
 signed off: its run under the sign-off command's release bars ends SIGNOFF PASS. In release 1.0 **`denc_slice`
 is not signed off**: its recorded run ends SIGNOFF OPEN and its release run SIGNOFF FAIL (26 checks passed),
 every miss being an item of `signoff/pending` as it then stood. The release goes out from that run's routed
-slice. The table below holds the thirteenth run's figures, each row naming its run.
+slice. The table below holds the fourteenth run's figures, each row naming its run.
 
 **Status.** RTL is frozen at `d6aa459`, with two changes since: the eight flops of `u_emit.literal[27]`,
 which only ever loaded zero, went with the engine's rebuild (`39d652e`); and `merge`'s room rule leaves the
@@ -21,103 +21,101 @@ word in flight out of its count, so that behind a slow consumer a second word jo
 (`03c8969`; the bench's `packing` run fails without it). The engine is signed off at the outline of RTL
 freeze. **The slice is not signed off.**
 
-**The thirteenth run** (runs/slice_thirteenth_run.rst): `make signoff`'s steps on a fresh clone of `7b50f9c`
-with an empty build folder, 8 threads, which rebuilt both levels from their RTL with the flow of `5defee5`.
-**`denc_engine` SIGNOFF PASS**, 28 checks passed, with release 1.0's figures. **`denc_slice` SIGNOFF FAIL**,
-27 checks passed: `slack` failed on hold at TT and FF (-15.0 ps at FF, 8 endpoints at most in a mode,
-`u_stage_ctrl/queue[7]` the worst) and `drc` is open on its `tool:` row alone (M4.W.3; no other judged rule fails).
-With the hold misses now rows of `signoff/pending`, the sign-off command on the same build (`--only
-parasitics,slack`) marks `slack` open; the whole run was not repeated. Of the project's own checks
-`clock_tree` (the top 27.9 ps after the engines at SS, target 25 ps) and `flat_timing` (the same hold miss,
-and -1 ps through the engine ports) fail; every other one passes. The script stopped when it started the
-DRC marker check, since it was run without make, which sets `PLATFORM_DIR`; that check and `make handoff`
-were run by hand with its commands, on the same build: the markers all lie on engine memory pins, and
-`make handoff` wrote both levels' views and read each back with the tool that consumes it (the slice: GDS
-and LEF of 478.332 x 286.200 um, 690 signal pins, Liberty and SPEF at three corners, an SDC for each mode);
-they are build results, not files of the repository.
+**The fourteenth run** (runs/slice_fourteenth_run.rst): `make signoff` at `4b72756`, 8 threads, in the
+thirteenth run's build folder. Its one change is to the flow: the routed repair of both levels ends with
+closing rounds that time every mode at SS, TT and FF after the last route, as sign-off does, and repair hold
+endpoints under 5 ps and an engine-to-top clock balance over 20 ps; the engines' balance counts their clock
+pins midway between early and late; the slice's routed repair reads the engine's hand-off views. The engine
+came out byte for byte as before and the slice's routed repair and finish ran again on the thirteenth run's
+route. **`denc_engine` SIGNOFF PASS**, 28 checks passed, with release 1.0's figures. The slice's sign-off
+inside `make signoff` failed only on the six hold rows of `signoff/pending` under which nothing failed any
+more; with them removed, the slice's whole sign-off on the same build gave **`denc_slice` SIGNOFF OPEN**, 28
+checks passed, open only on the DRC `tool:` row (M4.W.3; no other judged rule fails). Hold is met in every
+mode at SS, TT and FF, the worst +5.1 ps at FF. Every one of the project's own checks passes, `clock_tree`
+and `flat_timing` among them.
 
-Main's flow is the eleventh run's (`5defee5`); the commits after it add the runs' records, documents,
-pending rows, the hand-off's timing views, the slice's sign-off configuration, the RTL change of `03c8969`
-and the bench's `packing` run.
+Main's flow is the fourteenth run's (`4b72756`); the commits after it add the run's record, documents and
+pending rows. No ECO script or metal-change patch stands in the tree: the closing rounds are a stage of the
+flow, and the thirteenth run's layout is not patched.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| No-match throughput | over 3.2 target bytes a cycle | 3.407 | bench `nomatch`, release 1.0 and thirteenth run |
-| No-match pair from dispatch | at most 5,000 cycles | 4,803 | bench `nomatch` (`PAIR_CYCLES_MAX`), release 1.0 and thirteenth run |
-| All four engines extending | asserted through the workload window | 416 cycles | bench `workload`, release 1.0 and thirteenth run |
-| Two words a beat behind a slow consumer | a NOP only when one word is ready | 0 of 349 beats with one word while all four engines wait (699 of 699 before `03c8969`) | bench `packing`, thirteenth run |
-| Cells after synthesis | engine about 30,000, top logic about 8,600 (planned after the first synthesis) | engine 29,733 at `EXTEND_BYTES` 8, top logic 8,598 | synthesis, thirteenth run |
-| Engine die | at most 15,455 um2 (outline at RTL freeze) | 110.92 x 139.32 um, 15,453 um2 | signoff `denc_engine`, release 1.0 and thirteenth run |
-| Engine timing, three modes, SS and FF | no violation | setup +7.8 ps (`func` SS), hold +12.6 ps (`func` and `shift` FF) | signoff `denc_engine`, release 1.0 and thirteenth run |
-| Engine DRC, LVS trace, routing, equivalence | clean | 0 markers, 0 opens or shorts, 5,403 of 5,403 registers proved | signoff `denc_engine`, release 1.0 and thirteenth run |
-| Engine slew | 320 ps | worst 280.9 ps (SS) | signoff `denc_engine`, release 1.0 and thirteenth run |
-| Engine static IR drop | 0.4% | `func` 0.334% VDD, 0.372% VSS; `shift` 0.135%, 0.120% | signoff `denc_engine`, release 1.0 and thirteenth run |
-| Engine power | | `func` 61.62 mW | signoff `denc_engine`, release 1.0 and thirteenth run |
+| No-match throughput | over 3.2 target bytes a cycle | 3.407 | bench `nomatch`, release 1.0 and fourteenth run |
+| No-match pair from dispatch | at most 5,000 cycles | 4,803 | bench `nomatch` (`PAIR_CYCLES_MAX`), release 1.0 and fourteenth run |
+| All four engines extending | asserted through the workload window | 416 cycles | bench `workload`, release 1.0 and fourteenth run |
+| Two words a beat behind a slow consumer | a NOP only when one word is ready | 0 of 349 beats with one word while all four engines wait (699 of 699 before `03c8969`) | bench `packing`, fourteenth run |
+| Cells after synthesis | engine about 30,000, top logic about 8,600 (planned after the first synthesis) | engine 29,733 at `EXTEND_BYTES` 8, top logic 8,598 | synthesis, thirteenth run (not repeated in the fourteenth) |
+| Engine die | at most 15,455 um2 (outline at RTL freeze) | 110.92 x 139.32 um, 15,453 um2 | signoff `denc_engine`, release 1.0 and fourteenth run |
+| Engine timing, three modes, SS and FF | no violation | setup +7.8 ps (`func` SS), hold +12.6 ps (`func` and `shift` FF) | signoff `denc_engine`, release 1.0 and fourteenth run |
+| Engine DRC, LVS trace, routing, equivalence | clean | 0 markers, 0 opens or shorts, 5,403 of 5,403 registers proved | signoff `denc_engine`, release 1.0 and fourteenth run |
+| Engine slew | 320 ps | worst 280.9 ps (SS) | signoff `denc_engine`, release 1.0 and fourteenth run |
+| Engine static IR drop | 0.4% | `func` 0.334% VDD, 0.372% VSS; `shift` 0.135%, 0.120% | signoff `denc_engine`, release 1.0 and fourteenth run |
+| Engine power | | `func` 61.62 mW | signoff `denc_engine`, release 1.0 and fourteenth run |
 | Engine utilization | 54% at freeze | 56.4% (cells and macros over the core, after the tree and repair; `39d652e`) | signoff `denc_engine`, `39d652e` |
-| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, thirteenth run |
-| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, thirteenth run |
-| Slice timing, SS and FF | no violation | setup met in every mode and corner; **hold missed at TT and FF** (pending): -5.6 ps at TT and -15.0 ps at FF in every mode at `u_stage_ctrl/queue[7]`, 8 endpoints at FF in `shift` and `capture`; +5.0 ps at SS | signoff `denc_slice`, thirteenth run |
-| Slice slew and load | 320 ps at every pin, the engines' inputs included | every pin within, worst 297.4 ps (SS), no load over its limit | signoff `denc_slice`, thirteenth run |
-| Clock-pin slew | 60 ps at TT | none over, worst 48.0 ps (`u_merge/waiting[3]`) | signoff `denc_slice`, thirteenth run (`clocks`) |
-| Port registers against their clock's mean | 46.85 ps | none of 545 over at SS, TT or FF; worst 39.6 ps at SS (`u_stage_ctrl/slot_free[2]`, early), 25.1 ps at TT | signoff `denc_slice`, thirteenth run (`clocks`) |
-| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | insertion 530.9 and 329.6 ps; **top and engines 27.9 ps apart at SS** (pending), 22.9 ps at FF; branches 28.5 and 18.2 ps apart | `scripts/clock_tree.sh`, thirteenth run |
-| Flat timing across both levels | no violation | setup met in every mode at both corners; **hold -15.0 ps at FF** (`u_stage_ctrl/queue[7]`) and -1 ps through the engine ports in `func` at FF (pending) | `scripts/flat_timing.sh`, thirteenth run |
-| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, thirteenth run |
-| Slice DRC | no class beyond a stock block's | 2,430 M4.W.3 markers in the deck's 279 windows, every one on an engine memory's pin stripe (`tool:` row); no other judged rule fails | signoff `denc_slice`, `scripts/drc_markers.py`, thirteenth run |
-| SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.8%) | `scripts/slvt_share.sh`, thirteenth run |
-| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, thirteenth run |
-| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, thirteenth run |
-| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.666 ns (SS) and 1.743 ns (FF), both top to eng0, every register counted (release 1.0 measured the same way: 1.454 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, thirteenth run |
-| Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, thirteenth run |
-| Idle ratio | at most 15% | 7.79% (release 1.0: 8.10%) | `scripts/idle_ratio.sh`, thirteenth run |
-| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, thirteenth run |
-| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20; slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants`, thirteenth run |
+| Slice die | at most 137,750 um2 | 478.33 x 286.20 um, 136,899 um2 | signoff `denc_slice`, fourteenth run |
+| Channels between engines | at most 12 um | 10.81 um | `scripts/level_figures.sh`, fourteenth run |
+| Slice timing, SS and FF | no violation | setup met in every mode and corner (+24.9 ps `func` FF); hold +5.1 ps at FF (`shift`, `capture`; +10.3 ps `func`), +14.6 ps at TT, +18.5 ps at SS | signoff `denc_slice`, fourteenth run |
+| Slice slew and load | 320 ps at every pin, the engines' inputs included | every pin within, worst 308.6 ps (SS, `u_merge/_1430_/A2`; 297.4 ps in the thirteenth run), no load over its limit | signoff `denc_slice`, fourteenth run |
+| Clock-pin slew | 60 ps at TT | none over, worst 47.8 ps (`u_merge/waiting[3]`) | signoff `denc_slice`, fourteenth run (`clocks`) |
+| Port registers against their clock's mean | 46.85 ps | none of 545 over at SS, TT or FF; worst 36.9 ps at SS (`u_stage_ctrl/slot_free[2]`, early), 23.5 ps at TT | signoff `denc_slice`, fourteenth run (`clocks`) |
+| Slice clock tree | insertion at most 550 ps SS, 350 ps FF; top and engines within 25 ps; branches within 40 ps | insertion 529.2 and 328.3 ps; top and engines 1.5 ps apart at SS, 7.5 ps at FF; branches 26.1 and 18.1 ps apart | `scripts/clock_tree.sh`, fourteenth run |
+| Flat timing across both levels | no violation | setup met in every mode at both corners (+52 ps through the engine ports at SS); hold +5 ps at FF (`shift`, `capture`), +10 ps in `func`, +12 ps through the engine ports | `scripts/flat_timing.sh`, fourteenth run |
+| Slice routing, LVS trace | clean | 0 router markers, no open or short | signoff `denc_slice`, fourteenth run |
+| Slice DRC | no class beyond a stock block's | 2,430 M4.W.3 markers in the deck's 279 windows, every one on an engine memory's pin stripe (`tool:` row); no other judged rule fails | signoff `denc_slice`, `scripts/drc_markers.py`, fourteenth run |
+| SLVT share | at most 35% | slice with four engines 0.2% of cells (top logic 1.8%) | `scripts/slvt_share.sh`, fourteenth run |
+| Scan chains | at most 1,200 flops, within 2% | 24 chains of 987 to 992 flops | `scripts/scan_flush.sh`, fourteenth run |
+| Scan flush on the final netlists | every chain | engine 24 chains of 225 and 226 flops, slice 24 chains of 987 to 992, lengths and polarity exact | `scripts/scan_flush.sh`, fourteenth run |
+| Shift stagger at the registers | group edges at least 1.5 ns apart | smallest gap 1.662 ns (SS) and 1.740 ns (FF), both top to eng0, every register counted (thirteenth run 1.666 and 1.743 ns; release 1.0 measured the same way: 1.454 ns) | `scripts/stagger.sh`, doc/scan_chains.rst, fourteenth run |
+| Four-state reset | no unknown control output | none in the 200 cycles after a reset of 16 cycles | `scripts/xcheck.sh`, fourteenth run |
+| Idle ratio | at most 15% | 7.81% (thirteenth run 7.79%, release 1.0 8.10%) | `scripts/idle_ratio.sh`, fourteenth run |
+| Slice static IR drop | 2.0% (its share of the supply at peak) | `func` 1.314% VDD, 1.388% VSS; `shift` 1.313%, 1.388% | signoff `denc_slice`, fourteenth run |
+| Mutants | 85% of 30, 70% of 20 in control | engine 29 of 30 and 15 of 20; slice 28 of 30 and 19 of 20 (survivors 8, 20 and 90; 8 proven unobservable) | signoff `mutants`, fourteenth run |
 
 The slice's and the engine's IR maps (runs/images/ir), doc/scan_chains.rst and doc/scan_clocks.csv come from
-the thirteenth run.
+the fourteenth run.
 
 ## Closed
 
-- `denc_engine` is signed off: SIGNOFF PASS in release 1.0 and again in the thirteenth run (`7b50f9c`).
+- `denc_engine` is signed off: SIGNOFF PASS in release 1.0 and again in the fourteenth run (`4b72756`).
 - Behind a slow consumer, merge fills both halves of each beat while the engines have words waiting
   (`03c8969`; bench `packing`, 0 of 349 one-word beats, thirteenth run).
-- Of the slice's sign-off checks in the thirteenth run, every one passes but `slack` (hold at TT and FF) and
-  `drc` (the `tool:` row); of the project's own checks, every one but `clock_tree` and `flat_timing`.
+- The slice meets hold in every mode at SS, TT and FF, the top and the engines lie within 25 ps at SS and FF,
+  and flat timing across the levels is met (fourteenth run). The routed repair of both levels measures
+  hold and the clock balance after its own route in every mode and corner that sign-off judges, and repairs
+  what misses (`flow/route_close.tcl`).
+- Of the slice's sign-off checks in the fourteenth run, every one passes but `drc` (the `tool:` row); every
+  one of the project's own checks passes.
 
 ## Open
 
-Every check that fails stands in `signoff/pending` with its figure: the slice's DRC `tool:` row, its hold at
-TT and FF, and the own checks `clock_tree` and `flat_timing`.
+The slice is not signed off. The one check that fails stands in `signoff/pending` with its figure: the
+slice's DRC `tool:` row.
 
-- Hold at TT and FF in every mode of the slice (thirteenth run): `u_stage_ctrl/queue[7]` misses by 15.0 ps
-  at FF and 5.6 ps at TT, and at FF in `shift` and `capture` seven more endpoints miss by 8.8 ps at most.
-  `queue[7]`'s clock passes two BUFx4 clock-slew buffers that the routed repair added, one of them in its
-  fast step ahead of that step's hold cells; that step judged hold on estimates of the new net before its own
-  detailed route, and no step measures hold after it. Flat timing reads the same miss, and -1 ps through
-  the engine ports in `func` at FF (`u_engine1/u_ctrl/stat_cycles[3]` into `u_slice_stats/finished[19]`).
-  Next: a hold ECO on the routed database as a scripted stage.
-- The slice's clock tree (`scripts/clock_tree.sh`, thirteenth run): the top's registers stand 27.9 ps after
-  the engines' at SS, against the specification's 25 ps (22.9 ps at FF). The routed balance, which reads the
-  engines through the flow's views, measured them 5.0 ps apart and left them within its 10 ps tolerance.
-  Next: the engines' clock pins padded in the same ECO.
-- DRC, a `tool:` row (thirteenth run, signoff 1.6d): 2,430 M4.W.3 markers in the deck's 279 windows, as on
-  the ninth, eleventh and twelfth runs (3,126 on release 1.0), and no other judged rule fails (the command leaves out 246,317 markers in 16
-  rules that stock blocks break too). The slice's deck
-  draws the slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines,
-  and `scripts/drc_markers.py` places every marker on a pin stripe of those memories, none off them
+- DRC, a `tool:` row (fourteenth run, signoff 1.6d): 2,430 M4.W.3 markers in the deck's 279 windows, as on
+  the ninth and eleventh to thirteenth runs (3,126 on release 1.0), and no other judged rule fails (the
+  command leaves out 246,337 markers in 16 rules that stock blocks break too). The slice's deck draws the
+  slice's own black-box SRAMs as their LEF pins but not the `fakeram7_128x64` inside the engines, and
+  `scripts/drc_markers.py` places every marker on a pin stripe of those memories, none off them
   (runs/slice_drc_markers.rst). The engine's own deck passes, but none of its windows so far has lain over a
   memory.
-- The engine's timing views that the slice's flow reads carry each input's setup and hold as one value, at
-  an ideal input edge and without the derates that sign-off puts on the engine's paths behind the pin
-  (design review C23), so the slice's repair sees the engines' inputs too kindly for setup. The slice's
-  sign-off reads the engine's hand-off views instead, which carry tables over the input edge with the
-  derates' difference (`flow/view_edges.py`, `make handoff-blocks`): on the twelfth run's layout
-  `u_engine0/inst_ready` read +34.2 ps at SS with them (flat timing +37.0 ps; the flow's views +101.7 ps;
-  `scripts/engine_inputs.sh`, not run on the thirteenth run's layout). The thirteenth run rebuilt the slice
-  with the flow's views unchanged. Next: the flow's views by the same method.
+- Three figures of the fourteenth run are slightly worse than the thirteenth run's, each within its
+  limit, and were not repaired: the worst slew rose from 297.4 to 308.6 ps at SS (limit 320 ps) at the far
+  pin of `u_merge/place7145`, a BUFx2 of placement driving one load 119 um away, since the signal step
+  judges slew before the later steps' reroutes and the closing rounds measure hold and the balance but not
+  slew; the shift stagger's smallest gap lost 4 ps at SS and 3 ps at FF (1.662 and 1.740 ns, at least 1.5
+  ns); the idle ratio rose from 7.79% to 7.81% (at most 15%). Next: slew in the closing rounds.
+- The engine's timing views that the slice's flow reads until its routed repair carry each input's setup
+  and hold as one value, at an ideal input edge and without the derates that sign-off puts on the engine's
+  paths behind the pin (design review C23), so the tree stage and the repair after global route see the
+  engines' inputs too kindly for setup. The routed repair and the slice's sign-off read the engine's
+  hand-off views, which carry tables over the input edge with the derates' difference (`flow/view_edges.py`,
+  `make handoff-blocks`); on the twelfth run's layout `u_engine0/inst_ready` read +34.2 ps at SS with them
+  (flat timing +37.0 ps; the flow's views +101.7 ps; `scripts/engine_inputs.sh`, not run on the
+  fourteenth run's layout). Next: the flow's views by the same method.
 - OpenSTA's model writer does not keep the order of a pin's timing groups from run to run, so the flow's
   engine views can differ in byte order between two builds with the same content (the twelfth run's typical
-  view did), and the slice's stamps, which hash them, then differ although no result does. The hand-off's
+  view did, and the fourteenth run's slow view, whose slice floorplan and placement then ran again and came
+  out byte for byte as before), and the slice's stamps, which hash them, then differ although no result does. The hand-off's
   views are written in a fixed order; the flow's are not.
 - The global-route stage's own session and the hold sessions, which the engine shares, read the SDC before
   any wires, so their port budgets count from a reference register chosen on arrivals without wires (design
@@ -127,6 +125,12 @@ TT and FF, and the own checks `clock_tree` and `flat_timing`.
   the root mux is not common to the reference register and the capturing one (design review C16, open).
 - `scripts/signoff.sh` reads `PLATFORM_DIR`, which make sets: run as `bash scripts/signoff.sh` it stops
   when it starts the DRC marker check (thirteenth run). `make signoff` sets it.
+- The closing rounds' repair judges its new cells on estimates too, and the round after it measures their
+  route. When the last allowed round (`close_rounds`, 2) still misses, the stage ends with the misses in
+  `reports/route_eco_N_close.txt` and leaves them to sign-off.
+- In the fourteenth run the fast step again gave `u_stage_ctrl/queue[7]`'s clock a buffer of its own ahead
+  of its hold cells and left that endpoint short (-4.1 ps at FF), which the first closing round repaired; the
+  fast step itself still judges hold on the new clock net's estimate.
 - The bench's `packing` run waits a fixed 3,000 cycles, chosen from a probe that is not in the tree, for the
   output FIFO and the engines' buffers to fill (the ports cannot show a full FIFO; the run checks `STATUS`);
   its 17-word tail, in which an engine may have nothing waiting, was not derived; it uses one read rate and
