@@ -180,5 +180,8 @@ and the closing rounds measure hold and the balance, not slew. The stagger's sma
 and 3 ps at FF (the top's latest scan-clock register 1.137 ns against 1.133), and the idle ratio 0.02
 points. None was repaired in this run.
 
-Not run or not checked: ``scripts/engine_inputs.sh`` was not run on this layout. The scratch trial's
-repaired database was never routed to its end.
+``scripts/engine_inputs.sh`` on this layout, with the sign-off run's extraction, in ``func`` at SS: the
+engines' inputs read setup +75.9 ps at worst with the hand-off views (``u_engine3/load_data[92]``;
+``u_engine0/inst_ready`` +88.7 ps) and +116.6 ps with the flow's, hold +141.1 and +135.3 ps.
+
+Not checked: the scratch trial's repaired database was never routed to its end.

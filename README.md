@@ -109,9 +109,10 @@ slice's DRC `tool:` row.
   paths behind the pin (design review C23), so the tree stage and the repair after global route see the
   engines' inputs too kindly for setup. The routed repair and the slice's sign-off read the engine's
   hand-off views, which carry tables over the input edge with the derates' difference (`flow/view_edges.py`,
-  `make handoff-blocks`); on the twelfth run's layout `u_engine0/inst_ready` read +34.2 ps at SS with them
-  (flat timing +37.0 ps; the flow's views +101.7 ps; `scripts/engine_inputs.sh`, not run on the
-  fourteenth run's layout). Next: the flow's views by the same method.
+  `make handoff-blocks`); on the fourteenth run's layout the engines' inputs read setup +75.9 ps at SS in
+  `func` at worst with them (`u_engine3/load_data[92]`; `u_engine0/inst_ready` +88.7 ps) and +116.6 ps with
+  the flow's views, hold +141.1 and +135.3 ps (`scripts/engine_inputs.sh`). Next: the flow's views by the
+  same method.
 - OpenSTA's model writer does not keep the order of a pin's timing groups from run to run, so the flow's
   engine views can differ in byte order between two builds with the same content (the twelfth run's typical
   view did, and the fourteenth run's slow view, whose slice floorplan and placement then ran again and came
