@@ -170,7 +170,7 @@ runs early sign-off on both levels.
 | `make cases` | the testbench's cases from the reference model |
 | `make model` | the reference model's self-test |
 | `scripts/xcheck.sh` | four-state simulation of the slice after reset with every clock gate closed |
-| `scripts/clock_tree.sh` | insertion and branch balance of the slice's routed tree at SS and FF against the specification's targets |
+| `scripts/clock_tree.sh` | insertion and branch balance of the slice's routed tree at SS and FF against the specification's targets, with the engines' insertion from their hand-off views (`make handoff-blocks` first) |
 | `scripts/engine_inputs.sh` | worst setup and hold at the engines' inputs in the routed slice, with the flow's or the hand-off's engine views (design review C23) |
 | `scripts/drc_markers.py` | places every M4.W.3 marker of the slice's DRC against the engines' memory pins (the DRC `tool:` row) |
 | `scripts/rc_correlation.tcl` | placement estimates of wire RC against extraction of a routed level, by net class |
